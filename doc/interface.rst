@@ -1,0 +1,566 @@
+.. ============================================================================
+.. interface.rst  Ports, registers and behaviour of vrf and lane_bank
+.. ============================================================================
+
+=====================================
+Tineola-VRF Interface Specification
+=====================================
+
+1 Overview
+==========
+
+Tineola-VRF is the vector register file of one CPU core. It holds 256
+physical registers of 512 bits. Lane ``l`` (0 to 3) holds bits
+``[128l+127:128l]`` of every register in the hardened partition
+``lane_bank``, placed four times as ``u_lane0`` to ``u_lane3`` in the top
+level ``vrf``. This document gives every port and register of both levels
+and the behaviour seen at them, cycle by cycle. The floorplan, clocking and
+budgets are in the Tineola-VRF Implementation Plan.
+
+All widths below are for ``NUM_SUB_BANKS`` = 8, the built size. The
+parameter may be 4 or 8. ``ROWS`` is 256 / ``NUM_SUB_BANKS``.
+
+1.1 Conventions
+---------------
+
+A transfer is *presented in cycle c* when its signals are driven after
+rising edge ``c`` of its clock and sampled at edge ``c+1``. Cycle numbers
+count from the cycle in which a transfer is presented at a top port, which
+is cycle 0. A register is said to be *loaded on edge n* when it takes its
+new value at rising edge ``n``. Registers numbers are 8 bits (0 to 255).
+Vectors of several fields pack field ``i`` at bits ``[W*i+W-1:W*i]``.
+
+1.2 Requestors and writers
+--------------------------
+
+Eight requestors read and four writers write. The indices below are used
+in every port vector and register field.
+
+.. table:: Requestor and writer numbering
+
+   =====  =================  ==============================  ======  ================
+   Index  Read requestor     Result goes to                  Index   Writer
+   =====  =================  ==============================  ======  ================
+   0      FMA0 operand A     ``opnd_`` operand 0             0       load (``ld_``)
+   1      FMA0 operand B     ``opnd_`` operand 1             1       FMA0 (``wb_fma0_``)
+   2      FMA0 operand C     ``opnd_`` operand 2             2       FMA1 (``wb_fma1_``)
+   3      FMA1 operand A     ``opnd_`` operand 3             3       permute (``perm_wr_``)
+   4      FMA1 operand B     ``opnd_`` operand 4
+   5      FMA1 operand C     ``opnd_`` operand 5
+   6      shuffle            shuffle operand register
+   7      store data         ``st_`` port
+   =====  =================  ==============================  ======  ================
+
+2 Storage
+=========
+
+Register ``r`` lives in sub-bank ``r mod NUM_SUB_BANKS``, row
+``r / NUM_SUB_BANKS``. In each lane a row holds a 132-bit entry: the 128
+data bits of the lane's slice and four even-parity bits, one for each
+32-bit element ``e`` (bits ``[32e+31:32e]``). Even parity means that the
+element and its parity bit together hold an even number of ones.
+
+Each sub-bank is three two-port macros of ``ROWS`` rows behind the wrapper
+``vrf_sram``. Macro ``s`` (0 to 2) of a sub-bank holds entry bits
+``[44s+43:44s]``, where the entry is ``{parity[3:0], data[127:0]}``. The
+remaining macro columns are written with zero and never read. A macro
+writes on the rising edge of its write clock and reads on the rising edge
+of its read clock, and a read and a write of one row on the same edge
+return the old contents.
+
+3 Read path
+===========
+
+3.1 Pipeline
+------------
+
+A read presented in cycle 0 and accepted passes these registers. With no
+wait, its data is valid at the operand port in cycle 5.
+
+.. table:: Read pipeline
+
+   ====  ===========================================  =========
+   Edge  Register                                     Level
+   ====  ===========================================  =========
+   1     scheduler port register                      vrf
+   2     request queue entry                          lane_bank
+   3     macro read address (inside the macro)        lane_bank
+   4     sub-bank read register                       lane_bank
+   5     operand, store or shuffle operand register   lane_bank
+   ====  ===========================================  =========
+
+In cycle 2 the queue heads arbitrate (section 3.3), and the address of
+each sub-bank's winner goes straight to the macros, which read on edge 3.
+A read that waits ``k`` cycles at its queue head is read on edge ``3+k``
+and delivered in cycle ``5+k``. A read returns the register as it is after
+every array write on edges up to and including its own read edge minus
+one. It returns neither a write on its own read edge nor a later one.
+
+3.2 Request queues and stall
+----------------------------
+
+Each lane bank keeps a request queue for every requestor: six entries for
+requestors 0 to 5 and 7, and one entry for the shuffle (requestor 6),
+which never waits (section 3.3). The scheduler port register pushes an
+accepted request into every lane's queue on edge 2. A queue pops its head
+on the edge that follows the head's grant. A queue never holds more than
+six entries (the flow-control model in the Implementation Plan shows
+this).
+
+A lane's *nearly-full* bit for requestor ``r`` is a register loaded on
+every edge with 1 when the queue's occupancy after that edge is three or
+more, else 0. The top ORs the four lanes' bits and drives
+``sched_rd_stall`` from a register loaded on the next edge:
+
+* ``sched_rd_stall[0]`` to ``[2]`` are all high when any lane's
+  nearly-full bit of requestor 0, 1 or 2 is high (the FMA0 group).
+* ``sched_rd_stall[3]`` to ``[5]`` likewise for requestors 3, 4 and 5
+  (the FMA1 group).
+* ``sched_rd_stall[6]`` and ``[7]`` follow their own requestor alone.
+
+In a cycle in which ``sched_rd_stall[r]`` is high, a request on
+requestor ``r`` is not accepted, and the scheduler must hold it until a
+cycle in which the stall is low. The stall of a requestor is also high
+during reset and until the end of initialization (section 6). A
+conflict-free stream holds one entry in each queue, and a single lost
+cycle leaves two, so neither stalls the scheduler.
+
+The three operands of one FMA operation are presented in one cycle. Each
+operand port delivers its own requests in the order accepted, but the
+three ports of one FMA pipe need not deliver the operands of one
+operation in the same cycle, because each operand waits at its own queue
+head. Because the group stalls together, the operands of one pipe are
+accepted together, and at any time one operand port of a pipe has
+delivered at most six more operations than another. The execution slice
+pairs operands by order, with room for a lead of six operations.
+
+3.3 Arbitration
+---------------
+
+Each cycle, in each sub-bank, the valid queue heads that name a register
+of that sub-bank compete. One of them wins by these rules, in order:
+
+1. The shuffle head (requestor 6) always wins.
+2. Otherwise the head with the largest wait count wins.
+3. Then the head whose rank in ``ARB_PRIO`` is lower (0 is the best rank).
+4. Then the head with the lower requestor index.
+
+Every other head of that sub-bank that names the same register as the
+winner is granted with it and shares the read (read combining). Each
+granted head pops from its queue. A head that is not granted stays and
+competes again in the next cycle.
+
+Each head has a 3-bit wait count, zero when the entry becomes the head.
+The count rises by one at the end of a cycle in which the head competed,
+was not granted, and the winner of its sub-bank was not the shuffle. The
+count saturates at 7. Because a requestor's next head starts at zero
+while the waiting head's count is at least one, every other non-shuffle
+requestor wins at most once while one head waits, so the count never
+passes six. A head therefore waits at most six cycles plus one cycle for
+each shuffle read of its sub-bank in that time.
+
+The ranks in force are those of the lane's configuration inputs in the
+arbitration cycle (section 5.4).
+
+3.4 Operand and store ports
+---------------------------
+
+A granted read loads its sub-bank read register on the next edge. The
+crossbar then sends each requestor's data to its destination register,
+loaded one edge later: operand port ``i`` for requestors 0 to 5, the
+shuffle operand register for 6 and the store port for 7. The destination's
+valid bit is high for exactly one cycle for each accepted request, in the
+order accepted. While the valid bit is low, the data holds the last value
+delivered.
+
+3.5 Parity check
+----------------
+
+Each sub-bank read register is checked in the cycle after its read, in
+parallel with the crossbar. A read whose entry has one or more elements
+with odd parity is one parity error, whatever the number of requestors
+that share it. The data is delivered unchanged. Each lane reports, from a
+register loaded on the same edge as the operand ports:
+
+* the number of parity errors in that cycle (0 to ``NUM_SUB_BANKS``),
+* the register number and the mask of failing elements of the error in
+  the lowest-numbered sub-bank of that cycle.
+
+4 Write path
+============
+
+4.1 Writer ports
+----------------
+
+Each writer presents, in each lane, a valid bit, a register number and the
+lane's 128 data bits. Every lane acts on its own writer inputs, so the
+four copies of a writer's valid and register number should be equal. A
+transfer presented in cycle 0 is loaded into the lane's writer port
+register on edge 1. In cycle 1 parity is generated, the steering chooses
+the sub-bank, and the macros write on edge 2. A read presented in cycle
+``t`` with no wait therefore returns every write presented in cycle ``t``
+or earlier, and none presented in cycle ``t+1`` or later.
+
+Writers have no stall. A writer port accepts every valid transfer from the
+first accepting cycle after a core reset (section 6).
+
+4.2 Two writers in one sub-bank
+-------------------------------
+
+Rename keeps the four writers in distinct sub-banks. If two or more
+writers' transfers in one lane name registers of one sub-bank in one
+cycle, the writer with the lowest index writes and the others are
+dropped, even when they name the same register. The lane then reports a
+write conflict (one bit, from a register loaded on edge 2), which sets
+``ERR_STATUS.WC``.
+
+4.3 Parity injection
+--------------------
+
+While ``PAR_INJECT`` is armed (section 5.4), each lane inverts the parity
+bits selected by the element mask in the first write of the selected
+writer that it performs, and only in that write. A dropped write (4.2) is
+not performed. The lane then reports the injection to the top, and the
+APB side clears ``PAR_INJECT.ARM`` when the report arrives. A read of the
+register that was written then gives a parity error in each lane that
+injected.
+
+5 Top level
+===========
+
+5.1 Scheduler ports
+-------------------
+
+The scheduler port register (edge 1) captures, for each requestor,
+``sched_rd_valid[r]`` and ``sched_rd_reg[8r+7:8r]`` when the request is
+accepted, and for the shuffle also ``sched_shuf_bytesel``,
+``sched_shuf_dwsel`` and ``sched_shuf_dest``. Its outputs go to all four
+lanes. Lane ``l`` receives ``sched_shuf_dwsel[16l+15:16l]``, the selects
+of its own four result dwords.
+
+5.2 Shuffle and permute
+-----------------------
+
+A shuffle request reads register ``sched_rd_reg[55:48]`` as requestor 6,
+so its data reaches each lane's shuffle operand register on edge 5, with
+its byte selects, dword selects and destination. Then:
+
+.. table:: Permute pipeline
+
+   ====  ==========================================  =========  ================================================
+   Edge  Register                                    Level      Work before the edge
+   ====  ==========================================  =========  ================================================
+   6     permute output register ``perm_out_``       lane_bank  in-lane byte shuffle
+   7     permute input register, 512 bits            vrf        lane to spine
+   8     permute result register, 512 bits           vrf        dword permute
+   9     permute write port register ``perm_wr_``    lane_bank  spine to lane
+   10    array write                                 lane_bank  parity, steering (writer 3)
+   ====  ==========================================  =========  ================================================
+
+The in-lane byte shuffle forms output byte ``i`` (0 to 15) of the lane's
+128-bit slice from input byte ``sched_shuf_bytesel[4i+3:4i]`` of the same
+slice. All lanes use the same byte selects. The dword permute forms result
+dword ``d`` (0 to 15, bits ``[32d+31:32d]`` of the 512-bit register) from
+source dword ``sched_shuf_dwsel[4d+3:4d]`` of the byte-shuffled 512 bits.
+Lane ``l``'s result dwords ``4l`` to ``4l+3`` take their selects, valid
+bit and destination register from lane ``l``'s own ``perm_out_`` port.
+The result is written to ``sched_shuf_dest`` through writer 3 of each
+lane.
+
+A shuffle accepted in cycle 0 is therefore written on edge 10, and a read
+of its destination presented in cycle 8 or later returns the result. One
+shuffle can be accepted in every cycle, which gives one 512-bit permute
+per cycle.
+
+5.3 Fill bus
+------------
+
+``fill_out`` equals ``fill_in`` of two cycles before: ``fill_in`` is loaded
+into the south stage on edge 1 and the north stage on edge 2. The stages
+are not reset and pass data in every state, reset included.
+
+5.4 Configuration transfer
+--------------------------
+
+The APB side holds ``ARB_PRIO`` and ``PAR_INJECT`` and sends them to the
+core domain by a four-phase handshake whose 32-bit data is loaded just
+before the request rises and is held until the acknowledge falls. It
+repeats the transfer without pause. The core side copies the data when it
+sees the request, then raises the acknowledge. The copy goes to every lane
+from a register loaded on the next edge, so all lanes change together. A
+round takes about 60 ``clk`` cycles, so a change of ``ARB_PRIO`` or
+``PAR_INJECT`` takes effect in the lanes within two rounds (about 120
+``clk`` cycles) of the APB write. Until it does, the old value decides.
+
+The injection handshake uses a sequence bit. Every APB write to
+``PAR_INJECT`` with ``ARM`` = 1 inverts ``SEQ``. A lane injects while it
+receives ``ARM`` = 1 with a ``SEQ`` that differs from the sequence bit of
+its last injection, and records ``SEQ`` as its own when it injects or
+while it receives ``ARM`` = 0. The injection report carries the lane's
+``SEQ``, and the APB side clears ``ARM`` only when the report's ``SEQ``
+equals the register's. A repeated round therefore never injects a second
+time.
+
+5.5 Error records
+-----------------
+
+The top adds the four lanes' reports at the die centre. The core side
+keeps, since its last record, the number of parity errors (16 bits,
+saturating), the first error (lowest lane, then lowest sub-bank, in the
+first cycle with an error), a write-conflict flag and an injection flag
+with its ``SEQ``. When the record channel is idle and any of these is
+present, the core side loads them into the crossing data register, raises
+the request and starts counting afresh. The APB side applies each record
+once, in the ``pclk`` cycle in which it raises the acknowledge:
+
+* ``ERR_COUNT`` adds the record's count, saturating at 0xFFFFFFFF.
+* With a count above zero, if ``ERR_STATUS.PE`` is clear, ``PE`` is set
+  and ``ERR_INFO`` takes the record's first error. If ``PE`` was already
+  set or the count is above one, ``ERR_STATUS.MULTI`` is set.
+* A write-conflict flag sets ``ERR_STATUS.WC``.
+* An injection flag whose ``SEQ`` equals ``PAR_INJECT.SEQ`` clears
+  ``PAR_INJECT.ARM``.
+
+5.6 APB register block
+----------------------
+
+The block is an APB slave on ``pclk`` with no wait states. ``apb_pready``
+is low while the APB domain is in reset and high otherwise. A transfer to
+an address that is not in the table below completes with
+``apb_pslverr`` high, reads zero and changes nothing. Writes to read-only
+registers are ignored without error. Address bits ``[1:0]`` are ignored.
+Fields not listed read zero.
+
+.. table:: Register map
+
+   ======  ============  ======  ==========  ===================================================
+   Offset  Register      Access  Reset       Fields
+   ======  ============  ======  ==========  ===================================================
+   0x00    ARB_PRIO      RW      0x00000000  ``[3r+2:3r]`` rank of requestor ``r`` (0 best)
+   0x04    ERR_STATUS    RW1C    0x00000000  ``[0]`` PE, ``[1]`` MULTI, ``[2]`` WC
+   0x08    ERR_INFO      RO      0x00000000  ``[7:0]`` register, ``[11:8]`` element mask, ``[13:12]`` lane
+   0x0C    ERR_COUNT     RO      0x00000000  ``[31:0]`` parity errors, saturating
+   0x10    PAR_INJECT    RW      0x00000000  ``[0]`` ARM, ``[2:1]`` writer, ``[7:4]`` element mask, ``[8]`` SEQ (RO)
+   0x14    IRQ_ENABLE    RW      0x00000000  ``[0]`` PE, ``[1]`` MULTI, ``[2]`` WC
+   ======  ============  ======  ==========  ===================================================
+
+``apb_err_irq`` is a register loaded on every ``pclk`` edge with the OR of
+``ERR_STATUS[2:0] & IRQ_ENABLE[2:0]``.
+
+When an APB write and a record update one register in one ``pclk`` cycle,
+a bit that the record sets stays set (a write of one to clear it is lost),
+``ERR_INFO`` and ``ERR_COUNT`` take the record, and a ``PAR_INJECT`` write
+takes precedence over the record's clear of ``ARM``.
+
+6 Clocks and resets
+===================
+
+6.1 Clocks
+----------
+
+``clk`` is the core clock (1.176 ns in ``func``, 10 ns in ``shift``).
+``pclk`` is the APB clock (10 ns), asynchronous to ``clk``.
+
+6.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+active low, assert asynchronously and release through a two-stage
+synchronizer in the top, which ``scan_mode`` bypasses. The core reset
+reaches the lane banks as the lane's synchronous input ``rst_n``, from a
+top register, so all four lanes leave reset on the same edge. Every other
+register has a synchronous reset, but the crossing data registers, the
+fill stages and the datapath registers whose contents are qualified by a
+valid bit, which have none.
+
+.. table:: Minimum reset lengths
+
+   =========  ==========================  ===========================================================
+   Reset      Minimum low time            Reason
+   =========  ==========================  ===========================================================
+   rst_n      4 ``clk`` cycles            synchronizer, lane reset register and one edge in the lanes
+   presetn    4 ``pclk`` cycles           synchronizer and one edge in the APB block
+   =========  ==========================  ===========================================================
+
+Let edge ``R`` be the first rising edge of ``clk`` at which the core
+synchronizer samples ``rst_n`` high. The top's core registers leave reset
+on edge ``R+2`` (their first update that is not a reset), and the lanes on
+edge ``R+3``. Each lane then writes zero, with correct parity, to every row
+of every sub-bank on edges ``R+3`` to ``R+ROWS+2``.
+
+.. table:: Core port behaviour after a core reset
+
+   ===========================  =============================================================
+   Port                         Behaviour
+   ===========================  =============================================================
+   writer ports                 transfers presented before cycle ``R+ROWS+1`` are ignored;
+                                from cycle ``R+ROWS+1`` on every valid transfer is accepted
+   ``sched_rd_stall``           high from the first ``clk`` edge after ``rst_n`` falls until
+                                both initialization and the first configuration round after
+                                the reset have ended
+   ``opnd_``, ``st_`` valid     low from the second ``clk`` edge after ``rst_n`` falls until a
+                                request accepted after the reset is delivered
+   ===========================  =============================================================
+
+Let edge ``P`` be the first rising edge of ``pclk`` at which the APB
+synchronizer samples ``presetn`` high. ``apb_pready`` rises after edge
+``P+1``, so the first transfer can complete on edge ``P+2``.
+
+6.3 One reset alone
+-------------------
+
+A core reset alone clears the queues, the read and permute pipelines, the
+core configuration copy (``ARB_PRIO`` zero, injection disarmed) and the
+core's error counts since the last record, then re-initializes the arrays
+to zero. Errors that the APB side has not yet taken are lost. The APB
+registers keep their values. The core handshake registers return to idle,
+so a configuration round in progress completes after the reset, and the
+next round brings the APB values. A record whose request was raised before
+the reset is taken at most once.
+
+An APB reset alone returns the APB registers to their reset values and
+the APB handshake registers to idle. The core side completes any round in
+progress, and the next round sends the default configuration to the
+lanes. Register contents and core traffic are not affected. A record in
+flight is taken by the APB side after its reset, so it adds to the reset
+``ERR_COUNT``.
+
+After both resets released in any order, both sides converge within two
+rounds.
+
+7 Outcomes where requests meet
+==============================
+
+.. table:: Requests that meet on one address or resource
+
+   ==============================================  ======================================================================
+   Case                                            Outcome
+   ==============================================  ======================================================================
+   Several heads name one register                 one read, granted to all of them in the same cycle (3.3)
+   Several heads name different registers of one   one winner by shuffle, wait count, rank, index; the others wait (3.3)
+   sub-bank
+   Shuffle and other heads in one sub-bank         the shuffle wins; heads naming its register share its read
+   Queue at three or more entries                  the group's stall rises two edges later; the queue never passes six
+   Read and write of one register on one edge      the read returns the old value (2)
+   Two writers in one sub-bank                     lowest writer index writes; WC is reported (4.2)
+   Parity errors in several sub-banks or lanes     all counted; the first is the lowest lane, then lowest sub-bank (5.5)
+   Parity error records and APB clear of PE        the record's set wins (5.6)
+   APB access to an unmapped address               ``apb_pslverr`` high, read data zero, no effect (5.6)
+   APB access during ``presetn``                   ``apb_pready`` low, so the transfer waits (6.2)
+   APB access during ``rst_n`` alone               completes normally on the APB registers (6.3)
+   ARB_PRIO change in mid-traffic                  the old ranks decide until the new ones reach all lanes together (5.4)
+   Shuffle destination read in cycle 7 or earlier  returns the old value; cycle 8 or later returns the result (5.2)
+   ==============================================  ======================================================================
+
+8 Port lists
+============
+
+8.1 vrf
+-------
+
+The top's ports are listed below. Bit ``l`` of a per-lane vector belongs
+to lane ``l``.
+
+.. table:: vrf ports
+
+   ==========================  ====  =====  ===================================================
+   Port                        Dir   Width  Function
+   ==========================  ====  =====  ===================================================
+   clk                         in    1      core clock
+   rst_n                       in    1      core reset, active low
+   pclk                        in    1      APB clock
+   presetn                     in    1      APB reset, active low
+   scan_en                     in    1      scan shift enable, clock-gate test enable
+   scan_mode                   in    1      scan mode, bypasses the reset synchronizers
+   scan_in                     in    37     chain inputs: ``[8l+7:8l]`` lane ``l``, ``[36:32]`` top
+   scan_out                    out   37     chain outputs, as ``scan_in``
+   sched_rd_valid              in    8      request valid, requestor ``r``
+   sched_rd_reg                in    64     register number ``[8r+7:8r]``
+   sched_rd_stall              out   8      request not accepted this cycle
+   sched_shuf_bytesel          in    64     byte select ``[4i+3:4i]`` of output byte ``i``
+   sched_shuf_dwsel            in    64     dword select ``[4d+3:4d]`` of result dword ``d``
+   sched_shuf_dest             in    8      shuffle destination register
+   opnd_valid                  out   24     operand ``i`` valid in lane ``l`` at ``[4i+l]``
+   opnd_data                   out   3072   operand ``i`` at ``[512i+511:512i]``
+   st_valid                    out   4      store data valid, per lane
+   st_data                     out   512    store data
+   wb_fma0_valid               in    4      FMA0 writeback valid, per lane
+   wb_fma0_reg                 in    32     register ``[8l+7:8l]``
+   wb_fma0_data                in    512    data
+   wb_fma1_valid               in    4      FMA1 writeback valid, per lane
+   wb_fma1_reg                 in    32     register ``[8l+7:8l]``
+   wb_fma1_data                in    512    data
+   ld_valid                    in    4      load valid, per lane
+   ld_reg                      in    32     register ``[8l+7:8l]``
+   ld_data                     in    512    data
+   fill_in                     in    288    L2 fill bus, south end
+   fill_out                    out   288    L2 fill bus, north end, two cycles later
+   apb_psel                    in    1      APB select
+   apb_penable                 in    1      APB enable
+   apb_pwrite                  in    1      APB write
+   apb_paddr                   in    8      APB byte address
+   apb_pwdata                  in    32     APB write data
+   apb_prdata                  out   32     APB read data
+   apb_pready                  out   1      APB ready
+   apb_pslverr                 out   1      APB error
+   apb_err_irq                 out   1      error interrupt, ``pclk`` domain
+   ==========================  ====  =====  ===================================================
+
+8.2 lane_bank
+-------------
+
+The lane bank's ports are named as drawn. All are synchronous to ``clk``.
+
+.. table:: lane_bank ports
+
+   ==========================  ====  =====  ===================================================
+   Port                        Dir   Width  Function
+   ==========================  ====  =====  ===================================================
+   clk                         in    1      core clock
+   rst_n                       in    1      synchronous reset, active low, from a top register
+   scan_en                     in    1      scan shift enable, clock-gate test enable
+   scan_in                     in    8      chain inputs
+   scan_out                    out   8      chain outputs
+   sched_valid                 in    8      accepted request, from the scheduler port register
+   sched_reg                   in    64     register number ``[8r+7:8r]``
+   sched_shuf_bytesel          in    64     byte selects of the shuffle request
+   sched_shuf_dwsel            in    16     this lane's four dword selects
+   sched_shuf_dest             in    8      shuffle destination
+   cfg_arb_prio                in    24     ranks, as ``ARB_PRIO``
+   cfg_inj_arm                 in    1      injection armed
+   cfg_inj_seq                 in    1      injection sequence bit
+   cfg_inj_writer              in    2      writer to inject into
+   cfg_inj_mask                in    4      elements whose parity is inverted
+   nfull                       out   8      nearly-full bit of each queue (registered)
+   opnd_valid                  out   6      operand ``i`` valid
+   opnd_data                   out   768    operand ``i`` at ``[128i+127:128i]``
+   st_valid                    out   1      store data valid
+   st_data                     out   128    store data
+   wb_fma0_valid               in    1      FMA0 writeback valid
+   wb_fma0_reg                 in    8      register
+   wb_fma0_data                in    128    data
+   wb_fma1_valid               in    1      FMA1 writeback valid
+   wb_fma1_reg                 in    8      register
+   wb_fma1_data                in    128    data
+   ld_valid                    in    1      load valid
+   ld_reg                      in    8      register
+   ld_data                     in    128    data
+   perm_out_valid              out   1      permute output valid
+   perm_out_data               out   128    byte-shuffled slice
+   perm_out_dwsel              out   16     dword selects of this lane's result dwords
+   perm_out_dest               out   8      destination register
+   perm_wr_valid               in    1      permute result valid
+   perm_wr_reg                 in    8      destination register
+   perm_wr_data                in    128    this lane's result slice
+   err_count                   out   4      parity errors this cycle
+   err_reg                     out   8      register of the first error
+   err_elem                    out   4      failing elements of the first error
+   err_wc                      out   1      write conflict this cycle
+   inj_done                    out   1      parity injected this cycle
+   inj_seq                     out   1      sequence bit of that injection
+   ==========================  ====  =====  ===================================================
+
+All lane outputs are registered. ``nfull`` is all ones while the lane is in
+reset or initializing. The error outputs are loaded on the same edge as the
+operand ports for parity (edge 5 of the read) and on edge 2 of the write for
+``err_wc`` and ``inj_done``.
