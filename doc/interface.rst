@@ -27,7 +27,7 @@ A transfer is *presented in cycle c* when its signals are driven after
 rising edge ``c`` of its clock and sampled at edge ``c+1``. Cycle numbers
 count from the cycle in which a transfer is presented at a top port, which
 is cycle 0. A register is said to be *loaded on edge n* when it takes its
-new value at rising edge ``n``. Registers numbers are 8 bits (0 to 255).
+new value at rising edge ``n``. Register numbers are 8 bits (0 to 255).
 Vectors of several fields pack field ``i`` at bits ``[W*i+W-1:W*i]``.
 
 1.2 Requestors and writers
@@ -318,6 +318,11 @@ once, in the ``pclk`` cycle in which it raises the acknowledge:
   and ``ERR_INFO`` takes the record's first error. If ``PE`` was already
   set or the count is above one, ``ERR_STATUS.MULTI`` is set.
 * A write-conflict flag sets ``ERR_STATUS.WC``.
+* A record takes the counts and flags from before the cycle in which its
+  request rises. That cycle's lane reports start the next record. Where
+  several injections fall between two records, the record carries the
+  latest ``SEQ``, and where several lanes inject in one cycle, the lowest
+  lane's.
 * An injection flag whose ``SEQ`` equals ``PAR_INJECT.SEQ`` clears
   ``PAR_INJECT.ARM``.
 
@@ -350,7 +355,12 @@ Fields not listed read zero.
 When an APB write and a record update one register in one ``pclk`` cycle,
 a bit that the record sets stays set (a write of one to clear it is lost),
 ``ERR_INFO`` and ``ERR_COUNT`` take the record, and a ``PAR_INJECT`` write
-takes precedence over the record's clear of ``ARM``.
+takes precedence over the record's clear of ``ARM``. "Already set" means the
+value before that edge, so a record that finds ``PE`` set sets only
+``MULTI``, and a write of one to ``PE`` in the same cycle still clears it.
+A ``PAR_INJECT`` write with ``ARM`` = 0 changes the writer and mask and
+leaves ``SEQ`` alone. ``apb_prdata`` returns the values from before the edge
+that completes the read.
 
 6 Clocks and resets
 ===================
@@ -440,7 +450,7 @@ rounds.
    Several heads name different registers of one   one winner by shuffle, wait count, rank, index; the others wait (3.3)
    sub-bank
    Shuffle and other heads in one sub-bank         the shuffle wins; heads naming its register share its read
-   Queue at three or more entries                  the group's stall rises two edges later; the queue never passes six
+   Queue at three or more entries                  the group's stall rises on the next edge; the queue never passes six
    Read and write of one register on one edge      the read returns the old value (2)
    Two writers in one sub-bank                     lowest writer index writes; WC is reported (4.2)
    Parity errors in several sub-banks or lanes     all counted; the first is the lowest lane, then lowest sub-bank (5.5)

@@ -1,0 +1,185 @@
+.. ============================================================================
+.. design_review.rst  Faults found in the plan and their covers
+.. ============================================================================
+
+=====================================
+Tineola-VRF Design Review
+=====================================
+
+1 Findings
+==========
+
+The plan of Tineola-VRF was reviewed before design work by working concrete
+cases through it: area and pin counts against the floorplan, budgets across
+the levels and corners, the clock and power plans, and the hazards of the
+design. Findings 1 to 10 come from the review of the architecture plan and
+findings 11 to 15 from a second review of the implementation plan. Each
+finding is listed below with its failing case, its fix and the test or run
+that covers it. Section numbers refer to the Tineola-VRF Interface
+Specification. Results are entered as the covering runs complete. Covers on
+the final layout come in the first full pass.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 4 30 7 25 22 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - 1
+     - With four queue entries and three requests in flight, nearly-full had
+       to be set at one entry. A conflict-free stream then toggled the stall
+       and reads fell to four per cycle. At two entries a queue overflowed
+       when its head lost four cycles in a row.
+     - high
+     - Six entries per queue, with nearly-full set from the next-state
+       occupancy at three or more (3.2).
+     - Flow-control model (``make model``), ``+test=workload`` at 8 reads
+       per cycle, queue-overflow assertion in ``+test=conflict`` with
+       eight-way conflicts.
+     - not yet run
+   * - 2
+     - Under a three-way conflict a single lost-once bit let two streams of
+       lower index take turns, and store data (requestor 7) went 1,000
+       cycles without a grant.
+     - high
+     - The oldest head wins by a 3-bit wait count, then by rank in
+       ``ARB_PRIO``, then by index (3.3).
+     - Wait bound in the arbitration model, longest-wait assertion in
+       ``+test=conflict`` and ``+test=starve``.
+     - not yet run
+   * - 3
+     - A shuffle read that lost one cycle wrote its result one edge late. A
+       read of the destination in cycle 8 returned the old value, and the
+       late write could meet a load in its sub-bank. The plan also gave two
+       different array-write edges.
+     - high
+     - The shuffle head always wins, so a shuffle accepted in cycle 0 writes
+       on edge 10, and one write-edge rule holds for every writer (3.3,
+       5.2).
+     - ``+test=shuffle``, with shuffles meeting FMA reads in one sub-bank
+       and the destination read in cycles 7 and 8.
+     - not yet run
+   * - 4
+     - After a core reset alone, ``ARB_PRIO`` never reached the lanes,
+       because only an APB reset started a configuration transfer, and the
+       port stayed stalled until software wrote it. Writes in the first
+       cycles after reset were dropped by no stated rule.
+     - high
+     - The APB side repeats the transfer without pause. The stall falls
+       after the array initialization and the first round, and writer ports
+       accept from a stated cycle (5.4, 6.2).
+     - ``+test=reset_core``, with a core reset alone in mid-traffic and a
+       read and a write in the first accepting cycle.
+     - not yet run
+   * - 5
+     - A register never written since power-up read X on the error outputs
+       in four-state simulation, and in silicon gave a false parity error
+       with probability 1 - 2\ :sup:`-16`.
+     - high
+     - After every core reset each lane bank writes zero with correct parity
+       to every row (6.2).
+     - Four-state run after reset, and ``+test=reset_core``, where every
+       register reads zero without error.
+     - not yet run
+   * - 6
+     - The kit's 32x46 macro model ORs each write into the old row, ignores
+       the mask and does not compile, and its 64x64 model has one port.
+       Ones then zeros written to one register read back as ones.
+     - medium
+     - The project's own two-port model serves both macros behind
+       ``vrf_sram``.
+     - ``+test=overwrite``, and the testbench on the netlists with that
+       model.
+     - not yet run
+   * - 7
+     - A core reset while the APB side sampled an error record cleared the
+       held data, so the log showed lane 0, register 0. The restarted core
+       counter made ``ERR_COUNT`` step back.
+     - medium
+     - Crossing data registers have no reset, and ``ERR_COUNT`` is kept on
+       the APB side from the count in each record (5.5, 6.2).
+     - ``+test=reset_core`` and ``+test=reset_min``, with a parity error in
+       flight in each cycle of the record transfer.
+     - not yet run
+   * - 8
+     - The macros alone draw 144 mW over about 0.05 mm\ :sup:`2`. The kit's
+       thin M9 gave 1.3% to 2.7% at 1.6 W/mm\ :sup:`2` with a 50 um feed,
+       so the top could not hold a share of 1.5%. A default feed over every
+       strap would have hidden it.
+     - high
+     - Shares of 0.7% in the lane bank and 1.8% at the top, feed points on
+       M9 at most 30 um apart on each rail, wide straps over the macro band.
+     - ir check at both levels with those feed points (first full pass).
+     - not yet run
+   * - 9
+     - The outline was sized from first-synthesis cells, without scan flops,
+       taps, the clock tree and repair, and from a low cell estimate. The
+       final utilization would have reached 62% to 66%.
+     - medium
+     - Utilization is defined on the final routed lane bank. The first
+       outline comes from the scanned netlist with 25% growth and is fixed
+       at RTL freeze from the growth of the first full pass.
+     - Utilization in the floorplan check of CI, and on the final layout
+       (first full pass).
+     - not yet run
+   * - 10
+     - A 10 um channel carried 330 to 395 east-west wires against about 435
+       usable tracks.
+     - medium
+     - A 12 um channel (524 usable tracks), stall and error reports combined
+       at the centre, lane bank scan ports on the execution edges.
+     - Channel width in the floorplan check of CI, global-route overflow of
+       the top (first full pass).
+     - not yet run
+   * - 11
+     - Operands A, B and C of one FMA operation drift apart when one of
+       them loses arbitration, so the execution slice can pair operands of
+       different operations.
+     - high
+     - The three requestors of an FMA pipe stall together, each operand
+       port delivers in order, and the execution slice pairs operands by
+       order with room for a lead of six operations (3.2).
+     - ``+test=starve``, and the operand-lead assertion in
+       ``+test=conflict``.
+     - not yet run
+   * - 12
+     - The IR-drop split leaves out the drop along the M6 straps of the lane
+       bank between the via stacks of the top, because a feed over every M6
+       strap holds each strap at the supply.
+     - medium
+     - The lane bank is analysed with sources only at the landing points of
+       the via stacks, one pattern for all four orientations.
+     - ir check of the lane bank with those sources (first full pass).
+     - not yet run
+   * - 13
+     - A 3-bit wait count that rises in every lost cycle saturates under
+       shuffle traffic. The oldest head then no longer wins, and a requestor
+       can starve.
+     - high
+     - The count rises only in cycles whose winner is not the shuffle, so
+       it never passes six (3.3).
+     - Arbitration model, ``+test=starve``.
+     - not yet run
+   * - 14
+     - The configuration transfer repeats without pause, so an armed
+       ``PAR_INJECT`` arrives again and re-arms the one-shot injection,
+       which then corrupts a second write.
+     - medium
+     - The ``SEQ`` bit. A lane injects only for a ``SEQ`` other than that of
+       its last injection, and the APB side clears ``ARM`` only on a report
+       with the same ``SEQ`` (5.4).
+     - ``+test=parity`` with continuous writeback traffic.
+     - not yet run
+   * - 15
+     - A core reset loses the parity-error counts held in the core since its
+       last record.
+     - low
+     - The specification states that errors not yet taken by the APB side
+       are lost and the counts of the core are reset, and the APB side
+       applies each record once, when it raises the acknowledge (5.5, 6.3).
+     - ``+test=reset_core``.
+     - not yet run
