@@ -293,13 +293,20 @@ round takes about 60 ``clk`` cycles, so a change of ``ARB_PRIO`` or
 ``clk`` cycles) of the APB write. Until it does, the old value decides.
 
 The injection handshake uses a sequence bit. Every APB write to
-``PAR_INJECT`` with ``ARM`` = 1 inverts ``SEQ``. A lane injects while it
-receives ``ARM`` = 1 with a ``SEQ`` that differs from the sequence bit of
-its last injection, and records ``SEQ`` as its own when it injects or
-while it receives ``ARM`` = 0. The injection report carries the lane's
-``SEQ``, and the APB side clears ``ARM`` only when the report's ``SEQ``
-equals the register's. A repeated round therefore never injects a second
-time.
+``PAR_INJECT`` with ``ARM`` = 1 inverts ``SEQ``. Each lane keeps a done
+flag and the ``SEQ`` of its last injection. When it injects, it sets the
+flag and records the ``SEQ`` that it received, and it clears the flag
+while it receives ``ARM`` = 0. A lane injects while it receives ``ARM`` = 1
+unless its flag is set and the received ``SEQ`` equals the recorded one.
+The injection report carries the recorded ``SEQ``, and the APB side clears
+``ARM`` only when the report's ``SEQ`` equals the register's. A repeated
+round therefore never injects a second time, and a new arm (a new ``SEQ``)
+injects even before a disarmed round has reached the lane.
+
+A core reset clears the done flags. An arm that is still pending on the
+APB side then injects once more after the reset, which repeats the
+injection if its report was lost in the reset. An APB reset disarms, and
+the next round clears the flags.
 
 5.5 Error records
 -----------------

@@ -1,0 +1,28 @@
+// ============================================================================
+// lane_gated_register.sv  Clock-gated data register without reset
+// ============================================================================
+
+module lane_gated_register #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             scan_en,
+  input  logic             load,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic gated_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    q <= d;
+  end
+
+endmodule
