@@ -337,7 +337,7 @@ once, in the ``pclk`` cycle in which it raises the acknowledge:
 ----------------------
 
 The block is an APB slave on ``pclk`` with no wait states. ``apb_pready``
-is low while the APB domain is in reset and high otherwise. A transfer to
+is low while the APB domain is in reset and high otherwise (section 6.2). A transfer to
 an address that is not in the table below completes with
 ``apb_pslverr`` high, reads zero and changes nothing. Writes to read-only
 registers are ignored without error. Address bits ``[1:0]`` are ignored.
@@ -420,8 +420,10 @@ of every sub-bank on edges ``R+3`` to ``R+ROWS+2``.
    ===========================  =============================================================
 
 Let edge ``P`` be the first rising edge of ``pclk`` at which the APB
-synchronizer samples ``presetn`` high. ``apb_pready`` rises after edge
-``P+1``, so the first transfer can complete on edge ``P+2``.
+synchronizer samples ``presetn`` high. ``apb_pready`` is a register that is
+cleared on the first ``pclk`` edge after ``presetn`` falls and set on edge
+``P+2``, so the first transfer can complete on edge ``P+3``. A transfer that
+completes on the edge that clears ``apb_pready`` has no effect.
 
 6.3 One reset alone
 -------------------

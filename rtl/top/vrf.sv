@@ -479,8 +479,6 @@ module vrf (
   // APB register block
   // ----------------------------------------------------------------------------
 
-  assign apb_pready = apb_rst_n;
-
   vrf_apb_regs u_apb_regs (
     .pclk        (pclk),
     .rst_n       (apb_rst_n),
@@ -490,6 +488,7 @@ module vrf (
     .paddr       (apb_paddr),
     .pwdata      (apb_pwdata),
     .prdata      (apb_prdata),
+    .pready      (apb_pready),
     .pslverr     (apb_pslverr),
     .err_irq     (apb_err_irq),
     .rec_take    (rec_take),

@@ -13,6 +13,7 @@ module vrf_apb_regs (
   input  logic [31:0] pwdata,
   // verilator lint_on UNUSEDSIGNAL
   output logic [31:0] prdata,
+  output logic        pready,
   output logic        pslverr,
   output logic        err_irq,
   input  logic        rec_take,
@@ -65,10 +66,18 @@ module vrf_apb_regs (
 
   assign word   = paddr[7:2];
   assign mapped = word <= IrqEnable;
-  assign write  = psel & penable & pwrite & mapped;
+  assign write  = psel & penable & pwrite & pready & mapped;
 
-  // No wait states
-  assign pslverr = psel & penable & ~mapped;
+  // Ready from a register, so the raw reset never reaches the port
+  always_ff @(posedge pclk) begin
+    if (!rst_n)
+      pready <= 1'b0;
+    else
+      pready <= 1'b1;
+  end
+
+  // No wait states once out of reset
+  assign pslverr = psel & penable & pready & ~mapped;
 
   // ----------------------------------------------------------------------------
   // Record effects
