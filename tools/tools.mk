@@ -1,0 +1,30 @@
+# ============================================================================
+# tools.mk  Tool names, commands and options for the flow
+# ============================================================================
+
+# Thread share
+THREADS         ?= 8
+
+# Synthesis
+SYNTH_TOOL      := gatesyn
+SYNTH_SCRIPT    := tools/synth.tcl
+SYNTH_EFFORT    ?= medium
+SYNTH_DONT_USE  := *xp*_ASAP7* *x1p*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*
+SYNTH            = env SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+                   SYNTH_DONT_USE='$(SYNTH_DONT_USE)' $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# Place and route
+PNR_TOOL        := laypnr
+PNR              = env THREADS=$(THREADS) $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
+
+# Pictures and open timing
+PICTURE_TOOL    := openroad
+PICTURE          = env QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash -threads $(THREADS)
+
+# Equivalence
+EQUIV_SCRIPT    := tools/eqcheck.sh
+EQ_BUDGET_S     ?= 1800
+EQUIV            = env LIBS='$(LIBS_SS)' THREADS=$(THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) $(EQUIV_SCRIPT)
+
+# Lines of the synthesis log shown after each run
+SYNTH_SUMMARY   := FLOW-040|PROOF-001
