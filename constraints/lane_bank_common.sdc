@@ -1,0 +1,88 @@
+# ============================================================================
+# lane_bank_common.sdc  Lane bank margins, loads and port budgets
+# ============================================================================
+
+# Uncertainty
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The register file macros have a typical view only, so they get twice the
+# derate of the standard cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+
+# Port loads
+set_load 10 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Budgets are in ps at SS and hold in all four placements of the lane bank.
+# Pins that face a top port directly take the top's port delay plus 25 ps
+# for the top's edge buffer and wire.
+#
+#   opnd_          470 + 25 = 495 out
+#   wb_            470 + 25 = 495 in
+#   ld_            590 + 25 = 615 in
+#   st_            590 + 25 = 615 out
+#   scan_          590 + 25 = 615 in and out, as the load pins beside them
+#
+# Pins that meet a top register in the channel or the spine share the
+# period less 10% (1176 - 118 = 1058) in proportion to the delay estimated
+# on each side. The lane bank's share L sets the delay outside, 1176 - L.
+#
+#   group      top (ps)                          lane (ps)                     L    delay
+#   sched_     60 clk-q, 180 channel, 30 fanout  150 queue entry select        378  798 in
+#   cfg_       270 as the broadcast              600 arbitration, read address 730  446 in
+#   rst_n      270 as the broadcast              250 reset fan-out             509  667 in
+#   perm_wr_   60 clk-q, 60 spine wire           50 port register              311  865 in
+#   nfull      60 centre OR, 180 channel, 50     90 clk-q, wire to pin         251  925 out
+#   err_ inj_  300 sum, first error, set-up      90 clk-q, wire to pin         244  932 out
+#   perm_out_  80 spine wire, set-up             90 clk-q, wire to pin         560  616 out
+#
+# Every pin has a hold budget of 0 ps.
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Execution interface
+set_input_delay  {*}$outside -max 495 [get_ports {wb_fma0_* wb_fma1_*}]
+set_input_delay  {*}$outside -min 0   [get_ports {wb_fma0_* wb_fma1_*}]
+set_input_delay  {*}$outside -max 615 [get_ports {ld_*}]
+set_input_delay  {*}$outside -min 0   [get_ports {ld_*}]
+set_output_delay {*}$outside -max 495 [get_ports {opnd_*}]
+set_output_delay {*}$outside -min 0   [get_ports {opnd_*}]
+set_output_delay {*}$outside -max 615 [get_ports {st_*}]
+set_output_delay {*}$outside -min 0   [get_ports {st_*}]
+
+# Scan ports
+set_input_delay  {*}$outside -max 615 [get_ports {scan_in* scan_en}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_in* scan_en}]
+set_output_delay {*}$outside -max 615 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0   [get_ports {scan_out*}]
+
+# Scheduler broadcast, configuration and reset
+set_input_delay  {*}$outside -max 798 [get_ports {sched_*}]
+set_input_delay  {*}$outside -min 0   [get_ports {sched_*}]
+set_input_delay  {*}$outside -max 446 [get_ports {cfg_*}]
+set_input_delay  {*}$outside -min 0   [get_ports {cfg_*}]
+set_input_delay  {*}$outside -max 667 [get_ports {rst_n}]
+set_input_delay  {*}$outside -min 0   [get_ports {rst_n}]
+
+# Stall and error reports
+set_output_delay {*}$outside -max 925 [get_ports {nfull*}]
+set_output_delay {*}$outside -min 0   [get_ports {nfull*}]
+set_output_delay {*}$outside -max 932 [get_ports {err_* inj_*}]
+set_output_delay {*}$outside -min 0   [get_ports {err_* inj_*}]
+
+# Permute
+set_output_delay {*}$outside -max 616 [get_ports {perm_out_*}]
+set_output_delay {*}$outside -min 0   [get_ports {perm_out_*}]
+set_input_delay  {*}$outside -max 865 [get_ports {perm_wr_*}]
+set_input_delay  {*}$outside -min 0   [get_ports {perm_wr_*}]

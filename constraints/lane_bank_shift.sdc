@@ -1,0 +1,17 @@
+# ============================================================================
+# lane_bank_shift.sdc  Lane bank scan shift mode
+# ============================================================================
+
+# Clock
+create_clock -name clk -period 10000 [get_ports clk]
+
+# Scan shift
+# Shift mode holds the scan shift enable high, so every flop takes its scan
+# input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Shared constraints
+source constraints/lane_bank_common.sdc
+
+# Port drivers
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

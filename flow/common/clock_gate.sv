@@ -1,0 +1,21 @@
+// ============================================================================
+// clock_gate.sv  Clock gate wrapper on the ASAP7 gating cell
+// ============================================================================
+
+// Synthesis reads this file in place of the behavioural wrapper, so every
+// gate becomes the kit's integrated clock gate with its test enable.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,54 @@
+.. ============================================================================
+.. table.rst  Implementation runs and their figures
+.. ============================================================================
+
+=========================
+Tineola-VRF Run Table
+=========================
+
+1 Lane bank
+===========
+
+Each row is one run of the lane bank flow, with the record that explains it.
+Slack is at SS with derates and uncertainty, before the clock tree (ideal
+clocks, macro clock pins 60 ps early). Overflow is the summed excess of the
+crowded gcell edges in the placed congestion estimate. Cell area counts the
+standard cells with taps, and utilization adds the macros, over the core.
+
+.. table:: Lane bank runs
+
+   ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
+   Run  Record                     Stage         WNS ps   TNS ps   Hold ps    Overflow  DRC    Cell um2   Utilization
+   ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
+   001  001-first-synthesis        synthesis     0        n/a      n/a        n/a       n/a    2635.5     n/a
+   002  002-first-placement        placement     0        0        -11.7      11889     n/a    3178.2     49.0 %
+   003  003-macro-ties             placement     0        0        -11.8      7852      n/a    3172.8     48.9 %
+   004  004-wider-channels         placement     0        0        -11.6      5138      n/a    3170.3     48.9 %
+   005  005-macro-grid             placement     0        0        -11.3      2910      n/a    3170.4     48.9 %
+   006  006-supply-straps          placement     0        0        -11.4      3488      n/a    3191.2     49.1 %
+   007  007-check-faults           checks        n/a      n/a      n/a        n/a       n/a    n/a        n/a
+   010  010-equivalence-early      placement     n/a      n/a      n/a        n/a       n/a    n/a        n/a
+   011  011-tie-cells-kept         placement     0        0        -11.0      729       n/a    3142.9     48.6 %
+   ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
+
+The hold figures are from ideal clocks, before the clock tree and any hold
+repair. No run has been routed, so no DRC count exists yet.
+
+2 Top level
+===========
+
+Each row is one run of the top's flow, with the record that explains it.
+Slack is at SS with derates and uncertainty, before the clock tree (ideal
+clocks), with the lane banks timed by their views. WNS and TNS hold the one
+failing path, from ``presetn`` to ``apb_pready``. Cell area counts the
+top's standard cells with taps, and utilization adds the four lane banks,
+over the die. Run 008 used placeholder lane bank views.
+
+.. table:: Top level runs
+
+   ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
+   Run  Record                     Stage         WNS ps   TNS ps   Hold ps    Overflow  DRC    Cell um2   Utilization
+   ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
+   008  008-vrf-floorplan          placement     -2959.5  -2959.5  36.0       1068      n/a    2215.7     83.8 %
+   009  009-vrf-placement          placement     -2959.3  -2959.3  28.4       975       n/a    2521.6     84.1 %
+   ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
