@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 -include flow/vrf/vrf.mk
+include scripts/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -35,6 +36,7 @@ corner_libs     = $(foreach vt,LVT SLVT, \
                     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
                   $(LIB_DIR)/$(MACRO).lib
 LIBS_SS        := $(call corner_libs,SS)
+LIBS_TT        := $(call corner_libs,TT)
 LIBS_FF        := $(call corner_libs,FF)
 
 STAMP          := scripts/stamp.sh
@@ -50,16 +52,21 @@ LB_SDC_ALL     := constraints/lane_bank_func.sdc constraints/lane_bank_shift.sdc
                   constraints/lane_bank_common.sdc /opt/signoff/sdc.tcl
 LB_NETLIST     := $(LB)/synth/lane_bank.v
 
-# Environment of every layout stage
-LB_ENV          = PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES='$(LEF_FILES)' LIB_FILES='$(LIBS_SS)' \
-                  TOP=lane_bank SDC_FILE=$(LB_SDC) OUT_DIR=$(LB) SETTINGS=flow/lane_bank/settings.tcl \
-                  CLOCK_PLAN=flow/lane_bank/clock_plan.tcl
+# Environment of every layout stage: before the tree with the planned macro
+# clock, for the tree with the tool's own options, and behind the tree with
+# the SS and FF corners and the clocks propagated
+LB_ENV_BASE     = PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES='$(LEF_FILES)' LIB_FILES='$(LIBS_SS)' \
+                  TOP=lane_bank SDC_FILE=$(LB_SDC) OUT_DIR=$(LB) SETTINGS=flow/lane_bank/settings.tcl
+LB_ENV          = $(LB_ENV_BASE) CLOCK_PLAN=flow/lane_bank/clock_plan.tcl
+LB_ENV_TREE     = $(LB_ENV_BASE) PNR_HOOKS=$(PNR_HOOKS)
+LB_ENV_BUILT    = $(LB_ENV_TREE) CLOCK_TREE_BUILT=1 FAST_LIB_FILES='$(LIBS_FF)'
 LB_OPEN        := flow/common/open.tcl flow/lane_bank/settings.tcl flow/lane_bank/clock_plan.tcl
 
 .PHONY: lane_bank lane_bank-synth lane_bank-floorplan lane_bank-place lane_bank-ci \
-        lane_bank-equiv lane_bank-early lane_bank-check lane_bank-views lane_bank-picture
+        lane_bank-equiv lane_bank-early lane_bank-check lane_bank-views lane_bank-picture \
+        lane_bank-route
 
-lane_bank: lane_bank-place lane_bank-picture lane_bank-check lane_bank-views
+lane_bank: lane_bank-place lane_bank-picture lane_bank-check lane_bank-route lane_bank-views
 
 # Synthesis
 $(LB)/stamps/synth: FORCE
@@ -75,14 +82,15 @@ $(LB_NETLIST): $(LB)/stamps/synth
 
 lane_bank-synth: $(LB_NETLIST)
 
-# Layout stages: name, script, input database (or netlist), extra environment
+# Layout stages: name, script, input database (or netlist), extra environment,
+# stage environment (default LB_ENV), further inputs
 define lb_stage
 $(LB)/stamps/$(1): FORCE $(3)
-	@$(STAMP) $$@ '$(PNR)' '$(4)' -- $(2) $(3) $(LB_OPEN) $(LB_SDC_ALL)
+	@$(STAMP) $$@ '$(PNR)' '$(4)' '$$($(or $(5),LB_ENV))' -- $(2) $(3) $(LB_OPEN) $(LB_SDC_ALL) $(6)
 
 $(LB)/$(1).odb: $(LB)/stamps/$(1)
 	@echo "lane_bank: $(1)"
-	@env $(LB_ENV) $(if $(filter %.odb,$(3)),IN_DB=$(3)) NETLIST=$(LB_NETLIST) \
+	@env $$($(or $(5),LB_ENV)) $(if $(filter %.odb,$(3)),IN_DB=$(3)) NETLIST=$(LB_NETLIST) \
 	    OUT_DB=$$@ $(4) $(PNR) $(2) > $(LB)/$(1).log 2>&1 || (tail -20 $(LB)/$(1).log; exit 1)
 endef
 
@@ -97,7 +105,35 @@ $(eval $(call lb_stage,3_3_place,flow/lane_bank/detail_place.tcl,$(LB)/3_2_stitc
 
 $(LB)/3_3_place.def $(LB)/3_3_place.v: $(LB)/3_3_place.odb
 
+# Clock tree, repair and routing
+LB_MARGINS     := SETUP_MARGIN=10 HOLD_MARGIN=8
+LB_FINAL_OUT   := OUT_DEF=$(LB)/6_final.def OUT_NETLIST=$(LB)/6_final.v OUT_SPEF=$(LB)/6_final.spef \
+                  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
+$(eval $(call lb_stage,4_1_cts,flow/lane_bank/clock_tree.tcl,$(LB)/3_3_place.odb,,LB_ENV_TREE,$(PNR_HOOKS)))
+$(eval $(call lb_stage,4_2_repair,flow/lane_bank/repair.tcl,$(LB)/4_1_cts.odb,$(LB_MARGINS),LB_ENV_BUILT,$(PNR_HOOKS)))
+$(eval $(call lb_stage,5_1_global_route,flow/lane_bank/global_route.tcl,$(LB)/4_2_repair.odb,$(LB_MARGINS),LB_ENV_BUILT,$(PNR_HOOKS)))
+$(eval $(call lb_stage,5_2_route,flow/lane_bank/detail_route.tcl,$(LB)/5_1_global_route.odb,,LB_ENV_BUILT,$(PNR_HOOKS)))
+$(eval $(call lb_stage,5_3_fill,flow/lane_bank/fill.tcl,$(LB)/5_2_route.odb,,LB_ENV_BUILT,))
+$(eval $(call lb_stage,6_final,flow/lane_bank/final.tcl,$(LB)/5_3_fill.odb,$(LB_FINAL_OUT),LB_ENV_BUILT,$(PLATFORM_DIR)/rcx_patterns.rules))
+
+$(LB)/6_final.def $(LB)/6_final.v $(LB)/6_final.spef: $(LB)/6_final.odb
+
+# GDS, with the cells kept as instances and the macro as a black box
+LB_GDS_CELLS   := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(LB)/stamps/gds: FORCE $(LB)/6_final.def
+	@$(STAMP) $@ '$(STREAM)' -- flow/common/stream.py $(LB)/6_final.def $(LEF_FILES) $(LB_GDS_CELLS)
+
+$(LB)/6_final.gds: $(LB)/stamps/gds
+	@echo "lane_bank: GDS"
+	@$(STREAM) flow/common/stream.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef='$(LEF_FILES)' \
+	    -rd def_file=$(LB)/6_final.def -rd cells='$(LB_GDS_CELLS)' -rd empty='$(MACRO)' -rd top=lane_bank \
+	    -rd out=$@ > $(LB)/gds.log 2>&1 || (tail -20 $(LB)/gds.log; exit 1)
+
 lane_bank-floorplan: $(LB)/2_5_grid.odb
+lane_bank-route: $(LB)/6_final.gds $(LB)/lane_bank_routed.png $(LB)/reports/clock_tree.rpt $(LB)/reports/clock_SS.rpt \
+                 $(LB)/reports/clock_FF.rpt $(LB)/reports/final_targets.ok
 
 # Placed reports
 $(LB)/stamps/report: FORCE $(LB)/3_3_place.odb
@@ -122,14 +158,47 @@ $(LB)/lane_bank.png: $(LB)/stamps/picture
 	@env LEF_FILES='$(LEF_FILES)' IN_DEF=$(LB)/3_3_place.def OUT_PNG=$@ PICTURE_WIDTH=640 \
 	    $(PICTURE) flow/common/picture.tcl > $(LB)/picture.log 2>&1 || (tail -20 $(LB)/picture.log; exit 1)
 
+$(LB)/stamps/picture_routed: FORCE $(LB)/6_final.def
+	@$(STAMP) $@ '$(PICTURE)' -- flow/common/picture.tcl $(LB)/6_final.def
+
+$(LB)/lane_bank_routed.png: $(LB)/stamps/picture_routed
+	@echo "lane_bank: picture, routed"
+	@env LEF_FILES='$(LEF_FILES)' IN_DEF=$(LB)/6_final.def OUT_PNG=$@ PICTURE_WIDTH=640 \
+	    $(PICTURE) flow/common/picture.tcl > $(LB)/picture_routed.log 2>&1 || (tail -20 $(LB)/picture_routed.log; exit 1)
+
+# Insertion delay, skew and macro lead behind the tree (estimated wires) and
+# on the routed block at each corner (extracted wires)
+$(LB)/stamps/clock_tree: FORCE $(LB)/4_2_repair.odb
+	@$(STAMP) $@ '$(PNR)' -- flow/common/clock_report.tcl $(LB)/4_2_repair.odb $(LB_OPEN) $(LB_SDC_ALL)
+
+$(LB)/reports/clock_tree.rpt: $(LB)/stamps/clock_tree
+	@mkdir -p $(LB)/reports
+	@echo "lane_bank: clock report, tree"
+	@env $(LB_ENV_TREE) CLOCK_TREE_BUILT=1 IN_DB=$(LB)/4_2_repair.odb SCAN_ENABLE=scan_en OUT_REPORT=$@ \
+	    $(PNR) flow/common/clock_report.tcl > $(LB)/reports/clock_tree.log 2>&1 || (tail -20 $(LB)/reports/clock_tree.log; exit 1)
+	@cat $@
+
+$(LB)/stamps/clock_%: FORCE $(LB)/6_final.odb $(LB)/6_final.spef
+	@$(STAMP) $@ '$(PNR)' '$(LIBS_$*)' -- flow/common/clock_report.tcl $(LB)/6_final.odb $(LB)/6_final.spef $(LB_OPEN) $(LB_SDC_ALL)
+
+.PRECIOUS: $(LB)/stamps/clock_%
+
+$(LB)/reports/clock_%.rpt: $(LB)/stamps/clock_%
+	@mkdir -p $(LB)/reports
+	@echo "lane_bank: clock report, $*"
+	@env $(LB_ENV_TREE) LIB_FILES='$(LIBS_$*)' CLOCK_TREE_BUILT=1 IN_DB=$(LB)/6_final.odb IN_SPEF=$(LB)/6_final.spef \
+	    SCAN_ENABLE=scan_en OUT_REPORT=$@ \
+	    $(PNR) flow/common/clock_report.tcl > $(LB)/reports/clock_$*.log 2>&1 || (tail -20 $(LB)/reports/clock_$*.log; exit 1)
+	@cat $@
+
 lane_bank-picture: $(LB)/lane_bank.png
 
 # ----------------------------------------------------------------------------
 # Views for the top level
 # ----------------------------------------------------------------------------
-# The abstract comes from the floorplan, whose outline, pins and grid it
-# holds, so the top can start before the block is placed. Each corner's
-# timing view is written in a session of its own.
+# The abstract and the timing views come from the routed block, whose M6
+# supply straps are its power pins. Each corner's timing view is written in
+# a session of its own, with the extracted wires and the clock propagated.
 LB_VIEWS       := $(LB)/views
 
 $(LB)/stamps/views_sdc: FORCE
@@ -139,28 +208,29 @@ $(LB_VIEWS)/lane_bank_views.sdc: $(LB)/stamps/views_sdc
 	@mkdir -p $(LB_VIEWS)
 	@sed '/^set_driving_cell/d' $(LB_SDC) > $@
 
-$(LB)/stamps/abstract: FORCE $(LB)/2_5_grid.odb
-	@$(STAMP) $@ '$(PNR)' -- flow/lane_bank/abstract.tcl $(LB)/2_5_grid.odb $(LB_OPEN)
+$(LB)/stamps/abstract: FORCE $(LB)/6_final.odb
+	@$(STAMP) $@ '$(PNR)' -- flow/lane_bank/abstract.tcl $(LB)/6_final.odb $(LB_OPEN)
 
 $(LB_VIEWS)/lane_bank.lef: $(LB)/stamps/abstract
 	@mkdir -p $(LB_VIEWS)
 	@echo "lane_bank: abstract"
-	@env $(LB_ENV) IN_DB=$(LB)/2_5_grid.odb OUT_LEF=$@ \
+	@env $(LB_ENV_TREE) IN_DB=$(LB)/6_final.odb OUT_LEF=$@ \
 	    $(PNR) flow/lane_bank/abstract.tcl > $(LB_VIEWS)/abstract.log 2>&1 || (tail -20 $(LB_VIEWS)/abstract.log; exit 1)
 
-$(LB)/stamps/view_%: FORCE $(LB)/3_3_place.odb $(LB_VIEWS)/lane_bank_views.sdc
-	@$(STAMP) $@ '$(PNR)' '$(LIBS_$*)' -- flow/lane_bank/timing_view.tcl $(LB)/3_3_place.odb \
+$(LB)/stamps/view_%: FORCE $(LB)/6_final.odb $(LB)/6_final.spef $(LB_VIEWS)/lane_bank_views.sdc
+	@$(STAMP) $@ '$(PNR)' '$(LIBS_$*)' -- flow/lane_bank/timing_view.tcl $(LB)/6_final.odb $(LB)/6_final.spef \
 	    $(LB_VIEWS)/lane_bank_views.sdc constraints/lane_bank_common.sdc $(LB_OPEN)
 
 .PRECIOUS: $(LB)/stamps/view_%
 
 $(LB_VIEWS)/lane_bank_%.lib: $(LB)/stamps/view_%
 	@echo "lane_bank: timing view $*"
-	@env $(LB_ENV) LIB_FILES='$(LIBS_$*)' SDC_FILE=$(LB_VIEWS)/lane_bank_views.sdc CORNER=$* \
-	    IN_DB=$(LB)/3_3_place.odb OUT_LIB=$@ \
+	@env $(LB_ENV_TREE) LIB_FILES='$(LIBS_$*)' SDC_FILE=$(LB_VIEWS)/lane_bank_views.sdc CORNER=$* \
+	    CLOCK_TREE_BUILT=1 IN_DB=$(LB)/6_final.odb IN_SPEF=$(LB)/6_final.spef OUT_LIB=$@ \
 	    $(PNR) flow/lane_bank/timing_view.tcl > $(LB_VIEWS)/timing_$*.log 2>&1 || (tail -20 $(LB_VIEWS)/timing_$*.log; exit 1)
 
-lane_bank-views: $(LB_VIEWS)/lane_bank.lef $(LB_VIEWS)/lane_bank_SS.lib $(LB_VIEWS)/lane_bank_FF.lib
+lane_bank-views: $(LB_VIEWS)/lane_bank.lef $(LB_VIEWS)/lane_bank_SS.lib $(LB_VIEWS)/lane_bank_TT.lib \
+                 $(LB_VIEWS)/lane_bank_FF.lib
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -190,6 +260,17 @@ $(LB)/reports/targets.ok: $(LB)/stamps/targets
 	@rm -f $@
 	@python3 scripts/check_lane_bank.py --def $(LB)/3_3_place.def --lef '$(LEF_FILES)' \
 	    --settings flow/lane_bank/settings.tcl --stage placed
+	@touch $@
+
+# The same targets on the routed block, where utilization must be 53%
+$(LB)/stamps/final_targets: FORCE $(LB)/6_final.def
+	@$(STAMP) $@ -- scripts/check_lane_bank.py flow/lane_bank/settings.tcl $(LB)/6_final.def
+
+$(LB)/reports/final_targets.ok: $(LB)/stamps/final_targets
+	@echo "lane_bank: floorplan and scan targets, routed"
+	@rm -f $@
+	@python3 scripts/check_lane_bank.py --def $(LB)/6_final.def --lef '$(LEF_FILES)' \
+	    --settings flow/lane_bank/settings.tcl --stage final
 	@touch $@
 
 lane_bank-check: $(LB)/reports/checks.ok $(LB)/reports/targets.ok

@@ -1,0 +1,57 @@
+# ============================================================================
+# checks.mk  Project checks beside the sign-off command
+# ============================================================================
+
+CHECKS            := build/checks
+LB_FINAL          := build/signoff/lane_bank
+VRF_FINAL         := build/signoff/vrf
+CHECK_LB_NETLIST  ?= $(LB_FINAL)/layout/final.v
+CHECK_VRF_NETLIST ?= $(VRF_FINAL)/layout/final.v
+CHECK_LB_SPEF     ?= $(LB_FINAL)/parasitics
+CHECK_VRF_SPEF    ?= $(VRF_FINAL)/parasitics
+CHECK_LB_DEF      ?= $(LB_FINAL)/layout/final.def
+CHECK_VRF_DEF     ?= $(VRF_FINAL)/layout/final.def
+CHECK_CLOCKS      ?= propagated
+CHECK_LB_DB       ?= $(LB)/3_3_place.odb
+CHECK_VRF_DB      ?= $(VRF)/final.odb
+CHECK_LEFS         = $(LEF_FILES) $(LANE_BANK_LEF)
+CHECK_ARRIVALS     = $(foreach mode,func shift,$(foreach corner,SS FF,$(CHECKS)/flat/$(mode)/$(corner)/clock_arrivals.tsv))
+
+.PHONY: checks check-flat check-scan check-targets check-ir check-faults check-standin
+
+checks: check-flat check-scan check-targets check-ir
+
+check-flat:
+	python3 scripts/flat_timing.py --tool '$(CHECK_STA)' --threads $(CHECK_THREADS) --clocks $(CHECK_CLOCKS) \
+	    --top-netlist $(CHECK_VRF_NETLIST) --lane-bank-netlist $(CHECK_LB_NETLIST) \
+	    --top-parasitics $(CHECK_VRF_SPEF) --lane-bank-parasitics $(CHECK_LB_SPEF) \
+	    --libs SS='$(LIBS_SS)' --libs FF='$(LIBS_FF)' \
+	    --sdc func=constraints/vrf_func.sdc --sdc shift=constraints/vrf_shift.sdc --out $(CHECKS)/flat
+
+check-scan:
+	python3 scripts/scan_shift.py --sim '$(CHECK_SIM)' \
+	    --lane-bank-netlist $(CHECK_LB_NETLIST) --top-netlist $(CHECK_VRF_NETLIST) \
+	    --cells $(PLATFORM_DIR)/verilog/stdcell --macro-models rtl/macro_models --out $(CHECKS)/scan
+
+check-targets:
+	python3 scripts/check_targets.py --lane-bank-def $(CHECK_LB_DEF) --top-def $(CHECK_VRF_DEF) \
+	    --lef '$(CHECK_LEFS)' $(addprefix --clock-arrivals ,$(CHECK_ARRIVALS))
+
+check-ir:
+	python3 scripts/check_ir.py --lane-bank-report $(LB_FINAL)/report.json --top-report $(VRF_FINAL)/report.json
+
+check-faults:
+	python3 tests/checks/show_faults.py --sta '$(CHECK_STA)' --sim '$(CHECK_SIM)' --clocks $(CHECK_CLOCKS) \
+	    --lane-bank-netlist $(CHECK_LB_NETLIST) --top-netlist $(CHECK_VRF_NETLIST) \
+	    --lane-bank-parasitics $(CHECK_LB_SPEF) --top-parasitics $(CHECK_VRF_SPEF) \
+	    --lane-bank-def $(CHECK_LB_DEF) --top-def $(CHECK_VRF_DEF) --lef '$(CHECK_LEFS)' --libs '$(LIBS_SS)' \
+	    --cells $(PLATFORM_DIR)/verilog/stdcell --macro-models rtl/macro_models --out $(CHECKS)/faults
+
+# Netlists and estimated parasitics of the layouts that sign-off has not seen
+check-standin:
+	env THREADS=$(CHECK_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES='$(LEF_FILES)' LIB_FILES='$(LIBS_SS)' \
+	    IN_DB=$(CHECK_LB_DB) OUT_DIR=$(CHECKS)/standin/lane_bank CORNERS='SS FF' \
+	    $(CHECK_STA) tests/checks/placed_views.tcl > $(CHECKS)/standin_lane_bank.log 2>&1
+	env THREADS=$(CHECK_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES='$(VRF_LEFS)' LIB_FILES='$(VRF_LIBS)' \
+	    IN_DB=$(CHECK_VRF_DB) OUT_DIR=$(CHECKS)/standin/vrf CORNERS='SS FF' \
+	    $(CHECK_STA) tests/checks/placed_views.tcl > $(CHECKS)/standin_vrf.log 2>&1

@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+# ============================================================================
+# damage_def.py  Damaged DEF copies for the target checks
+# ============================================================================
+"""Copies a DEF and moves one component, turns a share of the LVT cells
+into SLVT, or moves the clock pin of one flop onto another clock's net."""
+
+import argparse
+import re
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--input", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--move", nargs=3, metavar=("COMPONENT", "DX", "DY"), help="offset in DEF units")
+    parser.add_argument("--slvt", type=float, help="share of the LVT cells turned into SLVT")
+    parser.add_argument("--reclock", nargs=2, metavar=("FLOP", "NET"), help="flop whose CLK goes onto NET")
+    args = parser.parse_args()
+
+    text = open(args.input, encoding="utf-8").read()
+
+    if args.move:
+        name, dx, dy = args.move[0], int(args.move[1]), int(args.move[2])
+        pattern = rf"(- {re.escape(name)} \S+ \+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)"
+        text, count = re.subn(pattern, lambda m: f"{m.group(1)}{int(m.group(2)) + dx} {int(m.group(3)) + dy}", text)
+        if count != 1:
+            raise SystemExit(f"damage_def.py: {name} is placed {count} times")
+
+    if args.slvt:
+        start, end = text.index("\nCOMPONENTS "), text.index("\nEND COMPONENTS")
+        lines = text[start:end].split("\n")
+        logic = [i for i, line in enumerate(lines) if re.search(r"_ASAP7_75t_L ", line) and "TAPCELL" not in line]
+        for i in logic[:int(len(logic) * args.slvt)]:
+            lines[i] = lines[i].replace("_ASAP7_75t_L ", "_ASAP7_75t_SL ", 1)
+        text = text[:start] + "\n".join(lines) + text[end:]
+
+    if args.reclock:
+        flop, net = args.reclock
+        member = f"( {flop} CLK )"
+        if member not in text:
+            raise SystemExit(f"damage_def.py: no net holds {member}")
+        text = text.replace(" " + member, "", 1)
+        nets = text.index("\nNETS ")
+        found = re.search(rf"\n    - {re.escape(net)} ", text[nets:])
+        if not found:
+            raise SystemExit(f"damage_def.py: no net {net}")
+        at = nets + found.end()
+        text = text[:at] + member + " " + text[at:]
+
+    with open(args.output, "w", encoding="utf-8") as stream:
+        stream.write(text)
+    print(f"{args.output}: written")
+
+
+if __name__ == "__main__":
+    main()

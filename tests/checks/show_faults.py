@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+# ============================================================================
+# show_faults.py  Each project check run on a damaged input
+# ============================================================================
+"""Damages copies of the layouts, runs each project check on them, and
+passes a case only when its check fails with the expected message."""
+
+import argparse
+import os
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+SCRIPTS = os.path.join(HERE, "..", "..", "scripts")
+RECLOCKED_FLOP = r"u_permute.g_input\[2\].data_q\[9\]$_DFF_P_"
+
+
+def run(command, log):
+    with open(log, "w", encoding="utf-8") as stream:
+        done = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, check=False)
+    return done.returncode, open(log, encoding="utf-8").read()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--sta", required=True, help="command that runs an OpenROAD Tcl script")
+    parser.add_argument("--sim", required=True, help="simulator command, to which a file list is appended")
+    parser.add_argument("--lane-bank-netlist", required=True)
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--lane-bank-parasitics", required=True)
+    parser.add_argument("--top-parasitics", required=True)
+    parser.add_argument("--lane-bank-def", required=True)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--libs", required=True, help="Liberty files of the slow corner")
+    parser.add_argument("--cells", required=True)
+    parser.add_argument("--macro-models", required=True)
+    parser.add_argument("--clocks", choices=("propagated", "ideal"), default="propagated")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    out = args.out
+    os.makedirs(out, exist_ok=True)
+    python = sys.executable
+
+    def damaged(name):
+        return os.path.join(out, name)
+
+    # Damaged inputs
+    steps = [
+        [python, os.path.join(HERE, "damage_spef.py"), "--input", args.lane_bank_parasitics,
+         "--output", damaged("lane_bank_slow_wires"), "--scale", "5"],
+        [python, os.path.join(HERE, "damage_spef.py"), "--input", args.top_parasitics,
+         "--output", damaged("vrf_missing_nets"), "--drop", r"^net8\d{3}$"],
+        [python, os.path.join(HERE, "damage_netlist.py"), "--input", args.lane_bank_netlist,
+         "--output", damaged("lane_bank_flop_out_of_shift.v")],
+        [python, os.path.join(HERE, "damage_def.py"), "--input", args.lane_bank_def,
+         "--output", damaged("lane_bank_slvt.def"), "--slvt", "0.4"],
+        [python, os.path.join(HERE, "damage_def.py"), "--input", args.top_def,
+         "--output", damaged("vrf_wide_channel.def"), "--move", "u_lane0", "0", "1000",
+         "--reclock", RECLOCKED_FLOP, "pclk"],
+    ]
+    for step in steps:
+        subprocess.run(step, check=True)
+
+    flat = [python, os.path.join(SCRIPTS, "flat_timing.py"), "--top-netlist", args.top_netlist,
+            "--lane-bank-netlist", args.lane_bank_netlist, "--libs", f"SS={args.libs}",
+            "--sdc", "func=constraints/vrf_func.sdc", "--clocks", args.clocks]
+    flat_good = flat + ["--tool", args.sta, "--top-parasitics", args.top_parasitics,
+                        "--lane-bank-parasitics", args.lane_bank_parasitics, "--out", damaged("flat_good")]
+    scan = [python, os.path.join(SCRIPTS, "scan_shift.py"), "--sim", args.sim, "--top-netlist", args.top_netlist,
+            "--cells", args.cells, "--macro-models", args.macro_models]
+    targets = [python, os.path.join(SCRIPTS, "check_targets.py"), "--lef", args.lef]
+    ir = [python, os.path.join(SCRIPTS, "check_ir.py"), "--lane-bank-report", os.path.join(HERE, "ir_lane_bank.json")]
+
+    # Name, command on the damaged input, command on the good input, phrases
+    cases = [
+        ("flat timing, lane bank wires five times slower",
+         flat + ["--tool", args.sta, "--top-parasitics", args.top_parasitics,
+                 "--lane-bank-parasitics", damaged("lane_bank_slow_wires"), "--out", damaged("flat_slow")],
+         flat_good, ["setup WNS"]),
+        ("flat timing, top nets missing from the SPEF",
+         flat + ["--tool", args.sta, "--top-parasitics", damaged("vrf_missing_nets"),
+                 "--lane-bank-parasitics", args.lane_bank_parasitics, "--out", damaged("flat_missing")],
+         flat_good, ["loaded drivers have no parasitics"]),
+        ("flat timing, a timer that does not start",
+         flat + ["--tool", os.path.join(out, "no_such_timer"), "--top-parasitics", args.top_parasitics,
+                 "--lane-bank-parasitics", args.lane_bank_parasitics, "--out", damaged("flat_no_timer")],
+         flat_good, ["no summary"]),
+        ("scan shift, one flop's scan enable tied low",
+         scan + ["--lane-bank-netlist", damaged("lane_bank_flop_out_of_shift.v"), "--out", damaged("scan")],
+         scan + ["--lane-bank-netlist", args.lane_bank_netlist, "--out", damaged("scan_good")],
+         ["FAULT: returns", "chains fail"]),
+        ("targets, moved lane bank, SLVT swap, foreign clock, skewed arrivals",
+         targets + ["--lane-bank-def", damaged("lane_bank_slvt.def"), "--top-def", damaged("vrf_wide_channel.def"),
+                    "--clock-arrivals", os.path.join(HERE, "skewed_arrivals.tsv")],
+         targets + ["--lane-bank-def", args.lane_bank_def, "--top-def", args.top_def,
+                    "--clock-arrivals", os.path.join(HERE, "balanced_arrivals.tsv")],
+         ["the channel between u_lane0 and u_lane2", "SLVT cells", "is clocked from clk, pclk",
+          "arrives +49.8 ps from the mean"]),
+        ("IR drop, top rail over the shared limit",
+         ir + ["--top-report", os.path.join(HERE, "ir_top_over.json")],
+         ir + ["--top-report", os.path.join(HERE, "ir_top_within.json")],
+         ["2.57%   2.50%  FAIL"]),
+        ("IR drop, top report without the ir check",
+         ir + ["--top-report", os.path.join(HERE, "ir_top_missing.json")],
+         ir + ["--top-report", os.path.join(HERE, "ir_top_within.json")],
+         ["no drop figure for VDD"]),
+    ]
+
+    # A case passes when its check fails on the damaged input with every
+    # phrase, and the good input gives none of them.
+    baselines = {}
+    passed = failed = 0
+    for number, (name, command, good, expected) in enumerate(cases, 1):
+        key = " ".join(good)
+        if key not in baselines:
+            baselines[key] = run(good, damaged(f"good_{len(baselines) + 1}.log"))
+        good_code, good_text = baselines[key]
+        code, text = run(command, damaged(f"case_{number}.log"))
+        missing = [phrase for phrase in expected if phrase not in text]
+        shared = [phrase for phrase in expected if phrase in good_text]
+        if code != 0 and not missing and not shared:
+            passed += 1
+            print(f"case {number}: {name}: fails as it must (good input: exit {good_code})")
+        else:
+            failed += 1
+            print(f"case {number}: {name}: exit {code}, phrases missing {missing}, also on the good input"
+                  f" {shared}, see {damaged(f'case_{number}.log')}")
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
