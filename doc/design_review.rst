@@ -32,8 +32,10 @@ the final layout come in the first full pass.
    * - 1
      - With four queue entries and three requests in flight, nearly-full had
        to be set at one entry. A conflict-free stream then toggled the stall
-       and reads fell to four per cycle. At two entries a queue overflowed
-       when its head lost four cycles in a row.
+       and reads fell to four per cycle. At two entries one lost cycle
+       raised the stall. The flow-control protocol model shows that the
+       four-entry queue overflows only if nearly-full is taken one edge
+       late, from the registered occupancy.
      - high
      - Six entries per queue, with nearly-full set from the next-state
        occupancy at three or more (3.2).

@@ -91,7 +91,9 @@ wait, its data is valid at the operand port in cycle 5.
 
 In cycle 2 the queue heads arbitrate (section 3.3), and the address of
 each sub-bank's winner goes straight to the macros, which read on edge 3.
-A read that waits ``k`` cycles at its queue head is read on edge ``3+k``
+A read that is granted ``k`` cycles after the cycle in which it could
+first have been granted (cycle 2), whether it waited behind older entries
+or at the head, is read on edge ``3+k``
 and delivered in cycle ``5+k``. A read returns the register as it is after
 every array write on edges up to and including its own read edge minus
 one. It returns neither a write on its own read edge nor a later one.
@@ -103,9 +105,10 @@ Each lane bank keeps a request queue for every requestor: six entries for
 requestors 0 to 5 and 7, and one entry for the shuffle (requestor 6),
 which never waits (section 3.3). The scheduler port register pushes an
 accepted request into every lane's queue on edge 2. A queue pops its head
-on the edge that follows the head's grant. A queue never holds more than
-six entries (the flow-control model in the Implementation Plan shows
-this).
+on the edge that follows the head's grant, and may push and pop on one
+edge. A queue never holds more than five entries, so the sixth is margin
+(the flow-control protocol model shows this for every conflict pattern
+and arbitration order).
 
 A lane's *nearly-full* bit for requestor ``r`` is a register loaded on
 every edge with 1 when the queue's occupancy after that edge is three or
@@ -131,7 +134,7 @@ three ports of one FMA pipe need not deliver the operands of one
 operation in the same cycle, because each operand waits at its own queue
 head. Because the group stalls together, the operands of one pipe are
 accepted together, and at any time one operand port of a pipe has
-delivered at most six more operations than another. The execution slice
+delivered at most five more operations than another. The execution slice
 pairs operands by order, with room for a lead of six operations.
 
 3.3 Arbitration
