@@ -5,6 +5,7 @@
 include tools/tools.mk
 -include flow/vrf/vrf.mk
 include scripts/checks.mk
+include scripts/project.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
