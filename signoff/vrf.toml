@@ -1,0 +1,23 @@
+# =============================================================================
+# vrf.toml  Sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/vrf.limits.toml"
+design  = "designs/vrf.json"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+# The kit's own model of the register file ORs writes into the old contents.
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/macro_models/fakeregfile_32x46.sv"]
+
+# -----------------------------------------------------------------------------
+# Function
+# -----------------------------------------------------------------------------
+# Power is taken over the sustained conflict-free window of the workload run.
+[power]
+workload = "test=workload"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"
