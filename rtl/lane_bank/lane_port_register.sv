@@ -27,7 +27,7 @@ module lane_port_register #(
   ) u_data (
     .clk     (clk),
     .scan_en (scan_en),
-    .load    (load),
+    .load    (load & rst_n),
     .d       (d),
     .q       (q)
   );
