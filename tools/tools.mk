@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Thread share
-THREADS         ?= 8
+THREADS         ?= 6
 
 # Synthesis
 SYNTH_TOOL      := gatesyn
@@ -17,9 +17,17 @@ SYNTH            = env SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 PNR_TOOL        := laypnr
 PNR              = env THREADS=$(THREADS) $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 
+# Options of the place-and-route tool's own, sourced by the stages behind the
+# clock tree
+PNR_HOOKS       := tools/pnr_hooks.tcl
+
 # Pictures and open timing
 PICTURE_TOOL    := openroad
 PICTURE          = env QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash -threads $(THREADS)
+
+# GDS merge
+STREAM_TOOL     := klayout
+STREAM           = $(STREAM_TOOL) -zz -r
 
 # Equivalence
 EQUIV_SCRIPT    := tools/eqcheck.sh
@@ -28,3 +36,13 @@ EQUIV            = env LIBS='$(LIBS_SS)' THREADS=$(THREADS) EQ_BUDGET_S=$(EQ_BUD
 
 # Lines of the synthesis log shown after each run
 SYNTH_SUMMARY   := FLOW-040|PROOF-001
+
+# Project checks: timer and simulator
+CHECK_THREADS   := 2
+CHECK_STA        = $(PNR_TOOL) -exit -no_splash -threads $(CHECK_THREADS)
+SIM_TOOL        := poppy
+CHECK_SIM        = $(SIM_TOOL) sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -f
+
+# Testbench runs
+BENCH_SCRIPT    := tools/bench.sh
+BENCH            = $(BENCH_SCRIPT)
