@@ -160,11 +160,11 @@ $(LB)/lane_bank.png: $(LB)/stamps/picture
 	    $(PICTURE) flow/common/picture.tcl > $(LB)/picture.log 2>&1 || (tail -20 $(LB)/picture.log; exit 1)
 
 $(LB)/stamps/picture_routed: FORCE $(LB)/6_final.def
-	@$(STAMP) $@ '$(PICTURE)' -- flow/common/picture.tcl $(LB)/6_final.def
+	@$(STAMP) $@ '$(PICTURE)' routed -- flow/common/picture.tcl $(LB)/6_final.def
 
 $(LB)/lane_bank_routed.png: $(LB)/stamps/picture_routed
 	@echo "lane_bank: picture, routed"
-	@env LEF_FILES='$(LEF_FILES)' IN_DEF=$(LB)/6_final.def OUT_PNG=$@ PICTURE_WIDTH=640 \
+	@env LEF_FILES='$(LEF_FILES)' IN_DEF=$(LB)/6_final.def OUT_PNG=$@ PICTURE_WIDTH=640 PICTURE_NO_SIGNALS=1 \
 	    $(PICTURE) flow/common/picture.tcl > $(LB)/picture_routed.log 2>&1 || (tail -20 $(LB)/picture_routed.log; exit 1)
 
 # Insertion delay, skew and macro lead behind the tree (estimated wires) and

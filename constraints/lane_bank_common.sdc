@@ -23,15 +23,21 @@ set_load 10 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Budgets are in ps at SS and hold in all four placements of the lane bank.
-# Pins that face a top port directly take the top's port delay plus 25 ps
-# for the top's edge buffer and wire.
+# Budgets are in ps at SS, count from the mean register clock arrival and
+# hold in all four placements of the lane bank. Every pin has a hold budget
+# of 0 ps.
 #
-#   opnd_          470 + 25 = 495 out
-#   wb_            470 + 25 = 495 in
-#   ld_            590 + 25 = 615 in
-#   st_            590 + 25 = 615 out
-#   scan_          590 + 25 = 615 in and out, as the load pins beside them
+# Pins that face a top port take the port delay, 55 ps for the top's edge
+# buffer and 4 um of wire, and 10% of the period (118 ps) held back. The
+# scan ports face top ports at 40% of the period, which gives
+# 0.5 x period + 55 in either mode.
+#
+#   group      port   buffer  held back  delay
+#   opnd_      470    55      118        643 out
+#   wb_        470    55      118        643 in
+#   ld_        590    55      118        763 in
+#   st_        590    55      118        763 out
+#   scan_      470    55      118        643 in and out (5055 in shift)
 #
 # Pins that meet a top register in the channel or the spine share the
 # period less 10% (1176 - 118 = 1058) in proportion to the delay estimated
@@ -45,27 +51,28 @@ set_load 10 [all_outputs]
 #   nfull      60 centre OR, 180 channel, 50     90 clk-q, wire to pin         251  925 out
 #   err_ inj_  300 sum, first error, set-up      90 clk-q, wire to pin         244  932 out
 #   perm_out_  80 spine wire, set-up             90 clk-q, wire to pin         560  616 out
-#
-# Every pin has a hold budget of 0 ps.
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Execution interface
-set_input_delay  {*}$outside -max 495 [get_ports {wb_fma0_* wb_fma1_*}]
+set_input_delay  {*}$outside -max 643 [get_ports {wb_fma0_* wb_fma1_*}]
 set_input_delay  {*}$outside -min 0   [get_ports {wb_fma0_* wb_fma1_*}]
-set_input_delay  {*}$outside -max 615 [get_ports {ld_*}]
+set_input_delay  {*}$outside -max 763 [get_ports {ld_*}]
 set_input_delay  {*}$outside -min 0   [get_ports {ld_*}]
-set_output_delay {*}$outside -max 495 [get_ports {opnd_*}]
+set_output_delay {*}$outside -max 643 [get_ports {opnd_*}]
 set_output_delay {*}$outside -min 0   [get_ports {opnd_*}]
-set_output_delay {*}$outside -max 615 [get_ports {st_*}]
+set_output_delay {*}$outside -max 763 [get_ports {st_*}]
 set_output_delay {*}$outside -min 0   [get_ports {st_*}]
 
 # Scan ports
-set_input_delay  {*}$outside -max 615 [get_ports {scan_in* scan_en}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_in* scan_en}]
-set_output_delay {*}$outside -max 615 [get_ports {scan_out*}]
-set_output_delay {*}$outside -min 0   [get_ports {scan_out*}]
+# scan_en is held by case analysis in both modes and takes the chain ports'
+# budget only so that no input is left without a delay.
+set scan_delay [expr {0.5 * [get_property [get_clocks clk] period] + 55}]
+set_input_delay  {*}$outside -max $scan_delay [get_ports {scan_in* scan_en}]
+set_input_delay  {*}$outside -min 0           [get_ports {scan_in* scan_en}]
+set_output_delay {*}$outside -max $scan_delay [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0           [get_ports {scan_out*}]
 
 # Scheduler broadcast, configuration and reset
 set_input_delay  {*}$outside -max 798 [get_ports {sched_*}]

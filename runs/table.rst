@@ -29,20 +29,30 @@ standard cells with taps, and utilization adds the macros, over the core.
    007  007-check-faults           checks        n/a      n/a      n/a        n/a       n/a    n/a        n/a
    010  010-equivalence-early      placement     n/a      n/a      n/a        n/a       n/a    n/a        n/a
    011  011-tie-cells-kept         placement     0        0        -11.0      729       n/a    3142.9     48.6 %
+   012  012-budgets-clock-tree     repair        0        0        8.1        n/a       n/a    n/a        53.0 %
+   013  013-macro-band-routing     routed        0        0        8.0        1         0      3683.5     53.4 %
+   014  014-first-signoff          sign-off      0        0        7.0        1         0      3683.5     53.4 %
    ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
 
-The hold figures are from ideal clocks, before the clock tree and any hold
-repair. No run has been routed, so no DRC count exists yet.
+Up to run 011 the hold figures are from ideal clocks, before the clock tree
+and any hold repair. From run 012 on the clocks are propagated through the
+tree, hold is the worst of SS and FF, run 012 is on estimated wires, and
+runs 013 and 014 are on extracted wires (run 014 as sign-off reads them).
+Overflow from run 013 on is that of the global route, over the capacity
+less the layer reserve, and DRC counts the router's markers.
 
 2 Top level
 ===========
 
 Each row is one run of the top's flow, with the record that explains it.
-Slack is at SS with derates and uncertainty, before the clock tree (ideal
-clocks), with the lane banks timed by their views. WNS and TNS hold the one
-failing path, from ``presetn`` to ``apb_pready``. Cell area counts the
-top's standard cells with taps, and utilization adds the four lane banks,
-over the die. Run 008 used placeholder lane bank views.
+Slack has derates and uncertainty, with the lane banks timed by their
+views. In runs 008 and 009 it is at SS before the clock tree (ideal
+clocks), and WNS and TNS hold the one failing path, from ``presetn`` to
+``apb_pready``. From run 015 on it is that of the routed top on the flow's
+own extraction, setup at SS and hold at FF. Overflow is that of the first
+global route. Cell area counts the top's standard cells with taps, and
+utilization adds the four lane banks, over the die. Run 008 used
+placeholder lane bank views, run 015 the views of the placed lane bank.
 
 .. table:: Top level runs
 
@@ -51,4 +61,6 @@ over the die. Run 008 used placeholder lane bank views.
    ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
    008  008-vrf-floorplan          placement     -2959.5  -2959.5  36.0       1068      n/a    2215.7     83.8 %
    009  009-vrf-placement          placement     -2959.3  -2959.3  28.4       975       n/a    2521.6     84.1 %
+   015  015-vrf-clock-route        routed        0        0        -77.0      3594      0      2357.5     84.0 %
+   016  016-vrf-routed-views       GDS           0        0        19.6       3455      0      CELLAREA   UTILPCT
    ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========

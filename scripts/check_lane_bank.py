@@ -111,15 +111,17 @@ def read_def(path):
         if words[0] != "-":
             continue
         members = []
-        for i, word in enumerate(words):
-            if word == "(" and i + 3 < len(words) and words[i + 3] == ")":
-                members.append((words[i + 1], words[i + 2]))
+        # Members come before the first '+', routing points after it
+        head = words[:words.index("+")] if "+" in words else words
+        for i, word in enumerate(head):
+            if word == "(" and i + 3 < len(head) and head[i + 3] == ")":
+                members.append((head[i + 1], head[i + 2]))
         routed = set(re.findall(r"\b(M\d+)\b", " ".join(words)))
         nets[words[1]] = (members, routed)
 
     special_layers = set(re.findall(r"\b(M\d+)\b", "\n".join(" ".join(w) for w in statements(text, "SPECIALNETS"))))
-    soft_blockages = re.findall(r"PLACEMENT \+ SOFT RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
-    return units, die, rows, components, pins, nets, special_layers, soft_blockages
+    mouth_blockages = re.findall(r"PLACEMENT (?:\+ SOFT )?RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
+    return units, die, rows, components, pins, nets, special_layers, mouth_blockages
 
 
 def unescape(name):
@@ -196,7 +198,7 @@ def check_macros(faults, boxes, die_height):
     return channels
 
 
-def check_keepouts(faults, units, components, sizes, boxes, soft_blockages, channels):
+def check_keepouts(faults, units, components, sizes, boxes, mouth_blockages, channels):
     intruders = 0
     for name, (master, x, y, _) in components.items():
         if master.startswith("fakeregfile") or x is None:
@@ -212,8 +214,8 @@ def check_keepouts(faults, units, components, sizes, boxes, soft_blockages, chan
     print(f"keep-out intruders  {intruders}")
     if intruders > 5:
         faults.add(f"{intruders} cells in all lie in macro keep-outs")
-    if len(soft_blockages) != 6:
-        faults.add(f"expected a soft blockage at each of the 6 channel mouths, found {len(soft_blockages)}")
+    if len(mouth_blockages) != 6:
+        faults.add(f"expected a placement blockage at each of the 6 channel mouths, found {len(mouth_blockages)}")
 
 
 def check_pins(faults, units, die, pins):
@@ -385,7 +387,7 @@ def main():
     args = parser.parse_args()
 
     sizes, directions = read_lef(args.lef.split())
-    units, die, rows, components, pins, nets, special_layers, soft_blockages = read_def(args.def_file)
+    units, die, rows, components, pins, nets, special_layers, mouth_blockages = read_def(args.def_file)
     missing = {master for master, _, _, _ in components.values()} - set(sizes)
     if missing or not rows or not components:
         sys.exit(f"check_lane_bank.py: cannot judge {args.def_file}: no rows, no cells or no LEF for {sorted(missing)[:5]}")
@@ -394,7 +396,7 @@ def main():
     check_utilization(faults, units, rows, components, sizes, args.stage)
     boxes = macro_boxes(units, components, sizes)
     channels = check_macros(faults, boxes, die[3] / units)
-    check_keepouts(faults, units, components, sizes, boxes, soft_blockages, channels)
+    check_keepouts(faults, units, components, sizes, boxes, mouth_blockages, channels)
     check_pins(faults, units, die, pins)
     check_chains(faults, components, pins, nets, directions)
     check_layers(faults, pins, nets, special_layers, args.settings)

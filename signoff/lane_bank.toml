@@ -2,16 +2,8 @@
 # lane_bank.toml  Sign-off configuration of the lane bank
 # =============================================================================
 
-include = "signoff/lane_bank.limits.toml"
+include = ["signoff/lane_bank.limits.toml", "signoff/lane_bank_layout.toml"]
 design  = "designs/lane_bank.json"
-
-# -----------------------------------------------------------------------------
-# Macros
-# -----------------------------------------------------------------------------
-# The kit's own model of the register file ORs writes into the old contents.
-[[macro]]
-name  = "fakeregfile_32x46"
-model = ["rtl/macro_models/fakeregfile_32x46.sv"]
 
 # -----------------------------------------------------------------------------
 # Function

@@ -39,4 +39,70 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# ----------------------------------------------------------------------------
+# Pin channels
+# ----------------------------------------------------------------------------
+# The pin channels hold no rows, so the M5 straps there feed nothing, while
+# every macro wire of the pair climbs the channel. The straps are cut back
+# to the top of the macro band over each channel, with their vias to M6.
+set block [ord::get_db_block]
+set band_top 0
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax]]
+        set band_top [expr {max($band_top, [$box yMax])}]
+    }
+}
+set channels {}
+foreach left $macros {
+    lassign $left left_x0 left_y left_x1
+    foreach right $macros {
+        lassign $right right_x0 right_y right_x1
+        set gap [expr {$right_x0 - $left_x1}]
+        if {$right_y == $left_y && $gap > 5 * [$block getDefUnits] && $gap < 10 * [$block getDefUnits]} {
+            lappend channels [list $left_x1 $right_x0]
+        }
+    }
+}
+set channels [lsort -unique $channels]
+
+set cut 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set inside 0
+            foreach channel $channels {
+                if {$x > [lindex $channel 0] && $x < [lindex $channel 1]} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                continue
+            }
+            if {[$box isVia]} {
+                if {$y < $band_top} {
+                    odb::dbSBox_destroy $box
+                }
+                continue
+            }
+            if {[[$box getTechLayer] getName] ne "M5" || [$box yMin] >= $band_top} {
+                continue
+            }
+            set layer [$box getTechLayer]
+            set x0 [$box xMin]
+            set x1 [$box xMax]
+            set y1 [$box yMax]
+            set shape [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $layer $x0 $band_top $x1 $y1 $shape
+            incr cut
+        }
+    }
+}
+puts "grid.tcl: [llength $channels] pin channels, $cut M5 straps cut back to the macro band"
+
 write_db $::env(OUT_DB)

@@ -50,12 +50,26 @@ set site_w        0.054
 set row_h         0.270
 set macro_sites   [expr {int(ceil($macro_w / $site_w))}]
 set macro_rows    [expr {int(ceil($macro_h / $row_h))}]
-set channel_sites 150
+set channel_sites 190
 set gap_sites     20
 set pairs_per_row 2
 set pair_sites    [expr {2 * $macro_sites + $channel_sites}]
 set cluster_sites [expr {$pairs_per_row * $pair_sites}]
 set channel       [expr {$channel_sites * $site_w}]
+
+# The macro pins are M4 shapes on a 0.048 um pitch of their own, so each
+# row of macros is raised to the next origin that puts them on the M4
+# tracks, or the router finds no access to them.
+set tracks      [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0]
+set track_y0    [expr {[lindex $tracks 0] / double($dbu)}]
+set track_pitch [expr {[lindex $tracks 2] / double($dbu)}]
+set pin_box     [lindex [[lindex [[$master findMTerm {raddr_in[0]}] getMPins] 0] getGeometry] 0]
+set pin_y       [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set pin_shift   [expr {fmod(fmod($track_y0 - $pin_y, $track_pitch) + $track_pitch, $track_pitch)}]
+proc on_track {y} {
+    set steps [expr {ceil(($y - $::pin_shift) / $::track_pitch - 1e-6)}]
+    expr {round(($::pin_shift + $steps * $::track_pitch) * 1000) / 1000.0}
+}
 
 set channels {}
 dict for {slice members} $macros {
@@ -72,7 +86,7 @@ dict for {slice members} $macros {
             set x [expr {$pair_x + $macro_sites + $channel_sites}]
             set orientation R0
         }
-        set location [list [expr {$core_x + $x * $site_w}] [expr {$core_y + $row * $macro_rows * $row_h}]]
+        set location [list [expr {$core_x + $x * $site_w}] [on_track [expr {$core_y + $row * $macro_rows * $row_h}]]]
         place_macro -macro_name $name -orientation $orientation -location $location -exact
         [$block findInst $name] setPlacementStatus FIRM
         if {$bank % 2 == 0 && $row == 0} {
@@ -146,18 +160,62 @@ puts "macros.tcl: $ties tie cells beside the macros"
 # ----------------------------------------------------------------------------
 # The halo across is wider than half a channel, so no row is left in the pin
 # channels or between clusters; they carry wires only. Above the macro band
-# a soft blockage keeps the mouth of each channel free for its wires.
+# a blockage keeps the mouth of each channel free for its wires, with 2 um
+# on either side where the wires turn along the top of the band. It is a
+# hard one, since timing repair and legalization filled a soft one with
+# buffers and tie cells.
+set band_top [expr {$core_y + 2 * $macro_rows * $row_h}]
+set mouth    3.0
+set shoulder 2.0
+foreach x $channels {
+    create_blockage -region [list [expr {$x - $shoulder}] $band_top \
+        [expr {$x + $channel + $shoulder}] [expr {$band_top + $mouth}]]
+}
+
+# Rows under the blockages are cut, so that no tap lands in them
+set pieces 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set cuts {}
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$box yMin] >= [$area yMin] && [$box yMin] < [$area yMax]
+            && [$box xMin] < [$area xMax] && [$box xMax] > [$area xMin]} {
+            lappend cuts [list [$area xMin] [$area xMax]]
+        }
+    }
+    if {![llength $cuts]} {
+        continue
+    }
+    set site    [$row getSite]
+    set width   [$site getWidth]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set spans   {}
+    set start   [$box xMin]
+    foreach cut [lsort -integer -index 0 $cuts] {
+        lappend spans $start [lindex $cut 0]
+        set start [lindex $cut 1]
+    }
+    lappend spans $start [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    foreach {x0 x1} $spans {
+        set first [expr {int(ceil(($x0 - [$box xMin]) / double($width)))}]
+        set count [expr {int(floor(($x1 - [$box xMin]) / double($width))) - $first}]
+        if {$count > 0} {
+            odb::dbRow_create $block ${name}_$pieces $site [expr {[$box xMin] + $first * $width}] $y \
+                $orient HORIZONTAL $count $width
+            incr pieces
+        }
+    }
+}
+
 set halo_x [expr {$channel / 2 + 0.27}]
 set halo_y 1.08
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master  TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo_x -halo_width_y $halo_y
-
-set band_top [expr {$core_y + 2 * $macro_rows * $row_h}]
-set mouth    3.0
-foreach x $channels {
-    create_blockage -soft -region [list $x $band_top [expr {$x + $channel}] [expr {$band_top + $mouth}]]
-}
 
 write_db $::env(OUT_DB)

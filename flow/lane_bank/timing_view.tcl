@@ -8,5 +8,9 @@
 source flow/common/open.tcl
 source flow/lane_bank/settings.tcl
 
-estimate_parasitics -placement
+if {[info exists ::env(IN_SPEF)]} {
+    read_spef $::env(IN_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -library_name lane_bank_$::env(CORNER) -cell_name lane_bank $::env(OUT_LIB)
