@@ -2,16 +2,8 @@
 # vrf.toml  Sign-off configuration of the top level
 # =============================================================================
 
-include = "signoff/vrf.limits.toml"
+include = ["signoff/vrf.limits.toml", "signoff/vrf_layout.toml"]
 design  = "designs/vrf.json"
-
-# -----------------------------------------------------------------------------
-# Macros
-# -----------------------------------------------------------------------------
-# The kit's own model of the register file ORs writes into the old contents.
-[[macro]]
-name  = "fakeregfile_32x46"
-model = ["rtl/macro_models/fakeregfile_32x46.sv"]
 
 # -----------------------------------------------------------------------------
 # Function

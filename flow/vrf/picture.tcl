@@ -1,5 +1,5 @@
 # =============================================================================
-# picture.tcl  Picture of the placed top from its DEF
+# picture.tcl  Picture of the top from its DEF
 # =============================================================================
 
 foreach lef $::env(LEF_FILES) {
@@ -7,10 +7,15 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(IN_DEF)
 
-# Cells and lane banks, without metal, and without the region boxes, whose
-# fill hides the cells. Narrower pictures leave the cells out altogether.
-set hidden {}
+# Cells and lane banks, with the signal metal that SHOW_LAYERS names, and
+# without the supply nets and the region boxes, whose fill hides the cells.
+set shown [expr {[info exists ::env(SHOW_LAYERS)] ? $::env(SHOW_LAYERS) : {}}]
+set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-    lappend hidden -display_option [list Layers/$layer false]
+    lappend options -display_option [list Layers/$layer [expr {$layer in $shown}]]
 }
-save_image -width 1400 {*}$hidden -display_option {Misc/Regions false} $::env(OUT_PNG)
+save_image -width 800 {*}$options \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Misc/Regions false} \
+    $::env(OUT_PNG)

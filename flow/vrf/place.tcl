@@ -29,6 +29,24 @@ source flow/vrf/scan_stitch.tcl
 # bus crosses the spine.
 buffer_ports -inputs -outputs
 
+# buffer_ports leaves out inputs that reach a register's asynchronous
+# clear, such as presetn, so each input but the clocks that still meets a
+# gate directly gets its buffer here. The nets between ports and their
+# buffers are then held, or timing repair hangs loads on the port again.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk pclk} || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[$bterm getIoType] eq "INPUT" && [llength $loads] && !([llength $loads] == 1
+            && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+            -buffer_name input_[$bterm getName] -net_name [$bterm getName]_buffered
+    }
+    $net setDoNotTouch 1
+}
+
 set lane {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

@@ -34,25 +34,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # from the next. The M8 straps run along the channel between the M6 strap
 # pairs below them, which leaves room for the via stacks from M9 to M6.
 # Straps of 1 um and wider need 1 um beside them.
-set feed_pitch  30.0
-set m9_count    [expr {int(ceil($width / $feed_pitch))}]
-set m9_pitch    [expr {$width / $m9_count}]
-set m9_width    2.000
-set m8_width    1.600
-set band_width  2.000
-set wide_space  1.000
-set m6_offset   0.513
-set m6_width    0.288
-set m6_spacing  0.096
-set m6_pitch    5.400
+set feed_pitch    30.0
+set m9_count      [expr {int(ceil($width / $feed_pitch))}]
+set m9_pitch      [expr {$width / $m9_count}]
+set m9_width      2.000
+set west_m9_width 1.600
+set west_m9_offset 3.000
+set m8_width      1.600
+set band_width    2.000
+set wide_space    1.000
+set m6_offset     0.513
+set m6_width      0.288
+set m6_spacing    0.096
+set m6_pitch      5.400
 
 # -----------------------------------------------------------------------------
 # Top grid
 # -----------------------------------------------------------------------------
 # Rails along the rows, M5 up and M6 across as in the lane banks, then the
 # mesh. M7 carries signals, so the mesh reaches M6 only through via stacks.
-# The cut pitch keeps the stacked vias at the spacing that V6 and V8 need.
-# Offsets place the strap's centre line.
+# Their V6 cuts are as wide as the M6 strap, so they stand 0.34 um apart to
+# keep 45 nm between them, and two columns keep the M7 pad under the 0.64 um
+# that M7 allows across. Offsets place the strap's centre line.
 set pair_width [expr {2 * $m6_width + $m6_spacing}]
 set m8_offset  [expr {$m6_offset - $m6_width / 2 + $pair_width + ($m6_pitch - $pair_width) / 2}]
 
@@ -64,76 +67,89 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch
 add_pdn_stripe -grid core -layer M8 -width $band_width -spacing [expr {$m6_pitch - $band_width}] \
     -pitch [expr {2 * $m6_pitch}] -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
+# The west strip lies under the first VDD strap alone, so it gets a VSS
+# strap of its own, which also takes feed points.
+add_pdn_stripe -grid core -layer M9 -width $west_m9_width -pitch $width -offset $west_m9_offset \
+    -number_of_straps 1 -nets VSS
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.340 0.114} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # -----------------------------------------------------------------------------
 # Lane banks
 # -----------------------------------------------------------------------------
-# Their M6 straps are supply pins, and each M9 strap that crosses one drops a
-# via stack onto it. Over a lane bank the grid draws its own M8 straps in the
-# gaps between its M6 pairs: in every gap of the macro band, the half next to
-# the channel (lower in the north pair, upper in the south pair), and in
-# every other gap of the far half.
+# M6 straps are the lane bank's supply pins, in pairs of VSS below VDD
+# every 5.4 um. M7 straps cross them every 10.8 um and join every strap of
+# their own net: VDD at the x of the lane bank's own drop sources as drawn,
+# VSS 0.576 um east. The abstract lacks the lane bank's M5 that joins the
+# straps inside, so each strap is fed, or the top's drop analysis finds it
+# cut off. An M8 strap of each net beside each pair keeps the M7 runs under
+# a micron.
+set landing_pitch 10.8
+set landing_start 0.732
+set m7_width      0.160
+set m7_apart      0.576
+set m8_lane_width 0.800
+set m8_apart      1.200
 
-# Supply strap edges of a placed lane bank, from its bottom edge
-proc lane_straps {inst} {
-    set master [$inst getMaster]
-    set height [$master getHeight]
-    set flipped [expr {[$inst getOrient] in {MX R180}}]
-    set edges {}
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {POWER GROUND}} {
-            continue
-        }
-        foreach mpin [$mterm getMPins] {
+# M6 strap pairs as drawn, the centre of each pair from the south edge
+proc strap_pairs {master} {
+    foreach net {VDD VSS} {
+        set centres($net) {}
+        foreach mpin [[$master findMTerm $net] getMPins] {
             foreach box [$mpin getGeometry] {
-                if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M6"} {
-                    continue
-                }
-                if {$flipped} {
-                    lappend edges [list [expr {$height - [$box yMax]}] [expr {$height - [$box yMin]}]]
-                } else {
-                    lappend edges [list [$box yMin] [$box yMax]]
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
+                    lappend centres($net) [expr {([$box yMin] + [$box yMax]) / 2}]
                 }
             }
         }
+        set centres($net) [lsort -integer $centres($net)]
     }
-    if {![llength $edges]} {
-        error "power.tcl: [$master getName] has no M6 supply pins"
+    if {![llength $centres(VDD)] || [llength $centres(VDD)] != [llength $centres(VSS)]} {
+        error "power.tcl: [$master getName] has no M6 supply pairs"
     }
-    return [lsort -integer -index 0 $edges]
+    return [lmap vdd $centres(VDD) vss $centres(VSS) {expr {($vdd + $vss) / 2}}]
 }
 
-foreach {grid orients} {lanes_north {R0 MY} lanes_south {MX R180}} {
-    define_pdn_grid -name $grid -voltage_domains CORE -macro -cells lane_bank -orient $orients \
-        -halo {1.08 1.08 1.08 1.08}
-    add_pdn_connect -grid $grid -layers {M6 M9} -cut_pitch 0.114
-    add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
+set lane_master [[$block findInst u_lane0] getMaster]
+set pairs       [strap_pairs $lane_master]
+set lane_w      [to_um [$lane_master getWidth]]
+set lane_h      [$lane_master getHeight]
 
-    set inst [expr {$grid eq "lanes_north" ? [$block findInst u_lane0] : [$block findInst u_lane2]}]
-    set straps [lane_straps $inst]
-    set half   [expr {[[$inst getMaster] getHeight] / 2}]
-    set net    VDD
-    set plain  0
-    foreach below [lrange $straps 0 end-1] above [lrange $straps 1 end] {
-        set gap [expr {[lindex $above 0] - [lindex $below 1]}]
-        set mid [expr {([lindex $above 0] + [lindex $below 1]) / 2}]
-        set in_band [expr {$grid eq "lanes_north" ? $mid < $half : $mid > $half}]
-        set strap [expr {$in_band ? $band_width : $m8_width}]
-        if {$gap < [expr {($strap + 2 * $wide_space) * $dbu}]} {
-            continue
-        }
-        if {!$in_band && [incr plain] % 2 == 0} {
-            continue
-        }
-        add_pdn_stripe -grid $grid -layer M8 -width $strap -pitch $lane_height \
-            -offset [to_um $mid] -number_of_straps 1 -nets $net
-        set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+# Lattice columns as drawn, and the first of them seen from the placed
+# instance's west edge
+set columns [expr {int(($lane_w - $landing_start) / $landing_pitch) + 1}]
+set last    [expr {$landing_start + ($columns - 1) * $landing_pitch}]
+
+foreach orient {R0 MY MX R180} {
+    set grid     lanes_$orient
+    set mirrored [expr {$orient in {MY R180}}]
+    set flipped  [expr {$orient in {MX R180}}]
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -cells lane_bank -orient $orient \
+        -halo {1.08 1.08 1.08 1.08}
+    foreach net {VDD VSS} shift [list 0.0 $m7_apart] {
+        set offset [expr {$mirrored ? $lane_w - $last - $shift : $landing_start + $shift}]
+        add_pdn_stripe -grid $grid -layer M7 -width $m7_width -pitch $landing_pitch \
+            -offset $offset -nets $net
     }
+    foreach pair $pairs {
+        foreach net {VSS VDD} side {-1 1} {
+            set y [expr {$pair + $side * $m8_apart * $dbu}]
+            set offset [expr {$flipped ? $lane_h - $y : $y}]
+            # pdngen refuses a strap within its width of the edge, which
+            # leaves out the VSS strap below the first pair.
+            if {$y < $m8_lane_width * $dbu || $y > $lane_h - $m8_lane_width * $dbu} {
+                continue
+            }
+            add_pdn_stripe -grid $grid -layer M8 -width $m8_lane_width -pitch [to_um $lane_h] \
+                -offset [to_um $offset] -number_of_straps 1 -nets $net
+        }
+    }
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.080
+    add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch 0.080
+    add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
 }
 
 pdngen
@@ -149,35 +165,12 @@ check_power_grid -net VSS
 # -----------------------------------------------------------------------------
 # Feed points
 # -----------------------------------------------------------------------------
-# One point on every full-height M9 strap of a rail at each of the rows
-# below, in the form that the sign-off configuration takes as power.sources.
-# Short M9 pieces that pdngen adds for cut-off rails get none.
-set rows   [expr {int(ceil($height / $feed_pitch))}]
-set row_at {}
-for {set row 1} {$row <= $rows} {incr row} {
-    lappend row_at [expr {$height * ($row - 0.5) / $rows}]
-}
-
+# Written in the form that the sign-off configuration takes as power.sources.
+source flow/vrf/feed_points.tcl
 set sources [open $::env(REPORTS_DIR)/power_sources.toml w]
 puts $sources "\[power\]"
 foreach net {VDD VSS} {
-    set points {}
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9" || [$box dy] < [$die dy] / 2} {
-                continue
-            }
-            set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
-            foreach y $row_at {
-                if {$y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
-                    lappend points [format {["M9", %.3f, %.3f]} $x $y]
-                }
-            }
-        }
-    }
-    if {[llength $points] < 2} {
-        error "power.tcl: $net has no M9 straps to feed"
-    }
+    set points [lmap point [feed_points $net $feed_pitch] {format {["M9", %.3f, %.3f]} {*}$point}]
     puts $sources "sources.$net = \[\n    [join $points ",\n    "],\n\]"
 }
 close $sources

@@ -188,4 +188,15 @@ if {$fill_south_top >= $centre_lo || $fill_north_bottom <= $centre_hi} {
 # spine. A soft blockage keeps cells out of the crossing to leave them room.
 create_blockage -soft -region [list [to_um $spine_from] [to_um $channel_lo] [to_um $spine_to] [to_um $channel_hi]]
 
+# Mouths of the channel
+# The lane bank pins nearest the centre sit within a micron of each inner
+# corner, and every wire of the east pair passes the channel's east mouth.
+# No cell is placed in the last 6 um of the channel at either side of the
+# spine, which leaves the lower layers there to those wires.
+set mouth 6.0
+foreach {x0 x1} [list [expr {[to_um $spine_from] - $mouth}] [to_um $spine_from] \
+                      [to_um $spine_to] [expr {[to_um $spine_to] + $mouth}]] {
+    create_blockage -region [list $x0 [to_um $channel_lo] $x1 [to_um $channel_hi]]
+}
+
 write_db $::env(OUT_DB)

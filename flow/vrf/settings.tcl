@@ -1,0 +1,35 @@
+# =============================================================================
+# settings.tcl  Top layers, cells and wire values
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+# M8 and M9 carry only the power mesh.
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# -----------------------------------------------------------------------------
+# Cells
+# -----------------------------------------------------------------------------
+# The tiny cells crowd the pins, plain flops would break the chains, and the
+# clock gates come from the RTL alone.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
+
+set trunk_cell  BUFx12f_ASAP7_75t_L
+set delay_cell  BUFx4f_ASAP7_75t_L
+set fill_cells  {FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                 DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+                 FILLERxp5_ASAP7_75t_L}
+
+# -----------------------------------------------------------------------------
+# Clock wires
+# -----------------------------------------------------------------------------
+# The platform prices clock wires at about 51 ohm/um, where the M5 that
+# carries them has 19, so the estimate takes M5.
+set_wire_rc -clock -layer M5
+
+# -----------------------------------------------------------------------------
+# Margins
+# -----------------------------------------------------------------------------
+set setup_margin 20
+set hold_margin  10
