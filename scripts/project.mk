@@ -2,7 +2,7 @@
 # project.mk  Testbench, documents, protocol models and sign-off
 # ============================================================================
 
-.PHONY: test docs-check model signoff signoff-lane_bank signoff-vrf
+.PHONY: test docs-check model signoff signoff-lane_bank signoff-vrf vrf-ci
 
 # Testbench runs on the RTL
 test:
@@ -31,3 +31,9 @@ signoff-vrf: signoff-lane_bank vrf
 
 signoff: signoff-vrf
 	$(MAKE) -k checks
+
+# Top through placement, its floorplan targets and early sign-off
+vrf-ci: $(VRF)/placed.def
+	python3 scripts/check_vrf_floorplan.py --def $(VRF)/placed.def --lane-lef $(LANE_BANK_LEF) \
+	    --settings flow/vrf/settings.tcl
+	signoff run signoff/vrf.toml --early $(VRF)/placed.def -j $(THREADS) --out build/ci/vrf_early
