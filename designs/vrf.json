@@ -89,7 +89,8 @@
   "spec": "doc/interface.rst",
   "model": "model/vrf_ref_model.sv",
   "macros": [
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "lane_bank"
   ],
   "platform": "asap7",
   "flow": {

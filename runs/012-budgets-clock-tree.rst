@@ -71,17 +71,17 @@ block of run 013), all from ``flow/common/clock_report.tcl``.
 
 .. table:: Clock tree
 
-   =============================  ==========  ==========  ==========
-   Figure                         Tree (SS)   Routed SS   Routed FF
-   =============================  ==========  ==========  ==========
-   mean register insertion (ps)   258.2       246.9       149.0
-   register skew (ps)             4.4         8.3         7.9
-   port register offset (ps)      2.2         4.2         4.1
-   macro arrival (ps)             193.9-202.2 171.8-190.5 112.5-120.5
-   macro lead (ps)                59.9        65.6        32.4
-   register clock slew (ps)       32.0        33.3        20.8
-   macro clock slew (ps)          49.8        44.7        34.9
-   =============================  ==========  ==========  ==========
+   ==============================  ================  ================  ================
+   Figure                          Tree (SS)         Routed SS         Routed FF
+   ==============================  ================  ================  ================
+   mean register insertion (ps)    258.2             246.9             149.0
+   register skew (ps)              4.4               8.3               7.9
+   port register offset (ps)       2.2               4.2               4.1
+   macro arrival (ps)              193.9 to 202.2    171.8 to 190.5    112.5 to 120.5
+   macro lead (ps)                 59.9              65.6              32.4
+   register clock slew (ps)        32.0              33.3              20.8
+   macro clock slew (ps)           49.8              44.7              34.9
+   ==============================  ================  ================  ================
 
 The clock tree step itself reported the macro arrivals at 191.6 to
 202.0 ps, 60.5 ps ahead of the registers (``tools/logs/012-clock-tree.txt``

@@ -39,17 +39,17 @@ both corners, or early at SS and not late at FF.
 
 .. table:: Clock arrivals after the tree, estimated from placement (ps)
 
-   ===============================  ========  ========
-   Item                             SS        FF
-   ===============================  ========  ========
-   lane bank insertion (view)       0         0
-   lane bank clock pins             661.9     419.9
-   top registers, mean              685.7     412.7
+   ===============================  ===========  ===========
+   Item                             SS           FF
+   ===============================  ===========  ===========
+   lane bank insertion (view)       0            0
+   lane bank clock pins             661.9        419.9
+   top registers, mean              685.7        412.7
    west strip, min / mean / max     675/688/695  387/395/402
    spine centre                     662/686/696  401/417/427
    north fill stage                 673/679/684  408/412/415
    south fill stage                 672/689/693  406/417/420
-   ===============================  ========  ========
+   ===============================  ===========  ===========
 
 The regions took 30 delay buffers (west 10, centre 9, north fill 6, south
 fill 5) and the register trees 9 more against the lane branch. The sign-off
