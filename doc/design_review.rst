@@ -42,7 +42,7 @@ the final layout come in the first full pass.
      - Flow-control model (``make model``), ``+test=workload`` at 8 reads
        per cycle, queue-overflow assertion in ``+test=conflict`` with
        eight-way conflicts.
-     - not yet run
+     - pass: model holds (peak five entries); workload 8.000 reads per cycle; conflict run passes (commit 9022651)
    * - 2
      - Under a three-way conflict a single lost-once bit let two streams of
        lower index take turns, and store data (requestor 7) went 1,000
@@ -52,7 +52,7 @@ the final layout come in the first full pass.
        ``ARB_PRIO``, then by index (3.3).
      - Wait bound in the arbitration model, longest-wait assertion in
        ``+test=conflict`` and ``+test=starve``.
-     - not yet run
+     - pass: wait bound held in the arbitration model and in the conflict and starve runs
    * - 3
      - A shuffle read that lost one cycle wrote its result one edge late. A
        read of the destination in cycle 8 returned the old value, and the
@@ -64,7 +64,7 @@ the final layout come in the first full pass.
        5.2).
      - ``+test=shuffle``, with shuffles meeting FMA reads in one sub-bank
        and the destination read in cycles 7 and 8.
-     - not yet run
+     - pass: shuffle run, destination read in cycle 8 returns the result
    * - 4
      - After a core reset alone, ``ARB_PRIO`` never reached the lanes,
        because only an APB reset started a configuration transfer, and the
@@ -76,7 +76,7 @@ the final layout come in the first full pass.
        accept from a stated cycle (5.4, 6.2).
      - ``+test=reset_core``, with a core reset alone in mid-traffic and a
        read and a write in the first accepting cycle.
-     - not yet run
+     - pass: reset_core run, read and write in the first accepting cycle
    * - 5
      - A register never written since power-up read X on the error outputs
        in four-state simulation, and in silicon gave a false parity error
@@ -86,7 +86,7 @@ the final layout come in the first full pass.
        to every row (6.2).
      - Four-state run after reset, and ``+test=reset_core``, where every
        register reads zero without error.
-     - not yet run
+     - pass: overwrite and reset_core runs read zero; four-state run passes
    * - 6
      - The kit's 32x46 macro model ORs each write into the old row, ignores
        the mask and does not compile, and its 64x64 model has one port.
@@ -96,7 +96,7 @@ the final layout come in the first full pass.
        ``vrf_sram``.
      - ``+test=overwrite``, and the testbench on the netlists with that
        model.
-     - not yet run
+     - pass: overwrite run; gate-level runs of the lane bank sign-off (run 014)
    * - 7
      - A core reset while the APB side sampled an error record cleared the
        held data, so the log showed lane 0, register 0. The restarted core
@@ -106,7 +106,7 @@ the final layout come in the first full pass.
        the APB side from the count in each record (5.5, 6.2).
      - ``+test=reset_core`` and ``+test=reset_min``, with a parity error in
        flight in each cycle of the record transfer.
-     - not yet run
+     - pass: reset_min runs sweep both transfers; a record is taken once or lost, never twice
    * - 8
      - The macros alone draw 144 mW over about 0.05 mm\ :sup:`2`. The kit's
        thin M9 gave 1.3% to 2.7% at 1.6 W/mm\ :sup:`2` with a 50 um feed,
@@ -116,7 +116,7 @@ the final layout come in the first full pass.
      - Shares of 0.7% in the lane bank and 1.8% at the top, feed points on
        M9 at most 30 um apart on each rail, wide straps over the macro band.
      - ir check at both levels with those feed points (first full pass).
-     - not yet run
+     - open: lane bank 1.96 % VDD, 2.32 % VSS against 0.7 % (run 014); top not yet judged
    * - 9
      - The outline was sized from first-synthesis cells, without scan flops,
        taps, the clock tree and repair, and from a low cell estimate. The
@@ -127,7 +127,7 @@ the final layout come in the first full pass.
        at RTL freeze from the growth of the first full pass.
      - Utilization in the floorplan check of CI, and on the final layout
        (first full pass).
-     - not yet run
+     - pass: 53.4 % on the routed lane bank (run 014)
    * - 10
      - A 10 um channel carried 330 to 395 east-west wires against about 435
        usable tracks.
@@ -136,7 +136,7 @@ the final layout come in the first full pass.
        at the centre, lane bank scan ports on the execution edges.
      - Channel width in the floorplan check of CI, global-route overflow of
        the top (first full pass).
-     - not yet run
+     - pass: channel 11.592 um; top global route left 3,877 overflow, detailed route clean (run 016)
    * - 11
      - Operands A, B and C of one FMA operation drift apart when one of
        them loses arbitration, so the execution slice can pair operands of
@@ -147,7 +147,7 @@ the final layout come in the first full pass.
        order with room for a lead of six operations (3.2).
      - ``+test=starve``, and the operand-lead assertion in
        ``+test=conflict``.
-     - not yet run
+     - pass: starve run; operand lead at most five in the conflict run
    * - 12
      - The IR-drop split leaves out the drop along the M6 straps of the lane
        bank between the via stacks of the top, because a feed over every M6
@@ -156,7 +156,7 @@ the final layout come in the first full pass.
      - The lane bank is analysed with sources only at the landing points of
        the via stacks, one pattern for all four orientations.
      - ir check of the lane bank with those sources (first full pass).
-     - not yet run
+     - open: lane bank fed at the landing points reads 1.96 % (run 014); the top's stacks do not yet follow the landing pattern
    * - 13
      - A 3-bit wait count that rises in every lost cycle saturates under
        shuffle traffic. The oldest head then no longer wins, and a requestor
@@ -165,7 +165,7 @@ the final layout come in the first full pass.
      - The count rises only in cycles whose winner is not the shuffle, so
        it never passes six (3.3).
      - Arbitration model, ``+test=starve``.
-     - not yet run
+     - pass: arbitration model (old rule starves store data); starve run
    * - 14
      - The configuration transfer repeats without pause, so an armed
        ``PAR_INJECT`` arrives again and re-arms the one-shot injection,
@@ -175,7 +175,7 @@ the final layout come in the first full pass.
        its last injection, and the APB side clears ``ARM`` only on a report
        with the same ``SEQ`` (5.4).
      - ``+test=parity`` with continuous writeback traffic.
-     - not yet run
+     - pass: parity run with continuous writeback, one injected write
    * - 15
      - A core reset loses the parity-error counts held in the core since its
        last record.
@@ -184,4 +184,4 @@ the final layout come in the first full pass.
        are lost and the counts of the core are reset, and the APB side
        applies each record once, when it raises the acknowledge (5.5, 6.3).
      - ``+test=reset_core``.
-     - not yet run
+     - pass: reset_core and reset_min runs
