@@ -131,11 +131,61 @@ renames a block's cell when its name is taken by one of other shapes.
 7 Sign-off
 ==========
 
-See the run table and the sign-off record below it. Figures marked as flow
-estimates come from the flow's own extraction and drop analysis, not from
-sign-off's.
+The whole run took a trial configuration in the build folder: the top's
+sign-off file as it stands, which holds the design, the bench and the
+workload, with ``signoff/vrf_layout.toml`` added to its includes, and the
+lane bank views and GDS of this run by ``-D``. It took 24 minutes at
+``-j 4`` and ended:
+
+::
+
+   SIGNOFF FAIL vrf_full (not signed off): 23 passed; failed: design, gatesim,
+   ir, drc, electrical, levels, record; not applicable: frozen, antenna,
+   rebuilt, faults
+
+.. table:: Sign-off figures of the top
+
+   ==============================  ====================================
+   Figure                          Value
+   ==============================  ====================================
+   setup slack, worst              +146.8 ps (func, SS)
+   hold slack, worst               +8.3 ps (func, FF)
+   clock skew, top's registers     41.1 ps
+   port skew (bar 58.8 ps)         28.3 ps
+   clock latency, SS               490 ps
+   clock slew, TT                  27.1 ps
+   router violations               0
+   cells, placed / cell area       21,061 / 2,546.2 um\ :sup:`2`
+   utilization (cells and lanes)   84.3%
+   power, workload                 705.8 mW
+   IR drop VDD / VSS               12.88% / 15.47% (limit 1.8%)
+   ==============================  ====================================
+
+``slack``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
+``crossings``, ``equiv``, ``rtl``, ``structure``, ``routing``, ``grid``,
+``lvs``, ``parasitics``, ``bench``, ``power``, ``coverage``, ``mutants``
+and ``goals`` passed. The misses:
+
+* ``ir``: 90.1 mV on VDD at ``u_lane0`` and 108 mV on VSS at ``u_lane3``.
+  Each lane bank draws 172 mW from its own run, whose macros count 6.2 mW
+  each against the 1.5 mW that the specification assumes. The flow's own
+  estimate, at 50 mW a lane bank, read 1.19% and 1.67%; scaled to this
+  power it would read about 4% and 6%, so the two analyses also differ in
+  the grid's resistance, which was not traced further.
+* ``drc``: 1,391 markers of M4.W.3, all inside the lane bank outlines,
+  where the top draws no M4.
+* ``electrical``: 38 pins over the slew limit at SS, worst
+  ``u_lane1/perm_wr_data[43]`` at 0.439 ns against 0.320.
+* ``gatesim``: the lane request queue's overflow assertion fires from
+  random and all-ones starts on the synthesized netlist.
+* ``design``: ``designs/vrf.json`` left ``lane_bank`` out of its macros; it
+  lists it since.
+* ``levels``: the lane bank's own run ends FAIL.
+* ``record``: no row in ``runs/signoff.csv`` yet.
 
 8 Not checked
 =============
 
-Flat timing across both levels was not run.
+Flat timing across both levels was not run. The sign-off ran on a trial
+copy of ``signoff/vrf.toml`` in the build folder, before that file took the
+layout file into its includes.

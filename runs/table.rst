@@ -62,5 +62,5 @@ placeholder lane bank views, run 015 the views of the placed lane bank.
    008  008-vrf-floorplan          placement     -2959.5  -2959.5  36.0       1068      n/a    2215.7     83.8 %
    009  009-vrf-placement          placement     -2959.3  -2959.3  28.4       975       n/a    2521.6     84.1 %
    015  015-vrf-clock-route        routed        0        0        -77.0      3594      0      2357.5     84.0 %
-   016  016-vrf-routed-views       GDS           0        0        19.6       3455      0      CELLAREA   UTILPCT
+   016  016-vrf-routed-views       GDS           0        0        10.0       3877      0      2546.2     84.3 %
    ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========

@@ -33,7 +33,7 @@ signoff: signoff-vrf
 	$(MAKE) -k checks
 
 # Top through placement, its floorplan targets and early sign-off
-vrf-ci: $(VRF)/placed.def
+vrf-ci: $(VRF)/placed.def $(LANE_BANK_VIEWS)/lane_bank_TT.lib
 	python3 scripts/check_vrf_floorplan.py --def $(VRF)/placed.def --lane-lef $(LANE_BANK_LEF) \
 	    --settings flow/vrf/settings.tcl
 	signoff run signoff/vrf.toml --early $(VRF)/placed.def -j $(THREADS) --out build/ci/vrf_early

@@ -91,7 +91,7 @@ $(VRF_NETLIST): $(VRF_RTL) $(VRF_SDC_ALL) $(LANE_BANK_SS) tools/synth.tcl
 
 # Layout stages: database, script, input, extra environment, other scripts
 define vrf_stage
-$(VRF)/$(1).odb: $(3) $(2) $(5) flow/common/open.tcl $(VRF_SDC_ALL) $(LANE_BANK_LEF)
+$(VRF)/$(1).odb: $(3) $(2) $(5) flow/common/open.tcl $(VRF_SDC_ALL) $(LANE_BANK_LEF) $(LANE_BANK_SS) $(LANE_BANK_FF)
 	@echo "vrf: $(1)"
 	@env $$(VRF_ENV) $(if $(filter %.odb,$(3)),IN_DB=$(3)) OUT_DB=$$@ $(4) \
 	    $$(PNR) $(2) > $(VRF)/$(1).log 2>&1 || (tail -20 $(VRF)/$(1).log; exit 1)
