@@ -63,4 +63,5 @@ placeholder lane bank views, run 015 the views of the placed lane bank.
    009  009-vrf-placement          placement     -2959.3  -2959.3  28.4       975       n/a    2521.6     84.1 %
    015  015-vrf-clock-route        routed        0        0        -77.0      3594      0      2357.5     84.0 %
    016  016-vrf-routed-views       GDS           0        0        10.0       3877      0      2546.2     84.3 %
+   017  017-project-checks         flat timing   0        0        7.0        n/a       n/a    n/a        n/a
    ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========

@@ -17,8 +17,8 @@ in `tools/README.rst`.
 ## Status
 
 The figures below come from the lane bank's whole sign-off run on commit
-43d4824 (run 014) and from the testbench and function sign-off on the same
-commit, unless a row names another run.
+43d4824 (run 014), the top's on commit 7b89c81 (run 016), and the
+testbench and function sign-off on commit 7b89c81.
 
 The RTL of both levels is complete at full size (`NUM_SUB_BANKS` = 8) and
 passes all twelve testbench runs, with mutants caught above the bars at
@@ -42,13 +42,19 @@ Open (each stands in `signoff/pending` with its figure):
   1.5 mW a macro, at which the same grid gives 0.68 % (an estimate of the
   project's own, run 014). The item stays open until the limits or the
   grid change;
-- the top level's whole sign-off run, whose verdict and misses are not yet
-  recorded (run 016 records the routed top at +108.8 ps setup at SS and
-  +10 ps hold at FF on the flow's own extraction);
-- flat timing across both levels and the summed IR drop (`make checks`),
-  which last ran on layouts from before the routed lane bank views and
-  failed on clock skew between the levels;
-- RTL freeze, and coverage in CI, which follows it.
+- the top level's whole sign-off (run 016): slack passes at SS and FF in
+  both modes (setup +146.8 ps, hold +8.3 ps), and it fails on static IR
+  drop (12.9 % VDD, 15.5 % VSS against 1.8 %, with each macro at 6.2 mW),
+  slew at 38 permute write pins of the east lane banks, 1,391 M4 width
+  markers inside the lane bank outlines, gate-level runs that stop on a
+  lane queue assertion from random starts, and the lane bank level;
+- the summed IR drop across both levels, and the clock spread at port
+  registers across levels (47.4 ps at SS against 30 ps, one top register,
+  run 017). Flat timing across both levels passes at SS and FF in both
+  modes (run 017);
+- RTL freeze with the fixed lane bank outline, and coverage in CI, which
+  follows it. Coverage has been measured (vrf: 100 % of lines, 97.8 % of
+  branches; both levels pass the 90 % bars).
 
 The design is not signed off.
 
@@ -59,19 +65,19 @@ the run that made it and the commit of that run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, setup uncertainty 35 ps | 850 MHz (1.176 ns) | lane bank setup slack +37.7 ps; top +108.8 ps (flow extraction) | 014, 016 |
-| Hold at FF, uncertainty 8 ps | met | lane bank +7.0 ps; top +10.0 ps (flow extraction) | 014, 016 |
+| Core clock at SS, 5% OCV, setup uncertainty 35 ps | 850 MHz (1.176 ns) | setup slack: lane bank +37.7 ps, top +146.8 ps, flat +146.7 ps | 014, 016, 017 |
+| Hold at FF, uncertainty 8 ps | met | lane bank +7.0 ps, top +8.3 ps, flat +7.0 ps | 014, 016, 017 |
 | Modes | func and scan shift at 100 MHz | lane bank timed in both, slack met | 014 |
-| APB clock | 100 MHz, asynchronous | constrained and bounded; top sign-off open | 016 |
+| APB clock | 100 MHz, asynchronous | timed at 10 ns; crossings bounded and passed | 016 |
 | Throughput | 8 reads, 4 writes, 1 permute a cycle | 8.000, 4.000, 1.000 | `make test`, workload |
 | Read latency, permute latency | at most 5 and 4 cycles | 5 and 4 (checked by the testbench) | `make test` |
-| Scan chains | at most 600 flops | lane bank 466 to 468, top 120 to 528 | scan shift check |
+| Scan chains | at most 600 flops | lane bank 466 to 468, top 120 to 528; all 45 shift | 017 |
 | Lane bank utilization | 53 % | 53.4 % | 014 |
-| Channels between lane banks | at most 12 um | 11.592 um | top floorplan check |
-| SLVT share | at most 35 % of cells | lane bank 3.4 %, top 0 % | target check |
-| Static IR drop | 2.5 % a rail (0.7 % lane bank, 1.8 % top) | lane bank 1.96 % VDD, 2.32 % VSS (open) | 014 |
+| Channels between lane banks | at most 12 um | 11.592 um | 017 |
+| SLVT share | at most 35 % of cells | lane bank 5.9 %, top 0 % | 017 |
+| Static IR drop | 2.5 % a rail (0.7 % lane bank, 1.8 % top) | lane bank 1.96 % VDD, 2.32 % VSS; top 12.9 % VDD, 15.5 % VSS (open, macros at 6.2 mW) | 014, 016 |
 | Lane bank size | about 27,000 cells, 24 macros | 16,853 logic cells synthesized, 25,122 placed, 24 macros | 014 |
-| Whole block | about 125,000 cells, 96 macros | 96 macros; cell total not yet taken from the top's sign-off | 016 |
+| Whole block | about 125,000 cells, 96 macros | 76,622 logic cells over both levels (sign-off figure all_levels_cells), 96 macros | 016 |
 
 ## Building
 
