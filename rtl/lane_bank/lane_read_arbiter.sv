@@ -99,9 +99,17 @@ module lane_read_arbiter #(
 
       assign wait_count[r] = count;
 
+      `ifndef SYNTHESIS
+      // Simulation only. The checks below hold from the first reset on; before
+      // it the state is arbitrary, as in a gate-level run from a random start
+      // in which rst_n comes from a register that is not yet reset.
+      bit reset_seen = 1'b0;
+      always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
       wait_bound : assert property (
-        @(posedge clk) disable iff (!rst_n) !(head_valid[r] && count > 3'd6)
+        @(posedge clk) disable iff (!rst_n || !reset_seen) !(head_valid[r] && count > 3'd6)
       );
+      `endif
     end
   end
 

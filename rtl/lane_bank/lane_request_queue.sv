@@ -105,12 +105,20 @@ module lane_request_queue #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+  `ifndef SYNTHESIS
+  // Simulation only. The checks below hold from the first reset on; before
+  // it the state is arbitrary, as in a gate-level run from a random start
+  // in which rst_n comes from a register that is not yet reset.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   queue_overflow : assert property (
-    @(posedge clk) disable iff (!rst_n) !(push && !pop && valid[DEPTH-1])
+    @(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !pop && valid[DEPTH-1])
   );
 
   queue_underflow : assert property (
-    @(posedge clk) disable iff (!rst_n) !(pop && !valid[0])
+    @(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && !valid[0])
   );
+  `endif
 
 endmodule

@@ -63,9 +63,17 @@ module vrf_cfg_send (
     cfg_inj_seq    <= inj_seq;
   end
 
+  `ifndef SYNTHESIS
+  // Simulation only. The checks below hold from the first reset on; before
+  // it the state is arbitrary, as in a gate-level run from a random start
+  // in which rst_n comes from a register that is not yet reset.
+  bit reset_seen = 1'b0;
+  always @(posedge pclk) if (!rst_n) reset_seen <= 1'b1;
+
   held_while_requested : assert property (
-    @(posedge pclk) disable iff (!rst_n)
+    @(posedge pclk) disable iff (!rst_n || !reset_seen)
     cfg_req && $past(cfg_req) |-> $stable({cfg_arb_prio, cfg_inj_arm, cfg_inj_writer, cfg_inj_mask, cfg_inj_seq})
   );
+  `endif
 
 endmodule

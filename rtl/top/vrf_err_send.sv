@@ -124,9 +124,17 @@ module vrf_err_send (
     rec_inj_seq <= acc_inj_seq;
   end
 
+  `ifndef SYNTHESIS
+  // Simulation only. The checks below hold from the first reset on; before
+  // it the state is arbitrary, as in a gate-level run from a random start
+  // in which rst_n comes from a register that is not yet reset.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   held_while_requested : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     rec_req && $past(rec_req) |-> $stable({rec_count, rec_lane, rec_reg, rec_elem, rec_wc, rec_inj, rec_inj_seq})
   );
+  `endif
 
 endmodule
