@@ -210,13 +210,20 @@ $(LB_VIEWS)/lane_bank_views.sdc: $(LB)/stamps/views_sdc
 	@sed '/^set_driving_cell/d' $(LB_SDC) > $@
 
 $(LB)/stamps/abstract: FORCE $(LB)/6_final.odb
-	@$(STAMP) $@ '$(PNR)' -- flow/lane_bank/abstract.tcl $(LB)/6_final.odb $(LB_OPEN)
+	@$(STAMP) $@ '$(PNR)' '$(LB_LANDING)' -- flow/lane_bank/abstract.tcl flow/lane_bank/split_supply_pins.py \
+	    $(LB)/6_final.odb $(LB_OPEN)
+
+# The supply straps are written as segments between the landing points of
+# the top's via stacks: M7 straps every 10.8 um, VDD 0.732 um and VSS
+# 1.308 um from the west edge as drawn (flow/vrf/power.tcl).
+LB_LANDING     := M6 10.8 VDD=0.732 VSS=1.308
 
 $(LB_VIEWS)/lane_bank.lef: $(LB)/stamps/abstract
 	@mkdir -p $(LB_VIEWS)
 	@echo "lane_bank: abstract"
-	@env $(LB_ENV_TREE) IN_DB=$(LB)/6_final.odb OUT_LEF=$@ \
+	@env $(LB_ENV_TREE) IN_DB=$(LB)/6_final.odb OUT_LEF=$(LB_VIEWS)/lane_bank_straps.lef \
 	    $(PNR) flow/lane_bank/abstract.tcl > $(LB_VIEWS)/abstract.log 2>&1 || (tail -20 $(LB_VIEWS)/abstract.log; exit 1)
+	@python3 flow/lane_bank/split_supply_pins.py $(LB_VIEWS)/lane_bank_straps.lef $@ $(LB_LANDING)
 
 $(LB)/stamps/view_%: FORCE $(LB)/6_final.odb $(LB)/6_final.spef $(LB_VIEWS)/lane_bank_views.sdc
 	@$(STAMP) $@ '$(PNR)' '$(LIBS_$*)' -- flow/lane_bank/timing_view.tcl $(LB)/6_final.odb $(LB)/6_final.spef \

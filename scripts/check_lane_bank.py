@@ -251,9 +251,9 @@ def check_pins(faults, units, die, pins):
         along = x if edge in ("north", "south") else y
         if (along - offset) % pitch:
             faults.add(f"pin {name} is off its {layer} track")
-        if edge == "east" and y > 0.5 * height:
+        if edge == "east" and y > 0.7 * height:
             faults.add(f"pin {name} is not near the south end of the east edge")
-        if edge == "south" and x < 0.7 * width:
+        if edge == "south" and x < 0.65 * width:
             faults.add(f"pin {name} is not near the east end of the south edge")
     print("pins by edge        " + ", ".join(f"{edge} {count}" for edge, count in sorted(sides.items())))
 

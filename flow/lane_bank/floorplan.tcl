@@ -33,18 +33,21 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Core size
 # ----------------------------------------------------------------------------
-# The core holds the scanned cells with 25% growth for taps, the clock tree
-# and repair, and the macros, at 53% utilization with a width near twice
-# the height.
+# The outline is fixed at RTL freeze. The first full pass grew the cells
+# from 2,906 um2 (synthesized, flops at their scan twins' area) to 3,683.5
+# um2 routed with taps, tree and repair (27%), which gave 53.4% with the
+# macros in this core (Implementation Plan, section 2.1). Before freeze the
+# core was sized from the netlist by the rule of that section; the rule's
+# figure is still reported beside the fixed one.
 set growth      0.25
 set utilization 0.53
 set aspect      2.0
 set site_width  0.054
 set row_height  0.270
+set sites       2806
+set rows        281
 
-set core_area [expr {(($cell_area + $scan_area) * (1 + $growth) + $macro_area) / $utilization}]
-set sites     [expr {int(ceil(sqrt($core_area * $aspect) / $site_width))}]
-set rows      [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
+set rule_area   [expr {(($cell_area + $scan_area) * (1 + $growth) + $macro_area) / $utilization}]
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
@@ -77,7 +80,8 @@ set report [open $::env(OUT_DIR)/floorplan.rpt w]
 puts $report [format "%-24s %10.1f um2" "standard cells"         $cell_area]
 puts $report [format "%-24s %10.1f um2" "scan flop growth"       $scan_area]
 puts $report [format "%-24s %10.1f um2" "macros"                 $macro_area]
-puts $report [format "%-24s %10.1f um2" "core"                   [expr {$core_width * $core_height}]]
+puts $report [format "%-24s %10.1f um2" "core, fixed at freeze"  [expr {$core_width * $core_height}]]
+puts $report [format "%-24s %10.1f um2" "core by the sizing rule" $rule_area]
 puts $report [format "%-24s %10.3f x %.3f um" "core size"        $core_width $core_height]
 puts $report [format "%-24s %10.3f x %.3f um" "die size"         $die_width $die_height]
 puts $report [format "%-24s %10d x %d" "sites x rows"            $sites $rows]

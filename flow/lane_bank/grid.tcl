@@ -40,6 +40,37 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # ----------------------------------------------------------------------------
+# M4 pads of the macro vias
+# ----------------------------------------------------------------------------
+# The vias onto the register files' M4 stripes fill the 96 nm stripe with
+# their M4 enclosure, and an M4 shape 96 nm tall, an even multiple of the
+# minimum width, breaks the kit's rule M4.W.3 (the macros have no layout
+# of their own, so the pad stands alone in the GDS). Their two rows of cuts
+# keep no enclosure across the stripe and take it along the strap instead,
+# which leaves a pad 82 nm tall that meets the cut enclosure rule.
+set block [ord::get_db_block]
+set pads 0
+foreach via [$block getVias] {
+    if {![$via hasParams]} {
+        continue
+    }
+    set params [$via getViaParams]
+    if {[[$params getBottomLayer] getName] ne "M4"} {
+        continue
+    }
+    set rows [$params getNumCutRows]
+    set height [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing] \
+                      + 2 * [$params getYBottomEnclosure]}]
+    if {$height % 48 == 0} {
+        $params setYBottomEnclosure 0
+        $params setXBottomEnclosure 12
+        $via setViaParams $params
+        incr pads
+    }
+}
+puts "grid.tcl: $pads macro via types given pads off the even widths"
+
+# ----------------------------------------------------------------------------
 # Pin channels
 # ----------------------------------------------------------------------------
 # The pin channels hold no rows, so the M5 straps there feed nothing, while

@@ -93,7 +93,10 @@ place_row $north north M5 $corner [expr {$width - $corner}] 0.048 0.012
 # South edge: scheduler, configuration, reports, clock and reset
 # ----------------------------------------------------------------------------
 # These pins sit at the east end, the corner that faces the die centre in
-# every placement, with the clock nearest the corner.
+# every placement, with the clock nearest the corner. They are spread over
+# 50 um: packed into 30 um they crowded the channel near the spine, which
+# held most of the top's global-route overflow (Implementation Plan,
+# section 2.3).
 set south {}
 foreach port {sched_shuf_bytesel sched_shuf_dwsel sched_shuf_dest sched_reg sched_valid
               cfg_arb_prio cfg_inj_mask cfg_inj_writer cfg_inj_seq cfg_inj_arm
@@ -101,19 +104,21 @@ foreach port {sched_shuf_bytesel sched_shuf_dwsel sched_shuf_dest sched_reg sche
               scan_en rst_n clk} {
     lappend south {*}[bits $port]
 }
-set south_length 30.0
+set south_length 50.0
 place_row $south south M5 [expr {$width - $corner - $south_length}] [expr {$width - $corner}] 0.048 0.012
 
 # ----------------------------------------------------------------------------
 # East edge: permute output and write port
 # ----------------------------------------------------------------------------
-# Near the south end, which faces the spine centre in every placement.
+# Near the south end, which faces the spine centre in every placement, over
+# 50 um for the same reason: packed into 30 um, the top's permute wires
+# detoured round the crowded inner corner and missed the slew limit.
 set east {}
 foreach port {perm_out_valid perm_out_dest perm_out_dwsel perm_out_data
               perm_wr_valid perm_wr_reg perm_wr_data} {
     lappend east {*}[bits $port]
 }
-set east_length 30.0
+set east_length 50.0
 place_row $east east M4 $corner [expr {$corner + $east_length}] 0.048 0.012
 
 # Every port has a pin

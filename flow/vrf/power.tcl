@@ -105,7 +105,9 @@ proc strap_pairs {master} {
                 }
             }
         }
-        set centres($net) [lsort -integer $centres($net)]
+        # The abstract gives each strap as segments, so a strap's centre
+        # line is counted once.
+        set centres($net) [lsort -integer -unique $centres($net)]
     }
     if {![llength $centres(VDD)] || [llength $centres(VDD)] != [llength $centres(VSS)]} {
         error "power.tcl: [$master getName] has no M6 supply pairs"
