@@ -2,7 +2,7 @@
 # project.mk  Testbench, documents, protocol models and sign-off
 # ============================================================================
 
-.PHONY: test docs-check model signoff signoff-lane_bank signoff-vrf vrf-ci
+.PHONY: test docs-check model signoff signoff-lane_bank signoff-vrf signoff-timed vrf-ci
 
 # Testbench runs on the RTL
 test:
@@ -20,17 +20,38 @@ model:
 	command -v rumur > /dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	bash model/murphi/run_models.sh
 
-# Whole sign-off of both levels, lane bank first, then the project checks
-SIGNOFF_JOBS ?= 8
+# Whole sign-off of both levels, lane bank first, then the project checks.
+# Each step runs whatever the one before said; the verdicts are printed at
+# the end, and the target fails unless every one passed. signoff-timed runs
+# it with the time of each stage (scripts/stage_times.py).
+# The figures of each run go to runs/signoff.csv (--record), which a later
+# run without the flag compares against; SIGNOFF_FLAGS= leaves them be.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?= --record
+VERDICTS      := build/verdicts
 
 signoff-lane_bank: lane_bank
-	signoff run signoff/lane_bank.toml -j $(SIGNOFF_JOBS) --out build/signoff/lane_bank
+	@mkdir -p $(VERDICTS)
+	@echo "sign-off: lane_bank"
+	signoff run signoff/lane_bank.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/lane_bank; \
+	    echo $$? > $(VERDICTS)/signoff_lane_bank
 
 signoff-vrf: signoff-lane_bank vrf
-	signoff run signoff/vrf.toml -j $(SIGNOFF_JOBS) --out build/signoff/vrf
+	@echo "sign-off: vrf"
+	signoff run signoff/vrf.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/vrf; \
+	    echo $$? > $(VERDICTS)/signoff_vrf
 
 signoff: signoff-vrf
-	$(MAKE) -k checks
+	@for check in flat scan targets ir; do \
+	    echo "checks: $$check"; \
+	    $(MAKE) --no-print-directory check-$$check; echo $$? > $(VERDICTS)/check_$$check; \
+	done
+	@python3 scripts/verdicts.py build/signoff/lane_bank/report.json build/signoff/vrf/report.json \
+	    $(VERDICTS)/check_flat $(VERDICTS)/check_scan $(VERDICTS)/check_targets $(VERDICTS)/check_ir
+
+signoff-timed:
+	@mkdir -p build
+	$(MAKE) --no-print-directory signoff 2>&1 | python3 scripts/stage_times.py build/signoff_times.log
 
 # Top through placement, its floorplan targets and early sign-off
 vrf-ci: $(VRF)/placed.def $(LANE_BANK_VIEWS)/lane_bank_TT.lib
