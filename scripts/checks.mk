@@ -17,9 +17,9 @@ CHECK_VRF_DB      ?= $(VRF)/final.odb
 CHECK_LEFS         = $(LEF_FILES) $(LANE_BANK_LEF)
 CHECK_ARRIVALS     = $(foreach mode,func shift,$(foreach corner,SS FF,$(CHECKS)/flat/$(mode)/$(corner)/clock_arrivals.tsv))
 
-.PHONY: checks check-flat check-scan check-targets check-ir check-faults check-standin
+.PHONY: checks check-flat check-scan check-targets check-ir check-landing check-faults check-standin
 
-checks: check-flat check-scan check-targets check-ir
+checks: check-flat check-scan check-targets check-ir check-landing
 
 check-flat:
 	python3 scripts/flat_timing.py --tool '$(CHECK_STA)' --threads $(CHECK_THREADS) --clocks $(CHECK_CLOCKS) \
@@ -39,6 +39,10 @@ check-targets:
 
 check-ir:
 	python3 scripts/check_ir.py --lane-bank-report $(LB_FINAL)/report.json --top-report $(VRF_FINAL)/report.json
+
+check-landing:
+	python3 scripts/landing.py check --top-def $(CHECK_VRF_DEF) --lef $(LANE_BANK_LEF) \
+	    --layout signoff/lane_bank_layout.toml
 
 check-faults:
 	python3 tests/checks/show_faults.py --sta '$(CHECK_STA)' --sim '$(CHECK_SIM)' --clocks $(CHECK_CLOCKS) \

@@ -63,6 +63,14 @@ def main():
     for step in steps:
         subprocess.run(step, check=True)
 
+    # A copy of the lane bank's layout set-up with one VDD source taken out
+    layout = open(os.path.join(HERE, "..", "..", "signoff", "lane_bank_layout.toml"), encoding="utf-8").read()
+    first = '["M6", 0.732, 1.437], '
+    if first not in layout:
+        sys.exit("show_faults.py: the first VDD source is not where it was")
+    with open(damaged("lane_bank_layout_missing_source.toml"), "w", encoding="utf-8") as stream:
+        stream.write(layout.replace(first, "", 1))
+
     flat = [python, os.path.join(SCRIPTS, "flat_timing.py"), "--top-netlist", args.top_netlist,
             "--lane-bank-netlist", args.lane_bank_netlist, "--libs", f"SS={args.libs}",
             "--sdc", "func=constraints/vrf_func.sdc", "--clocks", args.clocks]
@@ -72,6 +80,8 @@ def main():
             "--cells", args.cells, "--macro-models", args.macro_models]
     targets = [python, os.path.join(SCRIPTS, "check_targets.py"), "--lef", args.lef]
     ir = [python, os.path.join(SCRIPTS, "check_ir.py"), "--lane-bank-report", os.path.join(HERE, "ir_lane_bank.json")]
+    landing = [python, os.path.join(SCRIPTS, "landing.py"), "check", "--top-def", args.top_def,
+               "--lef", args.lef.split()[-1]]
 
     # Name, command on the damaged input, command on the good input, phrases
     cases = [
@@ -106,6 +116,10 @@ def main():
          ir + ["--top-report", os.path.join(HERE, "ir_top_missing.json")],
          ir + ["--top-report", os.path.join(HERE, "ir_top_within.json")],
          ["no drop figure for VDD"]),
+        ("landing points, one VDD source taken out of the lane bank's set-up",
+         landing + ["--layout", damaged("lane_bank_layout_missing_source.toml")],
+         landing + ["--layout", os.path.join(HERE, "..", "..", "signoff", "lane_bank_layout.toml")],
+         ["via at (0.732, 1.437) as drawn is no source"]),
     ]
 
     # A case passes when its check fails on the damaged input with every
