@@ -4,6 +4,7 @@
 
 source flow/common/open.tcl
 source $::env(SETTINGS)
+source flow/common/congestion.tcl
 
 set out $::env(OUT_DIR)
 estimate_parasitics -placement
@@ -19,7 +20,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/elec
 report_failing_paths -format tsv -max_count 200 -file $out/failing_paths.tsv
 
 # Congestion
-global_route -allow_congestion -congestion_report_file $out/congestion.rpt
+congestion_route $out/congestion.rpt -allow_congestion
 
 # Summary
 set block [ord::get_db_block]

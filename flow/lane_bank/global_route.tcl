@@ -4,11 +4,13 @@
 
 source flow/common/open.tcl
 source flow/lane_bank/settings.tcl
+source flow/common/congestion.tcl
+source flow/common/port_buffers.tcl
 
 set out $::env(OUT_DIR)
 
 # First route
-global_route -allow_congestion -congestion_report_file $out/congestion_route.rpt
+congestion_route $out/congestion_route.rpt -allow_congestion
 estimate_parasitics -global_routing
 
 # Repair on the routed wires, then legalize and route what changed
@@ -16,12 +18,13 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40 -max_utilization 60
+puts "global_route.tcl: port buffers: [restore_port_buffers]"
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/congestion_route.rpt
+congestion_route $out/congestion_route.rpt -end_incremental
 
 # A fresh route of all nets ends with less overflow than the incremental one
-global_route -allow_congestion -congestion_report_file $out/congestion_route.rpt
+congestion_route $out/congestion_route.rpt -allow_congestion
 
 # Overflow, summed over the crowded gcell edges. The report gives each
 # edge's capacity less the layer reserve. An edge over that but within its

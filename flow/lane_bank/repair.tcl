@@ -4,6 +4,7 @@
 
 source flow/common/open.tcl
 source flow/lane_bank/settings.tcl
+source flow/common/port_buffers.tcl
 
 estimate_parasitics -placement
 repair_design
@@ -13,6 +14,7 @@ repair_design
 # timing, which reads hold inside the block a few ps worse.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40 -max_utilization 60
+puts "repair.tcl: port buffers: [restore_port_buffers]"
 
 detailed_placement
 check_placement -verbose

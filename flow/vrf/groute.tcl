@@ -5,6 +5,7 @@
 source flow/vrf/open.tcl
 source flow/vrf/settings.tcl
 source flow/vrf/summary.tcl
+source flow/common/congestion.tcl
 
 set block   [ord::get_db_block]
 set dbu     [$block getDefUnits]
@@ -21,7 +22,7 @@ proc to_um {value} { expr {$value / double($::dbu)} }
 # detailed router's detours. The route is kept with its overflow, so that
 # the congestion report can be read by region.
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -verbose -congestion_report_file $reports/congestion_route.rpt
+congestion_route $reports/congestion_route.rpt -allow_congestion
 
 # -----------------------------------------------------------------------------
 # Congestion by region

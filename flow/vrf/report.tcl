@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/common/open.tcl
+source flow/common/congestion.tcl
 
 set reports $::env(REPORTS_DIR)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -33,7 +34,7 @@ check_setup -verbose > $reports/check_setup.rpt
 # -----------------------------------------------------------------------------
 # A global route of the placed cells gives the congestion and wire estimates
 # that timing then uses again.
-global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+congestion_route $reports/congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 
 with_output_to_variable setup {report_wns -digits 1}

@@ -107,7 +107,7 @@ $(eval $(call vrf_stage,placed,flow/vrf/place.tcl,$(VRF)/power.odb,OUT_DEF=$(VRF
 $(VRF)/placed.def: $(VRF)/placed.odb
 
 # Clock tree, routing and the final database, at SS and FF
-VRF_SESSION     := flow/vrf/open.tcl flow/vrf/settings.tcl flow/vrf/summary.tcl
+VRF_SESSION     := flow/vrf/open.tcl flow/vrf/settings.tcl flow/vrf/summary.tcl flow/common/congestion.tcl
 VRF_ROUTED_ENV  := CLOCK_TREE_BUILT=1
 
 $(eval $(call vrf_stage,clocked,flow/vrf/clock.tcl,$(VRF)/placed.odb,,$(VRF_SESSION)))
@@ -129,14 +129,14 @@ $(VRF)/final.gds: $(VRF)/final.def flow/vrf/gds.py $(LANE_BANK_GDS)
 	    TECH_FILE=$(VRF_PLATFORM)/KLayout/asap7.lyt IN_DEF=$< OUT_GDS=$@ \
 	    $(STREAM) flow/vrf/gds.py > $(VRF)/gds.log 2>&1 || (tail -20 $(VRF)/gds.log; exit 1)
 
-$(VRF_REPORTS)/timing_summary.rpt: $(VRF)/placed.odb flow/vrf/report.tcl
+$(VRF_REPORTS)/timing_summary.rpt: $(VRF)/placed.odb flow/vrf/report.tcl flow/common/congestion.tcl
 	@echo "vrf: reports"
 	@env $(VRF_ENV) IN_DB=$< $(PNR) flow/vrf/report.tcl > $(VRF)/report.log 2>&1 \
 	    || (tail -20 $(VRF)/report.log; exit 1)
 	@cat $@
 
 # Scan shift mode, timed on the same placement
-$(VRF_REPORTS)/shift/timing_summary.rpt: $(VRF)/placed.odb flow/vrf/report.tcl
+$(VRF_REPORTS)/shift/timing_summary.rpt: $(VRF)/placed.odb flow/vrf/report.tcl flow/common/congestion.tcl
 	@mkdir -p $(VRF_REPORTS)/shift
 	@echo "vrf: reports, shift mode"
 	@env $(VRF_ENV) IN_DB=$< SDC_FILE=constraints/vrf_shift.sdc REPORTS_DIR=$(VRF_REPORTS)/shift \
