@@ -62,7 +62,7 @@ LB_ENV          = $(LB_ENV_BASE) CLOCK_PLAN=flow/lane_bank/clock_plan.tcl
 LB_ENV_TREE     = $(LB_ENV_BASE) PNR_HOOKS=$(PNR_HOOKS)
 LB_ENV_BUILT    = $(LB_ENV_TREE) CLOCK_TREE_BUILT=1 FAST_LIB_FILES='$(LIBS_FF)'
 LB_OPEN        := flow/common/open.tcl flow/lane_bank/settings.tcl flow/lane_bank/clock_plan.tcl \
-                  flow/common/congestion.tcl flow/common/port_buffers.tcl
+                  flow/common/congestion.tcl flow/common/port_buffers.tcl flow/common/cut_resistance.tcl
 
 .PHONY: lane_bank lane_bank-synth lane_bank-floorplan lane_bank-place lane_bank-ci \
         lane_bank-equiv lane_bank-early lane_bank-check lane_bank-views lane_bank-picture \

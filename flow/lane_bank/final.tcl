@@ -4,12 +4,14 @@
 
 source flow/common/open.tcl
 source flow/lane_bank/settings.tcl
+source flow/common/cut_resistance.tcl
 
 write_db      $::env(OUT_DB)
 write_def     $::env(OUT_DEF)
 write_verilog $::env(OUT_NETLIST)
 
 # Parasitics of the routed wires, for both corners
+puts "cut resistances set: [set_cut_resistances]"
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OUT_SPEF)
 read_spef -corner SS $::env(OUT_SPEF)

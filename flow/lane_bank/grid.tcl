@@ -68,6 +68,60 @@ foreach via [$block getVias] {
         incr pads
     }
 }
+# Where a strap only partly covers a stripe, at a macro's edge, the via is
+# drawn cut by cut, without parameters. Such a via is replaced by a copy
+# whose 96 nm M4 pad is 72 nm, three minimum widths, which keeps more than
+# the 11 nm of cut enclosure.
+set copies {}
+foreach via [$block getVias] {
+    if {[$via hasParams]} {
+        continue
+    }
+    set even 0
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "M4" && [$box dy] % 48 == 0} {
+            set even 1
+        }
+    }
+    if {!$even} {
+        continue
+    }
+    set copy [odb::dbVia_create $block [$via getName]_m4pad]
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        if {[$layer getName] eq "M4" && [$box dy] % 48 == 0} {
+            set y [expr {($y0 + $y1) / 2}]
+            set y0 [expr {$y - 36}]
+            set y1 [expr {$y + 36}]
+        }
+        odb::dbBox_create $copy $layer [$box xMin] $y0 [$box xMax] $y1
+    }
+    dict set copies [$via getName] $copy
+    incr pads
+}
+set replaced 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+                continue
+            }
+            set name [[$box getBlockVia] getName]
+            if {![dict exists $copies $name]} {
+                continue
+            }
+            lassign [$box getViaXY] x y
+            set shape [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire [dict get $copies $name] $x $y $shape
+            incr replaced
+        }
+    }
+}
+puts "grid.tcl: $replaced vias drawn cut by cut replaced by copies with 72 nm pads"
 puts "grid.tcl: $pads macro via types given pads off the even widths"
 
 # ----------------------------------------------------------------------------

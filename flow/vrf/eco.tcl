@@ -5,6 +5,7 @@
 source flow/vrf/open.tcl
 source flow/vrf/settings.tcl
 source flow/vrf/summary.tcl
+source flow/common/cut_resistance.tcl
 
 set block   [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
@@ -16,6 +17,7 @@ file delete $reports/eco_summary.rpt
 # The cells that stand are locked, so only new and resized cells move. A
 # hold margin of 20 ps, for scan input paths that sign-off's extraction read
 # 11 ps worse than this one, took 2,600 buffers whose route did not close.
+puts "cut resistances set: [set_cut_resistances]"
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 timing_summary $reports/eco_summary.rpt "routed"
 
@@ -39,7 +41,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 if {$::env(HOLD_REPAIR)} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
 }
 detailed_placement
 foreach inst $standing {

@@ -6,6 +6,7 @@ source flow/vrf/open.tcl
 source flow/vrf/settings.tcl
 source flow/vrf/summary.tcl
 source flow/vrf/feed_points.tcl
+source flow/common/cut_resistance.tcl
 
 set block   [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
@@ -32,6 +33,7 @@ write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_L] $::env(OUT_
 # -----------------------------------------------------------------------------
 # Timing on extracted wires
 # -----------------------------------------------------------------------------
+puts "cut resistances set: [set_cut_resistances]"
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 timing_summary $reports/final_summary.rpt "routed"
 timing_paths $reports/final

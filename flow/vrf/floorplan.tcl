@@ -152,11 +152,29 @@ foreach {name orient column row} $placement {
 # -----------------------------------------------------------------------------
 # Rows stop a few rows short of each lane bank, which leaves the wires to its
 # edge pins clear of cells.
+#
+# The supply rails along the die's south and north edges lie half outside
+# the die, and the grid drops a via on each of them at one place only. Port
+# buffers in those rows drew their current along up to 300 um of M1 and M2
+# rail and read 158 mV on VSS (run 018), so the first and last rows are
+# taken out.
+set removed 0
+foreach row [$block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    if {$y == 0 || $y + [[$row getSite] getHeight] == $die_height} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+if {$removed != 2} {
+    error "floorplan.tcl: $removed rows at the die edges, not 2"
+}
 set halo 1.08
 tapcell -distance 25 \
     -tapcell_master $::env(TAP_CELL_NAME) \
     -endcap_master  $::env(TAP_CELL_NAME) \
     -halo_width_x $halo -halo_width_y $halo
+
 
 # -----------------------------------------------------------------------------
 # Report

@@ -71,6 +71,13 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [e
 # strap of its own, which also takes feed points.
 add_pdn_stripe -grid core -layer M9 -width $west_m9_width -pitch $width -offset $west_m9_offset \
     -number_of_straps 1 -nets VSS
+# The spine's east half, with the permute logic and most hold buffers of
+# the top, lies 8 to 28 um from the nearest VSS straps (one on its west
+# edge, the next over lane 1) and read 1.82% on VSS (run 018). It gets a
+# VSS strap of its own 4 um inside its east edge, with feed points.
+set spine_to [to_um [[dict get $lane u_lane1] xMin]]
+add_pdn_stripe -grid core -layer M9 -width $west_m9_width -pitch $width -offset [expr {$spine_to - 4.0}] \
+    -number_of_straps 1 -nets VSS
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

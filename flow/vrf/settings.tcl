@@ -33,3 +33,8 @@ set_wire_rc -clock -layer M5
 # -----------------------------------------------------------------------------
 set setup_margin 20
 set hold_margin  10
+# The ECO stage repairs hold on extracted wires with more margin: sign-off
+# read the scheduler input paths into the west strip up to 11 ps worse than
+# this extraction (run 018), and 38 of them missed by up to 1.3 ps with
+# 10 ps of margin.
+set eco_hold_margin 16
