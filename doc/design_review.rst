@@ -116,7 +116,7 @@ the final layout come in the first full pass.
      - Shares of 0.7% in the lane bank and 1.8% at the top, feed points on
        M9 at most 30 um apart on each rail, wide straps over the macro band.
      - ir check at both levels with those feed points (first full pass).
-     - open: lane bank 1.96 % VDD, 2.32 % VSS against 0.7 % (run 014); top not yet judged
+     - open: lane bank 1.61 % VDD, 1.73 % VSS against 0.7 %; top 2.41 % VDD, 2.61 % VSS against 1.8 % (run 018)
    * - 9
      - The outline was sized from first-synthesis cells, without scan flops,
        taps, the clock tree and repair, and from a low cell estimate. The
@@ -127,7 +127,7 @@ the final layout come in the first full pass.
        at RTL freeze from the growth of the first full pass.
      - Utilization in the floorplan check of CI, and on the final layout
        (first full pass).
-     - pass: 53.4 % on the routed lane bank (run 014)
+     - pass: outline fixed at freeze; 53.5 % on the routed lane bank (run 018)
    * - 10
      - A 10 um channel carried 330 to 395 east-west wires against about 435
        usable tracks.
@@ -136,7 +136,7 @@ the final layout come in the first full pass.
        at the centre, lane bank scan ports on the execution edges.
      - Channel width in the floorplan check of CI, global-route overflow of
        the top (first full pass).
-     - pass: channel 11.592 um; top global route left 3,877 overflow, detailed route clean (run 016)
+     - pass: channel 11.592 um; detailed route clean, slew met at every lane pin (run 018)
    * - 11
      - Operands A, B and C of one FMA operation drift apart when one of
        them loses arbitration, so the execution slice can pair operands of
@@ -156,7 +156,7 @@ the final layout come in the first full pass.
      - The lane bank is analysed with sources only at the landing points of
        the via stacks, one pattern for all four orientations.
      - ir check of the lane bank with those sources (first full pass).
-     - open: lane bank fed at the landing points reads 1.96 % (run 014); the top's stacks do not yet follow the landing pattern
+     - open: sources equal the top's vias point by point (make check-landing, run 018); the drop reads 1.61 % and 1.73 % against 0.7 %
    * - 13
      - A 3-bit wait count that rises in every lost cycle saturates under
        shuffle traffic. The oldest head then no longer wins, and a requestor

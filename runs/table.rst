@@ -32,6 +32,7 @@ standard cells with taps, and utilization adds the macros, over the core.
    012  012-budgets-clock-tree     repair        0        0        8.1        n/a       n/a    n/a        53.0 %
    013  013-macro-band-routing     routed        0        0        8.0        1         0      3683.5     53.4 %
    014  014-first-signoff          sign-off      0        0        7.0        1         0      3683.5     53.4 %
+   018  018-first-pass-release     sign-off      0        0        8.4        n/a       0      3663.5     53.5 %
    ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
 
 Up to run 011 the hold figures are from ideal clocks, before the clock tree
@@ -64,4 +65,5 @@ placeholder lane bank views, run 015 the views of the placed lane bank.
    015  015-vrf-clock-route        routed        0        0        -77.0      3594      0      2357.5     84.0 %
    016  016-vrf-routed-views       GDS           0        0        10.0       3877      0      2546.2     84.3 %
    017  017-project-checks         flat timing   0        0        7.0        n/a       n/a    n/a        n/a
+   018  018-first-pass-release     sign-off      0        0        -0.05      n/a       0      2503.8     n/a
    ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
