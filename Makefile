@@ -6,6 +6,7 @@ include tools/tools.mk
 -include flow/vrf/vrf.mk
 include scripts/checks.mk
 include scripts/project.mk
+include scripts/handoff.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

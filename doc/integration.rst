@@ -1,0 +1,402 @@
+.. ============================================================================
+.. integration.rst  Outline, pins, supply, clocks and views of vrf
+.. ============================================================================
+
+=====================================
+Tineola-VRF Integration Notes
+=====================================
+
+1 Design
+========
+
+Tineola-VRF is delivered as the hard block ``vrf``, the vector register file
+of one core, which holds four placements of the hardened lane bank
+``lane_bank`` (``u_lane0`` to ``u_lane3``) around a spine. Ports, registers
+and cycle-level behaviour are given in the Tineola-VRF Interface
+Specification. The floorplan, budgets and their derivation are in the
+Tineola-VRF Implementation Plan.
+
+Figures taken from a layout are those of run 018, the build of both levels
+from a clean checkout of commit 24c33a2. Sizes and rules set by the scripts
+are design values and hold for every build.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The block is a rectangle of 337.512 x 174.420 um with its origin at the
+south-west corner. The regions below were measured on the routed layout of
+run 018.
+
+.. table:: Regions of the block
+
+   ================  =====================  ==============================================
+   Region            Size (um)              Contents
+   ================  =====================  ==============================================
+   west strip        8.208 wide             scheduler port, APB block, resets, west pins
+   lane banks        152.616 x 76.968 each  ``u_lane0`` to ``u_lane3``, 2 x 2
+   channel           11.592 high            broadcast, stall, error and configuration wires
+   spine             24.072 wide            permute, fill bus stages at its ends
+   south edge strip  4.320 high             port buffers of lanes 2 and 3
+   north edge strip  4.572 high             port buffers of lanes 0 and 1
+   ================  =====================  ==============================================
+
+2.2 Pin sides
+-------------
+
+Every signal pin sits on the north, south or west edge, and the east edge
+has none. Pins are 24 nm wide and 84 nm deep on M4 and M5, and 32 nm wide and
+70 nm deep on M7, and the core must reach each on its own layer from outside
+the outline. The counts below are those of the routed layout of run 018.
+
+.. table:: Signal pins by edge
+
+   =====  =====  ======  ================  ==============================================
+   Edge   Pins   Layers  Span (um)         Contents
+   =====  =====  ======  ================  ==============================================
+   north  2,948  M5, M7  x 9.276-336.444   lanes 0 and 1, their 16 chains, ``fill_out``
+   south  2,948  M5, M7  x 9.276-336.444   lanes 2 and 3, their 16 chains, ``fill_in``
+   west   310    M4      y 78.300-108.156  scheduler, APB, clocks, resets, top chains
+   east   0      none    none              none
+   =====  =====  ======  ================  ==============================================
+
+The 6,206 signal pins are those of the Tineola-VRF Interface Specification,
+section 8.1. The fill bus pins lie in the spine (x from 160.908 to
+181.500 um), even bits on M5 and odd bits on M7. All other north and south
+pins are on M5.
+
+2.3 Pin order lists
+-------------------
+
+The pin order given to the neighbours is committed as three CSV lists, one
+per edge, in ``doc/generated/vrf_pins_north.csv``, ``_south.csv`` and
+``_west.csv``. Each row gives the order, pin, direction, layer and the
+centre of the pin in um. ``scripts/pin_orders.py`` writes them from the
+routed DEF of the top and names that DEF and its checksum in the first line.
+``make pin-orders`` regenerates them, and ``make handoff`` fails when they no
+longer match the layout it packs. The lists of this checkout come from
+run 018.
+
+The north list runs from west to east. It starts with lane 0, whose data
+pins are grouped by macro slice (for each slice the six operands, store
+data, both writebacks and load data). The valid and register pins of lane 0
+follow near the spine (x from 155.964 to 159.708 um), then the 288
+``fill_out`` pins, and then lane 1. Each chain's ``scan_in`` and
+``scan_out`` sit side by side among the data pins, over the part of the lane
+bank that the chain covers.
+
+Lane 1 is placed MY, the mirror image of lane 0 about the spine, so its pins
+appear in the reverse order. The pin that is the k-th from the west end in
+lane 0 is the k-th from the east end in lane 1, and a lane 0 pin at x has its
+lane 1 counterpart at 345.720 - x. For example ``opnd_data[0]`` is at
+x = 9.276 um and ``opnd_data[128]``, bit 0 of operand 0 in lane 1, is at
+x = 336.444 um. An execution slice of lane 1 therefore meets its bits in the
+opposite order to that of lane 0.
+
+The south list runs from west to east as well. Lane 2 is placed MX and lane
+3 R180, which flip lanes 0 and 1 about the channel, so each south pin has the
+x of its north counterpart and the same order (``opnd_data[256]`` at 9.276 um,
+``opnd_data[384]`` at 336.444 um). ``fill_in`` takes the place of
+``fill_out``.
+
+The west list runs from south to north. The APB pins, ``pclk``,
+``presetn`` and the five chains of the top lie south of the channel centre, and
+``clk``, ``rst_n``, ``scan_en``, ``scan_mode`` and the scheduler pins north
+of it, with ``sched_shuf_bytesel`` at the north end.
+
+3 Supply
+========
+
+3.1 Supply pins and grid
+------------------------
+
+The supply ports are ``VDD`` and ``VSS``. The block's grid rises to a mesh
+on M8 (horizontal) and M9 (vertical), which carry power alone, and signals
+stop at M7. The core's grid connects from above onto the M9 straps of the
+block, whose positions are below.
+
+.. table:: M9 straps
+
+   ====  ======  ===========  ===========================================
+   Net   Straps  Width (um)   Centre lines, x (um)
+   ====  ======  ===========  ===========================================
+   VDD   12      2.0          7.032 + 28.126 k, k = 0 to 11
+   VSS   12      2.0          21.095 + 28.126 k, k = 0 to 11
+   VSS   2       1.6          3.000 (west strip), 180.896 (spine)
+   ====  ======  ===========  ===========================================
+
+The static drop of the block was analysed with the supply applied at exactly
+the feed points of section 3.2 and nowhere else. The kit's M9 is thin, so a
+wider spacing of the core's connections raises the drop roughly with the
+square of the spacing.
+
+3.2 Feed points
+---------------
+
+The core's grid must land on every M9 strap at six heights, which puts the
+points of each rail at most 30 um apart in both directions. That gives 72
+VDD and 84 VSS points. The same points are the sources of the top's drop
+analysis in its sign-off configuration, written by the power grid script of
+the top.
+
+.. table:: Feed point lattice
+
+   ======================  ====================================================
+   Item                    Value
+   ======================  ====================================================
+   heights, y (um)         14.535, 43.605, 72.675, 101.745, 130.815, 159.885
+   spacing along a strap   29.070 um
+   spacing across a rail   28.126 um
+   points                  every strap of the table above at every height
+   ======================  ====================================================
+
+3.3 Keep-outs
+-------------
+
+Every layer from M1 to M9 inside the outline belongs to the block, and the
+core routes nothing over it. Its only connections over the block are the
+feed points on M9. Inside the block, each lane bank keeps a halo of 1.08 um
+free of top cells, and its abstract blocks M1 to M6 over its whole outline.
+The top routes over the lane banks on M7, where its supply straps cross each
+lane bank every 10.8 um.
+
+4 Clocks, resets and test
+=========================
+
+4.1 Clocks
+----------
+
+Both clocks enter at the west edge, at the height of the channel, and are
+listed below. ``clk`` runs along the channel to the centre and branches
+there to the four lane bank clock pins, the spine and the west strip.
+``pclk`` has its own small tree in the west strip. The insertion delay is
+the mean arrival at the registers, measured by sign-off in run 018.
+
+.. table:: Clocks
+
+   =====  ============  ===========  ===========  ====================  ====================
+   Clock  Pin (M4)      ``func``     ``shift``    Insertion, SS         Insertion, FF
+   =====  ============  ===========  ===========  ====================  ====================
+   clk    y 87.132 um   1.176 ns     10 ns        494 ps                280 ps
+   pclk   y 86.844 um   10 ns        10 ns        163 ps                88 ps
+   =====  ============  ===========  ===========  ====================  ====================
+
+``pclk`` is asynchronous to ``clk``. Every port budget counts from the mean
+arrival of its clock at the registers of the block, not from the clock pin,
+so the launching and capturing registers of the core must be balanced
+against that arrival.
+
+4.2 Port budgets of the block
+-----------------------------
+
+The port delays below are the customer's and stand in the block's SDC of
+both modes. Each is the time that the core takes outside the block, counted
+as in section 4.1. The minimum delay of every port is 0 ps. Inputs are timed
+with a ``BUFx2_ASAP7_75t_L`` driver and outputs with 10 fF.
+
+.. table:: Port budgets
+
+   ======================================  ======  =====  ============================
+   Ports                                   Edge    Clock  Delay outside (ps)
+   ======================================  ======  =====  ============================
+   ``sched_`` (in), ``sched_rd_stall``     west    clk    530
+   ``opnd_``, ``wb_fma0_``, ``wb_fma1_``   N, S    clk    470
+   ``ld_``, ``st_``                        N, S    clk    590
+   ``fill_in``, ``fill_out``               S, N    clk    590
+   ``apb_``                                west    pclk   4,000 (40% of the period)
+   ``scan_in``, ``scan_out`` 0 to 35       all     clk    470 (40% of the period)
+   ``scan_in``, ``scan_out`` 36            west    pclk   4,000
+   ======================================  ======  =====  ============================
+
+The same delays apply in ``shift``, except that the chain ports of ``clk``
+take 40% of its 10 ns period there (4,000 ps). ``rst_n`` and ``presetn``
+have no port delay. Their paths to the reset synchronizers are bounded at 1,176 ps and have no hold check.
+
+4.3 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are active low, assert asynchronously and are released through a two-stage
+synchronizer in the west strip, which ``scan_mode`` bypasses. The minimum
+lengths of the Tineola-VRF Interface Specification, section 6.2, apply.
+
+.. table:: Reset pins and minimum lengths
+
+   =========  ============  ==================
+   Reset      Pin (M4)      Minimum low time
+   =========  ============  ==================
+   rst_n      y 87.228 um   4 ``clk`` cycles
+   presetn    y 86.748 um   4 ``pclk`` cycles
+   =========  ============  ==================
+
+Either reset may be applied alone, and section 6.3 of the specification
+gives the outcome. ``sched_rd_stall`` stays high after a core reset until
+the arrays are initialized and the first configuration round has ended.
+
+4.4 Scan chains
+---------------
+
+Scan is muxed-D. The block has 37 chains, each within one clock domain, and
+chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The lengths below
+are those of run 018. No chain is longer than 600 flops.
+
+.. table:: Scan chains
+
+   ======  ============  =====  =====  ===========  =====================================
+   Chains  Block         Edge   Clock  Flops each   Ports
+   ======  ============  =====  =====  ===========  =====================================
+   0-7     ``u_lane0``   north  clk    466 to 468   over lane 0, beside the data pins
+   8-15    ``u_lane1``   north  clk    466 to 468   over lane 1, beside the data pins
+   16-23   ``u_lane2``   south  clk    466 to 468   over lane 2, beside the data pins
+   24-31   ``u_lane3``   south  clk    466 to 468   over lane 3, beside the data pins
+   32-35   top           west   clk    526 to 528   south of the channel centre
+   36      top, APB      west   pclk   120          south of the channel centre
+   ======  ============  =====  =====  ===========  =====================================
+
+Chain ``8l + c`` is chain ``c`` of lane ``l``, brought straight out. Within
+each chain the flops are ordered by placement, so the order changes with
+every layout and is given by the routed netlists of section 6. The 12
+synchronizer flops of the top (resets and handshakes) are in no chain
+(run 018). Chains 32 to 36 are
+stitched in the layout flow, so in the RTL ``scan_out[36:32]`` is tied to
+zero.
+
+In ``shift`` both ``scan_en`` and ``scan_mode`` are held at 1, both clocks
+run at 10 ns and both resets are held steady. In ``func`` both are held
+at 0. No capture mode is constrained or timed.
+
+4.5 Registers
+-------------
+
+The APB register block is an APB slave on ``pclk`` with no wait states and
+an 8-bit byte address. It holds six registers from offset 0x00 to 0x14
+(``ARB_PRIO``, ``ERR_STATUS``, ``ERR_INFO``, ``ERR_COUNT``, ``PAR_INJECT``,
+``IRQ_ENABLE``), whose fields, reset values and behaviour are given in the
+Tineola-VRF Interface Specification, section 5.6. ``apb_err_irq`` is a
+registered level in the ``pclk`` domain.
+
+5 Lane bank
+===========
+
+5.1 Placement in each orientation
+---------------------------------
+
+The pins of the lane bank are defined as drawn, which is its placement as
+``u_lane0``. The other three placements are mirror images, chosen so that
+the south-east corner as drawn faces the die centre in every quadrant. Its clock pin sits 1.16 um from that corner, and the scheduler,
+configuration, report and permute pins lie within 51 um of it, which keeps
+the wires to the spine and the channel short and equal in all four lanes.
+The placements of run 018 are listed below, with the south-west corner of
+each placed outline.
+
+.. table:: Lane bank placements
+
+   ===========  ===========  ===========  ================  ==============  ==========
+   Instance     Quadrant     Orientation  Origin (um)       Execution pins  Spine side
+   ===========  ===========  ===========  ================  ==============  ==========
+   ``u_lane0``  north-west   R0           8.208, 92.880     north           east
+   ``u_lane1``  north-east   MY           184.896, 92.880   north           west
+   ``u_lane2``  south-west   MX           8.208, 4.320      south           east
+   ``u_lane3``  south-east   R180         184.896, 4.320    south           west
+   ===========  ===========  ===========  ================  ==============  ==========
+
+A placement must keep these rules:
+
+* The origin lies on whole sites (0.054 um) and rows (0.270 um) of the top.
+* Every lane bank pin lies on a routing track of the top. Both sides of the
+  lane bank are an odd number of half pitches of M4 and M5 (0.024 um modulo
+  0.048 um), so a pin on a track as drawn stays on one after mirroring.
+* The M7 supply straps of the top land on the M6 straps of the lane bank at
+  the columns where its own drop analysis is fed, every 10.8 um,
+  VDD from 0.732 um and VSS from 1.308 um of the west edge as drawn. In a
+  placement mirrored about a vertical line (MY, R180) a column at x as
+  drawn lies at 152.616 - x from the placed west edge. ``make
+  check-landing`` compares every via of the routed top with these columns.
+* One timing model and one port budget per pin serve all four placements.
+
+5.2 Port budgets
+----------------
+
+Every lane bank pin has one port budget, in ps at SS from the mean clock
+arrival at the registers of the lane bank, which holds in all four placements
+because its estimates take the lane bank farthest from the source. A pin
+that faces a top port takes the delay of that port, 55 ps for the edge
+buffer and wire of the top, and 118 ps (10% of the period) held back, and the lane bank
+keeps the rest of the period. A pin that meets a top register in the
+channel or the spine shares the period less 10% (1,058 ps) with the top in
+proportion to the delay estimated on each side. The Tineola-VRF
+Implementation Plan, section 4.6, gives the estimates and the budget of each
+pin group, and ``doc/generated/lane_bank_pin_budgets.csv``, written by
+``scripts/pin_budgets.py``, lists the budget of every pin. The hold budget
+of every pin is 0 ps.
+
+6 Hand-off views
+================
+
+``make handoff`` packs the views of a finished build (both levels routed and
+through sign-off) into ``build/handoff/``. It takes the netlists and
+parasitics that sign-off read, fails when a view is missing or empty or
+when a flow output differs from the file that sign-off read, prints each
+file with its size, and writes a ``README.txt`` that lists them.
+``HANDOFF_BUILD=DIR`` packs the build in another folder. The views are
+listed below.
+
+.. table:: Hand-off views
+
+   =======================================  ================================================
+   File                                     Contents
+   =======================================  ================================================
+   ``vrf.gds``                              top layout with the four lane banks merged
+   ``lane_bank.lef``                        lane bank abstract, supply straps as pins
+   ``lane_bank_SS.lib``                     lane bank timing model, SS (0.63 V, 100 C)
+   ``lane_bank_TT.lib``                     lane bank timing model, TT (0.70 V, 25 C)
+   ``lane_bank_FF.lib``                     lane bank timing model, FF (0.77 V, 0 C)
+   ``lane_bank.v``, ``vrf.v``               routed netlists with scan, no physical cells
+   ``lane_bank_SS.spef``, ``_FF.spef``      lane bank parasitics, the sign-off extraction
+   ``vrf_SS.spef``, ``vrf_FF.spef``         top parasitics, the sign-off extraction
+   ``lane_bank_func.sdc``, ``_shift.sdc``   lane bank constraints, one file a mode
+   ``vrf_func.sdc``, ``vrf_shift.sdc``      top constraints, one file a mode
+   ``lane_bank_pin_budgets.csv``            port budget of every lane bank pin
+   ``vrf_pins_north.csv``, south, west      pin order lists of section 2.3
+   =======================================  ================================================
+
+The kit has one set of extraction rules, so the SS and FF parasitics are the
+same extraction. Timing across both levels uses ``vrf.v`` with
+``lane_bank.v`` for each instance and the parasitics of both.
+
+In the repository the port budgets refer to the mean clock arrival through a
+helper of the sign-off command, which returns the clock pin of the register
+nearest that mean on the routed layout. That register differs from corner
+to corner, so each hand-off SDC lists the one that sign-off took at SS, TT
+and FF and uses the one named by the Tcl variable ``timing_corner`` (SS
+unless it is set before the file is read). All sourced files are written
+in place, and the clocks are propagated.
+
+7 Sign-off status
+=================
+
+The design is not signed off. In run 018 the sign-off of the lane bank gave
+OPEN and that of the top FAIL, both on static IR drop. This section is updated at
+release.
+
+Function at both levels, the timing of the lane bank, and the setup at SS,
+DRC, LVS, routing, equivalence and crossings of the top passed, as did flat timing
+across both levels, the scan shift of every chain and the check of the
+landing points. The items still open are listed below.
+
+.. table:: Open items of run 018
+
+   ===============================  ======================  ==================
+   Item                             Measured                Target
+   ===============================  ======================  ==================
+   static drop, lane bank           1.61% VDD, 1.73% VSS    0.7%
+   static drop, top                 2.41% VDD, 2.61% VSS    1.8%
+   static drop, summed              4.02% VDD, 4.34% VSS    2.5%
+   hold slack at FF, top            -0.05 ps at 3 inputs    0 ps or more
+   port register clock spread, SS   33.5 ps                 30 ps
+   ===============================  ======================  ==================
+
+The hold miss and the clock spread both come from the clock of the west
+strip, which arrives about 20 ps after that of the other top registers.
