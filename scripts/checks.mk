@@ -17,9 +17,10 @@ CHECK_VRF_DB      ?= $(VRF)/final.odb
 CHECK_LEFS         = $(LEF_FILES) $(LANE_BANK_LEF)
 CHECK_ARRIVALS     = $(foreach mode,func shift,$(foreach corner,SS FF,$(CHECKS)/flat/$(mode)/$(corner)/clock_arrivals.tsv))
 
-.PHONY: checks check-flat check-scan check-targets check-ir check-landing check-faults check-standin
+.PHONY: checks check-flat check-scan check-targets check-ir check-landing check-faults check-standin \
+        check-ir-standin
 
-checks: check-flat check-scan check-targets check-ir check-landing
+checks: check-flat check-scan check-targets check-ir check-ir-standin check-landing
 
 check-flat:
 	python3 scripts/flat_timing.py --tool '$(CHECK_STA)' --threads $(CHECK_THREADS) --clocks $(CHECK_CLOCKS) \
@@ -59,3 +60,27 @@ check-standin:
 	env THREADS=$(CHECK_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES='$(VRF_LEFS)' LIB_FILES='$(VRF_LIBS)' \
 	    IN_DB=$(CHECK_VRF_DB) OUT_DIR=$(CHECKS)/standin/vrf CORNERS='SS FF' \
 	    $(CHECK_STA) tests/checks/placed_views.tcl > $(CHECKS)/standin_vrf.log 2>&1
+
+# Static IR drop of each level from the workload's instance powers, and
+# both summed. It stands in while the sign-off command cannot run the lane
+# bank's power check. Every step runs, and the target fails if any fails.
+IR_STANDIN        := $(CHECKS)/ir_standin
+IR_LB_DB          ?= $(LB)/6_final.odb
+IR_VRF_DB         ?= $(VRF)/final.odb
+IR_LB_INSTANCES   ?= $(LB_FINAL)/power/instances.tsv
+IR_VRF_INSTANCES  ?= $(VRF_FINAL)/power/instances.tsv
+IR_LB_LAYOUT      ?= signoff/lane_bank_layout.toml
+IR_VRF_LAYOUT     ?= signoff/vrf_layout.toml
+IR_LEVEL           = python3 scripts/ir_drop.py level --tool '$(CHECK_STA)' --threads $(CHECK_THREADS) \
+                     --platform $(PLATFORM_DIR) --libs '$(LIBS_TT)'
+
+check-ir-standin:
+	@status=0; \
+	$(IR_LEVEL) --level lane_bank --db $(IR_LB_DB) --instances $(IR_LB_INSTANCES) \
+	    --limits signoff/lane_bank.limits.toml --layout $(IR_LB_LAYOUT) --out $(IR_STANDIN)/lane_bank || status=1; \
+	$(IR_LEVEL) --level vrf --db $(IR_VRF_DB) --instances $(IR_VRF_INSTANCES) \
+	    --limits signoff/vrf.limits.toml --layout $(IR_VRF_LAYOUT) --block-cell lane_bank \
+	    --block-instances $(IR_LB_INSTANCES) --block-limits signoff/lane_bank.limits.toml \
+	    --out $(IR_STANDIN)/vrf || status=1; \
+	python3 scripts/ir_drop.py sum $(IR_STANDIN)/lane_bank/result.json $(IR_STANDIN)/vrf/result.json || status=1; \
+	exit $$status
