@@ -237,6 +237,7 @@ $(LB_VIEWS)/lane_bank_%.lib: $(LB)/stamps/view_%
 	@echo "lane_bank: timing view $*"
 	@env $(LB_ENV_TREE) LIB_FILES='$(LIBS_$*)' SDC_FILE=$(LB_VIEWS)/lane_bank_views.sdc CORNER=$* \
 	    CLOCK_TREE_BUILT=1 IN_DB=$(LB)/6_final.odb IN_SPEF=$(LB)/6_final.spef OUT_LIB=$@ \
+	    OUT_CLOCK=$(LB_VIEWS)/lane_bank_$*_clock.txt \
 	    $(PNR) flow/lane_bank/timing_view.tcl > $(LB_VIEWS)/timing_$*.log 2>&1 || (tail -20 $(LB_VIEWS)/timing_$*.log; exit 1)
 
 lane_bank-views: $(LB_VIEWS)/lane_bank.lef $(LB_VIEWS)/lane_bank_SS.lib $(LB_VIEWS)/lane_bank_TT.lib \

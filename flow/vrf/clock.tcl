@@ -5,6 +5,7 @@
 source flow/vrf/open.tcl
 source flow/vrf/settings.tcl
 source flow/vrf/summary.tcl
+source flow/vrf/clock_balance.tcl
 
 set block   [ord::get_db_block]
 set dbu     [$block getDefUnits]
@@ -30,61 +31,10 @@ set centre_y   [expr {($channel_lo + $channel_hi) / 2}]
 # -----------------------------------------------------------------------------
 # Lane bank view
 # -----------------------------------------------------------------------------
-# The lane bank's clock pin capacitance and its insertion delay, the latest
-# arrival at its registers behind the pin (max_clock_tree_path, rising), as
-# a table over the pin's transition or a single value, from the timing view
-# of one corner.
-proc lane_clock_pin {library} {
-    set channel [open $library]
-    set text [read $channel]
-    close $channel
-    if {![regexp -indices {pin\s*\(\s*"?clk"?\s*\)} $text found]} {
-        error "clock.tcl: $library has no clk pin"
-    }
-    set start [lindex $found 0]
-    set end [string first "\n    pin" $text [expr {$start + 1}]]
-    set body [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
-    if {![regexp {\n\s*capacitance\s*:\s*([0-9.eE+-]+)} $body -> capacitance]} {
-        error "clock.tcl: $library gives no capacitance of clk"
-    }
-    set tree [string first max_clock_tree_path $body]
-    if {$tree < 0 || ![regexp {cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([^"]+)"} \
-            [string range $body $tree end] -> template values]} {
-        error "clock.tcl: $library gives no insertion delay at clk"
-    }
-    set index {}
-    set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"} $template]
-    if {$template ne "scalar" && ![regexp $pattern $text -> index]} {
-        error "clock.tcl: $library has no template $template"
-    }
-    return [list $capacitance [split $index ,] [split $values ,]]
-}
-
-# The insertion delay at a given transition, interpolated in the table
-proc insertion_at {table slew} {
-    lassign $table index values
-    if {[llength $values] == 1} {
-        return [lindex $values 0]
-    }
-    for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
-    set x0 [lindex $index [expr {$i - 1}]]
-    set x1 [lindex $index $i]
-    set y0 [lindex $values [expr {$i - 1}]]
-    set y1 [lindex $values $i]
-    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / double($x1 - $x0)}
-}
-
-proc lane_view {libraries} {
-    set view [lsearch -inline -glob $libraries *lane_bank*.lib]
-    if {$view eq ""} {
-        error "clock.tcl: no lane bank view among $libraries"
-    }
-    return $view
-}
 lassign [lane_clock_pin [lane_view $::env(LIB_FILES)]] pin_capacitance index values
-set insertion_ss [list $index $values]
+set insertion_ss [list $index $values [lane_mean_offset [lane_view $::env(LIB_FILES)]]]
 lassign [lane_clock_pin [lane_view $::env(FAST_LIB_FILES)]] capacitance index values
-set insertion_ff [list $index $values]
+set insertion_ff [list $index $values [lane_mean_offset [lane_view $::env(FAST_LIB_FILES)]]]
 puts "clock.tcl: lane bank clock pin $pin_capacitance fF, insertion [insertion_at $insertion_ss 0] ps at SS,\
     [insertion_at $insertion_ff 0] ps at FF, at a sharp edge"
 
@@ -122,6 +72,35 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
     set net [[[$buffer findITerm Y] getNet] getName]
 }
 set trunk_end $net
+
+# West strip tap
+# The west strip's registers hang on a tap of the trunk's first stage, in
+# the strip itself. Fed from the centre, their tree ran back along the
+# channel, and its wire made the strip about 20 ps later than the other
+# registers at FF after routing, while the estimate saw them balanced.
+set west_pins {}
+set west_x 0.0
+set west_y 0.0
+foreach iterm [[$block findNet $trunk_end] getITerms] {
+    set inst [$iterm getInst]
+    set group [$inst getGroup]
+    if {[$iterm isInputSignal] && $group ne "NULL" && [$group getName] eq "west"} {
+        lappend west_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        lassign [$inst getLocation] x y
+        set west_x [expr {$west_x + [to_um $x]}]
+        set west_y [expr {$west_y + [to_um $y]}]
+    }
+}
+if {![llength $west_pins]} {
+    error "clock.tcl: no west strip register on the clock"
+}
+set west_tap [insert_buffer -load_pins $west_pins -buffer_cell $trunk_cell \
+    -location [list [expr {$west_x / [llength $west_pins]}] [expr {$west_y / [llength $west_pins]}]] \
+    -buffer_name clock_west_tap -net_name clock_west]
+set tap_input [$west_tap findITerm A]
+$tap_input disconnect
+$tap_input connect [[[lindex $trunk 0] findITerm Y] getNet]
+puts "clock.tcl: west strip tap drives [llength $west_pins] clock pins"
 detailed_placement
 
 # The trunk and the lane branch are routed at double width and spacing.
@@ -134,7 +113,7 @@ proc double_width {} {
     }
 }
 double_width
-foreach buffer $trunk {
+foreach buffer [concat $trunk [list $west_tap]] {
     set_dont_touch [$buffer getName]
 }
 
@@ -149,46 +128,12 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 20 -sink_clustering_max_diameter 30
 set_propagated_clock [all_clocks]
 
-# Arrival of the rising clock edge at a pin, midway between early and late
-proc clock_arrival {pin corner} {
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        error "clock.tcl: no clock arrival at $pin"
-    }
-    expr {($early + $late) / 2}
-}
-
-# Register arrivals by placement region at one corner
-proc region_arrivals {corner} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
-            continue
-        }
-        set pin [$inst findITerm CLK]
-        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-            continue
-        }
-        with_output_to_variable text {report_arrival -scene $corner -digits 3 "[$inst getName]/CLK"}
-        if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-            set group [$inst getGroup]
-            dict lappend found [expr {$group eq "NULL" ? "other" : [$group getName]}] [expr {($early + $late) / 2}]
-        }
-    }
-    return $found
-}
-
-proc mean {values} {
-    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
-}
-
 # Region balance
-# The tree builder prices the long way back to the west strip otherwise
-# than the estimate does, and left that strip up to 90 ps early. Each
-# region that is early at SS gets one more buffer ahead of each of its own
-# branches, the largest parts of the tree that clock that region alone,
-# until every region is within 12 ps of the latest, about one buffer.
+# Each region that is early gets one more buffer ahead of each of its own
+# branches, the largest parts of the tree that clock that region alone.
+# Early counts as the mean over SS and FF of the gap to the latest region,
+# since a delay buffer scales with the corner and a wire does not. The west
+# strip, fed from the trunk's first stage, takes its whole delay so.
 proc region_of {inst} {
     set group [$inst getGroup]
     expr {$group eq "NULL" ? "other" : [$group getName]}
@@ -209,11 +154,11 @@ proc own_branches {} {
         set region [region_of $inst]
         set net [$pin getNet]
         while {$net ne "NULL" && ![$net isSpecial]} {
-            dict set regions [$net getName] $region 1
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
                 break
             }
+            dict set regions [$net getName] $region 1
             set cell [[[$driver getInst] getMaster] getName]
             if {![regexp {^(BUF|INV|ICG)} $cell]} {
                 break
@@ -244,26 +189,38 @@ proc own_branches {} {
 }
 
 set trimmed {}
-for {set step 0} {$step < 20} {incr step} {
-    estimate_parasitics -placement
-    set means [dict map {region times} [region_arrivals SS] {mean $times}]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    puts "clock.tcl: region means [dict map {region time} $means {format %.1f $time}]"
-    set early [dict filter $means script {region time} {expr {$latest - $time > 12.0}}]
-    if {![dict size $early]} {
-        break
-    }
-    set branches [own_branches]
-    dict for {region time} $early {
-        foreach name [dict get $branches $region] {
-            insert_buffer -net $name -buffer_cell $delay_cell \
-                -buffer_name clock_region_delay -net_name clock_region_delay
-            dict incr trimmed $region
+set region_tolerance 8.0
+proc balance_regions {} {
+    global delay_cell region_tolerance trimmed
+    for {set step 0} {$step < 30} {incr step} {
+        estimate_parasitics -placement
+        set early {}
+        foreach corner {SS FF} {
+            set means [dict map {region times} [region_arrivals $corner] {mean $times}]
+            set latest [tcl::mathfunc::max {*}[dict values $means]]
+            dict for {region time} $means {
+                set before [expr {[dict exists $early $region] ? [dict get $early $region] : 0.0}]
+                dict set early $region [expr {$before + ($latest - $time) / 2}]
+            }
+            puts "clock.tcl: $corner region means [dict map {region time} $means {format %.1f $time}]"
         }
+        set early [dict filter $early script {region amount} {expr {$amount > $region_tolerance}}]
+        if {![dict size $early]} {
+            return
+        }
+        set branches [own_branches]
+        dict for {region amount} $early {
+            foreach name [dict get $branches $region] {
+                insert_buffer -net $name -buffer_cell $delay_cell \
+                    -buffer_name clock_region_delay -net_name clock_region_delay
+                dict incr trimmed $region
+            }
+        }
+        detailed_placement
     }
-    detailed_placement
+    error "clock.tcl: the regions stay apart after 30 steps"
 }
-puts "clock.tcl: region delay buffers $trimmed"
+balance_regions
 
 # -----------------------------------------------------------------------------
 # Lane bank branch
@@ -293,16 +250,6 @@ set lane_branch [insert_buffer -load_pins [lmap driver $drivers {string cat [$dr
 double_width
 detailed_placement
 
-proc lane_arrival {corner insertion} {
-    set sum 0.0
-    foreach pin $::lane_pins {
-        set name "[[$pin getInst] getName]/clk"
-        set slew [get_property [get_pins $name] actual_rise_transition_max]
-        set sum [expr {$sum + [clock_arrival $name $corner] + [insertion_at $insertion $slew]}]
-    }
-    expr {$sum / [llength $::lane_pins]}
-}
-
 # Balance
 # The lane bank's own tree and the top's scale differently from FF to SS,
 # so the two can meet at one corner only. The lane bank registers are held
@@ -329,6 +276,12 @@ for {set step 0} {$step < 40} {incr step} {
         }
         insert_buffer -load_pins $loads -buffer_cell $delay_cell \
             -location [list $centre_x $centre_y] -buffer_name clock_register_delay -net_name clock_register_delay
+        set tap_driver [[[$west_tap findITerm A] getNet] getFirstOutput]
+        unset_dont_touch [$west_tap getName]
+        insert_buffer -load_pins [list [$west_tap getName]/A] -buffer_cell $delay_cell \
+            -location [lmap value [[$tap_driver getInst] getLocation] {to_um $value}] \
+            -buffer_name clock_west_delay -net_name clock_west_delay
+        set_dont_touch [$west_tap getName]
         dict incr added registers
     } elseif {$middle > $tolerance} {
         insert_buffer -load_pins [list [$lane_branch getName]/A] -buffer_cell $delay_cell \
@@ -344,6 +297,11 @@ if {$step == 40} {
     error "clock.tcl: the lane banks stay [format {%.1f and %.1f} $gap(SS) $gap(FF)] ps from the top's registers"
 }
 
+# The two register delay chains differ in load, so the regions are
+# balanced again behind them.
+balance_regions
+puts "clock.tcl: region delay buffers $trimmed"
+
 foreach inst [$block getInsts] {
     if {[regexp {^clock_(lane|register)} [$inst getName]]} {
         set_dont_touch [$inst getName]
@@ -354,7 +312,7 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 set report [open $reports/clock_tree.rpt w]
 puts $report [format "%-34s %9s %9s" "Arrival, ps" SS FF]
-puts $report [format "%-34s %9.1f %9.1f" "lane bank clock pins" [lane_arrival SS {{} 0}] [lane_arrival FF {{} 0}]]
+puts $report [format "%-34s %9.1f %9.1f" "lane bank clock pins" [lane_arrival SS {{} 0 0}] [lane_arrival FF {{} 0 0}]]
 puts $report [format "%-34s %9.1f %9.1f" "lane bank registers" \
     [lane_arrival SS $insertion_ss] [lane_arrival FF $insertion_ff]]
 puts $report [format "%-34s %9.1f %9.1f" "top registers, mean" [mean_clock_arrival clk SS] [mean_clock_arrival clk FF]]

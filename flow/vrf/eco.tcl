@@ -6,6 +6,7 @@ source flow/vrf/open.tcl
 source flow/vrf/settings.tcl
 source flow/vrf/summary.tcl
 source flow/common/cut_resistance.tcl
+source flow/vrf/clock_balance.tcl
 
 set block   [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
@@ -38,6 +39,81 @@ foreach net [$block getNets] {
 # -----------------------------------------------------------------------------
 # The scan enable is left free as in the earlier stages, and the tree stays.
 global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Lane bank clock balance on extracted wires
+# -----------------------------------------------------------------------------
+# The tree was balanced against the lane banks on placement estimates, and
+# the routed register trees came out about 10 ps later at both corners, so
+# the port registers of the top drifted past the spread target at SS. The
+# middle of the SS and FF gaps is set again here, one delay buffer at a
+# time, ahead of the lane branch or of both register chains.
+set ::lane_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend ::lane_pins [$inst findITerm clk]
+    }
+}
+lassign [lane_clock_pin [lane_view $::env(LIB_FILES)]] capacitance index values
+set insertion_ss [list $index $values [lane_mean_offset [lane_view $::env(LIB_FILES)]]]
+lassign [lane_clock_pin [lane_view $::env(FAST_LIB_FILES)]] capacitance index values
+set insertion_ff [list $index $values [lane_mean_offset [lane_view $::env(FAST_LIB_FILES)]]]
+
+proc named {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [$inst getName]]} {
+            return $inst
+        }
+    }
+    error "eco.tcl: no instance matches $pattern"
+}
+
+# A buffer ahead of one input pin, with its nets marked for routing
+proc delay_ahead {inst pin name} {
+    global delay_cell clock_moved
+    set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
+    lassign [[$driver getInst] getLocation] x y
+    set dbu [[ord::get_db_block] getDefUnits]
+    unset_dont_touch [$inst getName]
+    set buffer [insert_buffer -load_pins [list [$inst getName]/$pin] -buffer_cell $delay_cell \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name]
+    set_dont_touch [$inst getName]
+    set_dont_touch [$buffer getName]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend clock_moved [[$iterm getNet] getName]
+        }
+    }
+}
+
+set clock_moved {}
+set balance [open $reports/eco_clock.rpt w]
+set clock_tolerance 6.0
+for {set step 0} {$step < 6} {incr step} {
+    foreach corner {SS FF} insertion [list $insertion_ss $insertion_ff] {
+        set top   [mean_clock_arrival clk $corner]
+        set lanes [lane_arrival $corner $insertion]
+        set gap($corner) [expr {$top - $lanes}]
+        puts $balance [format "step %d %s: top registers %.1f ps, lane bank registers %.1f ps" $step $corner $top $lanes]
+    }
+    foreach corner {SS FF} {
+        set means [dict map {region times} [region_arrivals $corner] {format %.1f [mean $times]}]
+        puts $balance "step $step $corner: region means $means"
+    }
+    set middle [expr {($gap(SS) + $gap(FF)) / 2}]
+    if {$middle > $clock_tolerance} {
+        delay_ahead [named {^clock_lanes[0-9]*$}] A clock_lane_delay
+    } elseif {$middle < -$clock_tolerance} {
+        foreach chain {{^clock_register_delay[0-9]*$} {^clock_west_tap[0-9]*$}} {
+            delay_ahead [named $chain] A clock_register_delay
+        }
+    } else {
+        break
+    }
+}
+puts $balance "delay buffers added: [expr {$step}]"
+close $balance
+
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 if {$::env(HOLD_REPAIR)} {
@@ -57,6 +133,13 @@ foreach net [$block getNets] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
+        incr touched
+    }
+}
+foreach name [lsort -unique $clock_moved] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
         incr touched
     }
 }

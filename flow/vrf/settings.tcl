@@ -33,8 +33,8 @@ set_wire_rc -clock -layer M5
 # -----------------------------------------------------------------------------
 set setup_margin 20
 set hold_margin  10
-# The ECO stage repairs hold on extracted wires with more margin: sign-off
-# read the scheduler input paths into the west strip up to 11 ps worse than
-# this extraction (run 018), and 38 of them missed by up to 1.3 ps with
-# 10 ps of margin.
-set eco_hold_margin 16
+# The ECO stage repairs hold at FF on the flow's extraction. Sign-off's
+# extraction read the repaired top's hold endpoints up to 6.6 ps worse (the
+# largest gap over 5,643 endpoints within 60 ps), and the ECO's own routes
+# took 0.4 ps more, so 8 ps covers both.
+set eco_hold_margin 8

@@ -107,7 +107,7 @@ $(eval $(call vrf_stage,placed,flow/vrf/place.tcl,$(VRF)/power.odb,OUT_DEF=$(VRF
 $(VRF)/placed.def: $(VRF)/placed.odb
 
 # Clock tree, routing and the final database, at SS and FF
-VRF_SESSION     := flow/vrf/open.tcl flow/vrf/settings.tcl flow/vrf/summary.tcl flow/common/congestion.tcl \
+VRF_SESSION     := flow/vrf/open.tcl flow/vrf/settings.tcl flow/vrf/summary.tcl flow/vrf/clock_balance.tcl flow/common/congestion.tcl \
                    flow/common/cut_resistance.tcl
 VRF_ROUTED_ENV  := CLOCK_TREE_BUILT=1
 

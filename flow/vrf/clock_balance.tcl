@@ -1,0 +1,114 @@
+# =============================================================================
+# clock_balance.tcl  Clock arrivals of the top's regions and lane banks
+# =============================================================================
+
+# The lane bank's clock pin capacitance and its insertion delay, the latest
+# arrival at its registers behind the pin (max_clock_tree_path, rising), as
+# a table over the pin's transition or a single value, from the timing view
+# of one corner.
+proc lane_clock_pin {library} {
+    set channel [open $library]
+    set text [read $channel]
+    close $channel
+    if {![regexp -indices {pin\s*\(\s*"?clk"?\s*\)} $text found]} {
+        error "clock_balance.tcl: $library has no clk pin"
+    }
+    set start [lindex $found 0]
+    set end [string first "\n    pin" $text [expr {$start + 1}]]
+    set body [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+    if {![regexp {\n\s*capacitance\s*:\s*([0-9.eE+-]+)} $body -> capacitance]} {
+        error "clock_balance.tcl: $library gives no capacitance of clk"
+    }
+    set tree [string first max_clock_tree_path $body]
+    if {$tree < 0 || ![regexp {cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([^"]+)"} \
+            [string range $body $tree end] -> template values]} {
+        error "clock_balance.tcl: $library gives no insertion delay at clk"
+    }
+    set index {}
+    set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"} $template]
+    if {$template ne "scalar" && ![regexp $pattern $text -> index]} {
+        error "clock_balance.tcl: $library has no template $template"
+    }
+    return [list $capacitance [split $index ,] [split $values ,]]
+}
+
+# The insertion delay at a given transition, interpolated in the table
+proc insertion_at {table slew} {
+    lassign $table index values
+    if {[llength $values] == 1} {
+        return [lindex $values 0]
+    }
+    for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+    set x0 [lindex $index [expr {$i - 1}]]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / double($x1 - $x0)}
+}
+
+# How far the lane bank's mean register arrival lies below the view's
+# insertion delay, from the note written beside each timing view
+proc lane_mean_offset {library} {
+    set note [regsub {\.lib$} $library _clock.txt]
+    if {![file exists $note]} {
+        error "clock_balance.tcl: no register arrival note $note beside the lane bank view"
+    }
+    set channel [open $note]
+    set text [read $channel]
+    close $channel
+    if {![regexp {mean_below_latest_ps\s+([0-9.]+)} $text -> offset]} {
+        error "clock_balance.tcl: $note gives no mean_below_latest_ps"
+    }
+    return $offset
+}
+
+proc lane_view {libraries} {
+    set view [lsearch -inline -glob $libraries *lane_bank*.lib]
+    if {$view eq ""} {
+        error "clock_balance.tcl: no lane bank view among $libraries"
+    }
+    return $view
+}
+# Arrival of the rising clock edge at a pin, midway between early and late
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "clock_balance.tcl: no clock arrival at $pin"
+    }
+    expr {($early + $late) / 2}
+}
+
+# Register arrivals by placement region at one corner
+proc region_arrivals {corner} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 "[$inst getName]/CLK"}
+        if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+            set group [$inst getGroup]
+            dict lappend found [expr {$group eq "NULL" ? "other" : [$group getName]}] [expr {($early + $late) / 2}]
+        }
+    }
+    return $found
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+proc lane_arrival {corner insertion} {
+    set sum 0.0
+    foreach pin $::lane_pins {
+        set name "[[$pin getInst] getName]/clk"
+        set slew [get_property [get_pins $name] actual_rise_transition_max]
+        set sum [expr {$sum + [clock_arrival $name $corner] + [insertion_at $insertion $slew] - [lindex $insertion 2]}]
+    }
+    expr {$sum / [llength $::lane_pins]}
+}
