@@ -29,7 +29,7 @@ extraction, without the kit's via resistances, read up to 45 ps too well.
    check_flat pass, check_scan pass, check_landing pass,
    check_targets fail (port register spread 33.5 ps at SS), check_ir fail
 
-Lane bank: setup +47.9 ps, hold +8.4 ps, DRC, LVS, routing and all function
+Lane bank: setup +46.9 ps, hold +6.9 ps, DRC, LVS, routing and all function
 checks pass; static drop 1.61 % VDD and 1.73 % VSS against 0.7 %. Top:
 setup +119.3 ps; hold -0.05 ps at FF on three scheduler inputs; slew,
 DRC (no M4.W.3 marker left), LVS and routing pass; drop 2.41 % VDD and

@@ -60,8 +60,8 @@ of run 018 (commit 24c33a2).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, setup uncertainty 35 ps | 850 MHz (1.176 ns) | setup slack: lane bank +47.9 ps, top +119.3 ps, flat met | 018 |
-| Hold at FF, uncertainty 8 ps | met | lane bank +8.4 ps, top -0.05 ps (3 inputs, open), flat met | 018 |
+| Core clock at SS, 5% OCV, setup uncertainty 35 ps | 850 MHz (1.176 ns) | setup slack: lane bank +46.9 ps, top +119.3 ps, flat met | 018 |
+| Hold at FF, uncertainty 8 ps | met | lane bank +6.9 ps, top -0.05 ps (3 inputs, open), flat met | 018 |
 | Modes | func and scan shift at 100 MHz | both timed at both levels | 018 |
 | Throughput | 8 reads, 4 writes, 1 permute a cycle | 8, 4, 1 | 018 |
 | Lane bank utilization | 53 % | 53.5 % | 018 |
