@@ -84,3 +84,14 @@ check-ir-standin:
 	    --out $(IR_STANDIN)/vrf || status=1; \
 	python3 scripts/ir_drop.py sum $(IR_STANDIN)/lane_bank/result.json $(IR_STANDIN)/vrf/result.json || status=1; \
 	exit $$status
+
+# Budget table of every lane bank pin, and the input hold budgets that the
+# flat timing runs at FF support
+.PHONY: pin-budgets hold-budgets
+
+pin-budgets:
+	python3 scripts/pin_budgets.py --lef $(LANE_BANK_LEF) --top-def $(CHECK_VRF_DEF) --cell-lef '$(LEF_FILES)' \
+	    --out doc/generated/lane_bank_pin_budgets.csv
+
+hold-budgets:
+	python3 scripts/hold_budgets.py --flat $(CHECKS)/flat
