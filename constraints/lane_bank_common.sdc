@@ -24,8 +24,12 @@ set_load 10 [all_outputs]
 # Port budgets
 # ----------------------------------------------------------------------------
 # Budgets are in ps at SS, count from the mean register clock arrival and
-# hold in all four placements of the lane bank. Every pin has a hold budget
-# of 0 ps.
+# hold in all four placements of the lane bank. Inputs from top registers
+# hold at least the delay given as -min (sched_ 40, cfg_ 40, rst_n 80 ps):
+# the shortest path from the top's launching register at FF, less the
+# 30 ps port register spread target, half the launching clock's early to
+# late spread and the lane bank's offset from the clock's mean
+# (scripts/hold_budgets.py). Every other pin has a hold budget of 0 ps.
 #
 # Pins that face a top port take the port delay, 55 ps for the top's edge
 # buffer and 4 um of wire, and 10% of the period (118 ps) held back. The
@@ -76,11 +80,11 @@ set_output_delay {*}$outside -min 0           [get_ports {scan_out*}]
 
 # Scheduler broadcast, configuration and reset
 set_input_delay  {*}$outside -max 798 [get_ports {sched_*}]
-set_input_delay  {*}$outside -min 0   [get_ports {sched_*}]
+set_input_delay  {*}$outside -min 40  [get_ports {sched_*}]
 set_input_delay  {*}$outside -max 446 [get_ports {cfg_*}]
-set_input_delay  {*}$outside -min 0   [get_ports {cfg_*}]
+set_input_delay  {*}$outside -min 40  [get_ports {cfg_*}]
 set_input_delay  {*}$outside -max 667 [get_ports {rst_n}]
-set_input_delay  {*}$outside -min 0   [get_ports {rst_n}]
+set_input_delay  {*}$outside -min 80  [get_ports {rst_n}]
 
 # Stall and error reports
 set_output_delay {*}$outside -max 925 [get_ports {nfull*}]

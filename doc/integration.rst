@@ -329,8 +329,10 @@ channel or the spine shares the period less 10% (1,058 ps) with the top in
 proportion to the delay estimated on each side. The Tineola-VRF
 Implementation Plan, section 4.6, gives the estimates and the budget of each
 pin group, and ``doc/generated/lane_bank_pin_budgets.csv``, written by
-``scripts/pin_budgets.py``, lists the budget of every pin. The hold budget
-of every pin is 0 ps.
+``scripts/pin_budgets.py``, lists the budget of every pin. Inputs from top
+registers hold for a minimum delay after the mean clock arrival (``sched_``
+and ``cfg_`` 40 ps, ``rst_n`` 80 ps), derived from flat timing at FF as the
+same section gives. Every other pin has a hold budget of 0 ps.
 
 6 Hand-off views
 ================
