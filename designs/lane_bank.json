@@ -71,7 +71,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2",
+      "+test=reset_min +seed=2 +verilator+rand+reset+2",
       "+test=overwrite"
     ]
   },

@@ -7,6 +7,7 @@
 # Testbench runs on the RTL
 test:
 	THREADS=$(THREADS) $(BENCH) designs/vrf.json build/bench
+	THREADS=$(THREADS) $(BENCH) designs/vrf_bounds.json build/bench_bounds
 
 # Documents are valid reStructuredText
 docs-check:
