@@ -302,6 +302,12 @@ sources.VSS = [
     ["M9", 161.725, 101.745],
     ["M9", 161.725, 130.815],
     ["M9", 161.725, 159.885],
+    ["M9", 180.896, 14.535],
+    ["M9", 180.896, 43.605],
+    ["M9", 180.896, 72.675],
+    ["M9", 180.896, 101.745],
+    ["M9", 180.896, 130.815],
+    ["M9", 180.896, 159.885],
     ["M9", 189.851, 14.535],
     ["M9", 189.851, 43.605],
     ["M9", 189.851, 72.675],
