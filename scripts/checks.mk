@@ -44,6 +44,7 @@ check-ir:
 check-landing:
 	python3 scripts/landing.py check --top-def $(CHECK_VRF_DEF) --lef $(LANE_BANK_LEF) \
 	    --layout signoff/lane_bank_layout.toml
+	python3 scripts/check_sources.py --layout signoff/vrf_layout.toml --flow $(VRF_REPORTS)/power_sources.toml
 
 check-faults:
 	python3 tests/checks/show_faults.py --sta '$(CHECK_STA)' --sim '$(CHECK_SIM)' --clocks $(CHECK_CLOCKS) \
