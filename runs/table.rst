@@ -32,7 +32,8 @@ standard cells with taps, and utilization adds the macros, over the core.
    012  012-budgets-clock-tree     repair        0        0        8.1        n/a       n/a    n/a        53.0 %
    013  013-macro-band-routing     routed        0        0        8.0        1         0      3683.5     53.4 %
    014  014-first-signoff          sign-off      0        0        7.0        1         0      3683.5     53.4 %
-   018  018-first-pass-release     sign-off      0        0        8.4        n/a       0      3663.5     53.5 %
+   018  018-first-pass-release     sign-off      0        0        6.9        n/a       0      3663.5     53.5 %
+   022  022-closure-clock-budgets  sign-off      0        0        8.6        n/a       0      3676.6     53.3 %
    ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
 
 Up to run 011 the hold figures are from ideal clocks, before the clock tree
@@ -66,4 +67,8 @@ placeholder lane bank views, run 015 the views of the placed lane bank.
    016  016-vrf-routed-views       GDS           0        0        10.0       3877      0      2546.2     84.3 %
    017  017-project-checks         flat timing   0        0        7.0        n/a       n/a    n/a        n/a
    018  018-first-pass-release     sign-off      0        0        -0.05      n/a       0      2503.8     n/a
+   019  019-mutants                function      n/a      n/a      n/a        n/a       n/a    n/a        n/a
+   020  020-flat-timing            flat timing   0        0        2.8        n/a       n/a    n/a        n/a
+   021  021-ir-stand-in            own IR check  n/a      n/a      n/a        n/a       n/a    n/a        n/a
+   022  022-closure-clock-budgets  sign-off      0        0        5.7        n/a       0      2502.5     n/a
    ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
