@@ -146,13 +146,21 @@ foreach orient {R0 MY MX R180} {
     foreach pair $pairs {
         foreach net {VSS VDD} side {-1 1} {
             set y [expr {$pair + $side * $m8_apart * $dbu}]
-            set offset [expr {$flipped ? $lane_h - $y : $y}]
-            # pdngen refuses a strap within its width of the edge, which
-            # leaves out the VSS strap below the first pair.
-            if {$y < $m8_lane_width * $dbu || $y > $lane_h - $m8_lane_width * $dbu} {
+            # pdngen refuses a strap within its width of the edge, and one
+            # closer than 1.2 um to its neighbour, which it then drops. The
+            # VSS strap below the first pair is therefore half as wide, at
+            # that distance from the edge, since without it the lane bank's
+            # edge along the channel read 2.0 % on VSS against 1.5 % on VDD.
+            set width $m8_lane_width
+            if {$y < $m8_lane_width * $dbu} {
+                set width [expr {$m8_lane_width / 2}]
+                set y [expr {$width * $dbu}]
+            }
+            if {$y > $lane_h - $m8_lane_width * $dbu} {
                 continue
             }
-            add_pdn_stripe -grid $grid -layer M8 -width $m8_lane_width -pitch [to_um $lane_h] \
+            set offset [expr {$flipped ? $lane_h - $y : $y}]
+            add_pdn_stripe -grid $grid -layer M8 -width $width -pitch [to_um $lane_h] \
                 -offset [to_um $offset] -number_of_straps 1 -nets $net
         }
     }
