@@ -62,6 +62,17 @@ proc lane_mean_offset {library} {
     return $offset
 }
 
+# Registers of one lane bank, from the same note
+proc lane_register_count {library} {
+    set channel [open [regsub {\.lib$} $library _clock.txt]]
+    set text [read $channel]
+    close $channel
+    if {![regexp {registers\s+([0-9]+)} $text -> count]} {
+        error "clock_balance.tcl: the note beside $library gives no register count"
+    }
+    return $count
+}
+
 proc lane_view {libraries} {
     set view [lsearch -inline -glob $libraries *lane_bank*.lib]
     if {$view eq ""} {

@@ -46,8 +46,7 @@ global_route -start_incremental
 # The tree was balanced against the lane banks on placement estimates, and
 # the routed register trees came out about 10 ps later at both corners, so
 # the port registers of the top drifted past the spread target at SS. The
-# middle of the SS and FF gaps is set again here, one delay buffer at a
-# time, ahead of the lane branch or of both register chains.
+# balance is set again here on extracted wires, one delay buffer at a time.
 set ::lane_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -88,30 +87,112 @@ proc delay_ahead {inst pin name} {
 
 set clock_moved {}
 set balance [open $reports/eco_clock.rpt w]
-set clock_tolerance 6.0
-for {set step 0} {$step < 6} {incr step} {
-    foreach corner {SS FF} insertion [list $insertion_ss $insertion_ff] {
-        set top   [mean_clock_arrival clk $corner]
-        set lanes [lane_arrival $corner $insertion]
-        set gap($corner) [expr {$top - $lanes}]
-        puts $balance [format "step %d %s: top registers %.1f ps, lane bank registers %.1f ps" $step $corner $top $lanes]
-    }
-    foreach corner {SS FF} {
-        set means [dict map {region times} [region_arrivals $corner] {format %.1f [mean $times]}]
-        puts $balance "step $step $corner: region means $means"
-    }
-    set middle [expr {($gap(SS) + $gap(FF)) / 2}]
-    if {$middle > $clock_tolerance} {
-        delay_ahead [named {^clock_lanes[0-9]*$}] A clock_lane_delay
-    } elseif {$middle < -$clock_tolerance} {
-        foreach chain {{^clock_register_delay[0-9]*$} {^clock_west_tap[0-9]*$}} {
-            delay_ahead [named $chain] A clock_register_delay
+set lane_registers [expr {4 * [lane_register_count [lane_view $::env(LIB_FILES)]]}]
+
+# Port registers of the top: those behind its ports and those that face a
+# lane bank pin, as the spread target counts them
+set controls {clk pclk rst_n presetn scan_en scan_mode}
+proc clocked_registers {pins} {
+    set found {}
+    foreach pin $pins {
+        if {[get_property $pin is_port]} {
+            continue
         }
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_sequential] && ![get_property $cell is_macro]
+                && ![get_property $cell is_clock_gate] && ![regexp {^u_lane[0-3]$} [get_full_name $cell]]} {
+            dict set found "[get_full_name $cell]/CLK" 1
+        }
+    }
+    return $found
+}
+set inputs  [lmap port [all_inputs] {expr {[get_name $port] in $controls ? [continue] : $port}}]
+set facing_in  {}
+set facing_out {}
+foreach pin [get_pins -filter "name != clk" u_lane*/*] {
+    if {[regsub {\[.*} [get_name $pin] {}] in $controls} {
+        continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+        lappend facing_in $pin
     } else {
+        lappend facing_out $pin
+    }
+}
+set port_clocks [dict keys [dict merge \
+    [clocked_registers [get_fanout -from $inputs -endpoints_only]] \
+    [clocked_registers [get_fanin -to [all_outputs] -startpoints_only]] \
+    [clocked_registers [get_fanout -from $facing_out -endpoints_only]] \
+    [clocked_registers [get_fanin -to $facing_in -startpoints_only]]]]
+puts $balance "port registers of the top: [llength $port_clocks]"
+
+# Top port registers at one corner against the mean over every register of
+# the clock, the lane banks' included: the earliest and the latest
+proc top_deviation {corner insertion} {
+    global lane_registers port_clocks
+    set times [concat {*}[dict values [region_arrivals $corner]]]
+    # Registers of pclk give no arrival of clk and are left out.
+    set ports {}
+    foreach pin $port_clocks {
+        if {![catch {clock_arrival $pin $corner} time]} {
+            lappend ports $time
+        }
+    }
+    set lanes [lane_arrival $corner $insertion]
+    set all [expr {([tcl::mathop::+ {*}$times] + $lane_registers * $lanes) / ([llength $times] + $lane_registers)}]
+    list [expr {[tcl::mathfunc::min {*}$ports] - $all}] [expr {[tcl::mathfunc::max {*}$ports] - $all}]
+}
+
+# Each move is one delay buffer ahead of the lane branch, which moves the
+# top's registers early against the mean by the lane banks' share of one
+# buffer delay, or ahead of both register chains, which moves them late by
+# as much. The move that lowers the largest deviation at SS and FF is made,
+# until none does; the buffer delay is that of a register delay stage.
+set share [expr {$lane_registers / double($lane_registers + [llength [concat {*}[dict values [region_arrivals SS]]]])}]
+set stage ""
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_register_delay[0-9]*$} [$inst getName]]
+            && [llength [[[$inst findITerm Y] getNet] getITerms]] == 2} {
+        set stage $inst
         break
     }
 }
-puts $balance "delay buffers added: [expr {$step}]"
+if {$stage eq ""} {
+    error "eco.tcl: no register delay stage drives a single load"
+}
+for {set step 0} {$step < 6} {incr step} {
+    set cost {}
+    foreach move {none lanes registers} {
+        dict set cost $move 0.0
+    }
+    foreach corner {SS FF} insertion [list $insertion_ss $insertion_ff] {
+        lassign [top_deviation $corner $insertion] early late
+        set delay [expr {[clock_arrival "[$stage getName]/Y" $corner] - [clock_arrival "[$stage getName]/A" $corner]}]
+        foreach move {none lanes registers} shift [list 0.0 [expr {-$share * $delay}] [expr {$share * $delay}]] {
+            set worst [expr {max(abs($early + $shift), abs($late + $shift))}]
+            dict set cost $move [expr {max([dict get $cost $move], $worst)}]
+        }
+        puts $balance [format "step %d %s: top registers %.1f to %+.1f ps from the mean, one stage %.1f ps" \
+            $step $corner $early $late $delay]
+    }
+    set best none
+    foreach move {lanes registers} {
+        if {[dict get $cost $move] < [dict get $cost $best] - 0.5} {
+            set best $move
+        }
+    }
+    puts $balance "step $step: largest deviation [dict map {move value} $cost {format %.1f $value}], move $best"
+    if {$best eq "none"} {
+        break
+    } elseif {$best eq "lanes"} {
+        delay_ahead [named {^clock_lanes[0-9]*$}] A clock_lane_delay
+    } else {
+        foreach chain {{^clock_register_delay[0-9]*$} {^clock_west_tap[0-9]*$}} {
+            delay_ahead [named $chain] A clock_register_delay
+        }
+    }
+}
+puts $balance "delay buffers added: $step moves"
 close $balance
 
 unset_case_analysis [get_ports scan_en]
