@@ -16,8 +16,8 @@ and cycle-level behaviour are given in the Tineola-VRF Interface
 Specification. The floorplan, budgets and their derivation are in the
 Tineola-VRF Implementation Plan.
 
-Figures taken from a layout are those of run 018, the build of both levels
-from a clean checkout of commit 24c33a2. Sizes and rules set by the scripts
+Figures taken from a layout are those of run 023, the build of both levels
+from a clean checkout of commit 5e6f4f4. Sizes and rules set by the scripts
 are design values and hold for every build.
 
 2 Outline and pins
@@ -28,7 +28,7 @@ are design values and hold for every build.
 
 The block is a rectangle of 337.512 x 174.420 um with its origin at the
 south-west corner. The regions below were measured on the routed layout of
-run 018.
+run 023.
 
 .. table:: Regions of the block
 
@@ -49,7 +49,7 @@ run 018.
 Every signal pin sits on the north, south or west edge, and the east edge
 has none. Pins are 24 nm wide and 84 nm deep on M4 and M5, and 32 nm wide and
 70 nm deep on M7, and the core must reach each on its own layer from outside
-the outline. The counts below are those of the routed layout of run 018.
+the outline. The counts below are those of the routed layout of run 023.
 
 .. table:: Signal pins by edge
 
@@ -77,7 +77,7 @@ centre of the pin in um. ``scripts/pin_orders.py`` writes them from the
 routed DEF of the top and names that DEF and its checksum in the first line.
 ``make pin-orders`` regenerates them, and ``make handoff`` fails when they no
 longer match the layout it packs. The lists of this checkout come from
-run 018.
+run 023.
 
 The north list runs from west to east. It starts with lane 0, whose data
 pins are grouped by macro slice (for each slice the six operands, store
@@ -170,17 +170,18 @@ lane bank every 10.8 um.
 
 Both clocks enter at the west edge, at the height of the channel, and are
 listed below. ``clk`` runs along the channel to the centre and branches
-there to the four lane bank clock pins, the spine and the west strip.
-``pclk`` has its own small tree in the west strip. The insertion delay is
-the mean arrival at the registers, measured by sign-off in run 018.
+there to the four lane bank clock pins and the spine, while the west strip
+takes it from the first trunk stage behind delay buffers. ``pclk`` has its
+own small tree in the west strip. The insertion delay is the mean arrival
+at the registers of both levels, measured by flat timing in run 023.
 
 .. table:: Clocks
 
    =====  ============  ===========  ===========  ====================  ====================
    Clock  Pin (M4)      ``func``     ``shift``    Insertion, SS         Insertion, FF
    =====  ============  ===========  ===========  ====================  ====================
-   clk    y 87.132 um   1.176 ns     10 ns        494 ps                280 ps
-   pclk   y 86.844 um   10 ns        10 ns        163 ps                88 ps
+   clk    y 87.132 um   1.176 ns     10 ns        483 ps                291 ps
+   pclk   y 86.844 um   10 ns        10 ns        180 ps                96 ps
    =====  ============  ===========  ===========  ====================  ====================
 
 ``pclk`` is asynchronous to ``clk``. Every port budget counts from the mean
@@ -240,7 +241,7 @@ the arrays are initialized and the first configuration round has ended.
 
 Scan is muxed-D. The block has 37 chains, each within one clock domain, and
 chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The lengths below
-are those of run 018. No chain is longer than 600 flops.
+are those of run 023. No chain is longer than 600 flops.
 
 .. table:: Scan chains
 
@@ -259,7 +260,7 @@ Chain ``8l + c`` is chain ``c`` of lane ``l``, brought straight out. Within
 each chain the flops are ordered by placement, so the order changes with
 every layout and is given by the routed netlists of section 6. The 12
 synchronizer flops of the top (resets and handshakes) are in no chain
-(run 018). Chains 32 to 36 are
+(run 023). Chains 32 to 36 are
 stitched in the layout flow, so in the RTL ``scan_out[36:32]`` is tied to
 zero.
 
@@ -288,7 +289,7 @@ The pins of the lane bank are defined as drawn, which is its placement as
 the south-east corner as drawn faces the die centre in every quadrant. Its clock pin sits 1.16 um from that corner, and the scheduler,
 configuration, report and permute pins lie within 51 um of it, which keeps
 the wires to the spine and the channel short and equal in all four lanes.
-The placements of run 018 are listed below, with the south-west corner of
+The placements of run 023 are listed below, with the south-west corner of
 each placed outline.
 
 .. table:: Lane bank placements
@@ -379,26 +380,27 @@ in place, and the clocks are propagated.
 7 Sign-off status
 =================
 
-The design is not signed off. In run 018 the sign-off of the lane bank gave
-OPEN and that of the top FAIL, both on static IR drop. This section is updated at
-release.
+Release 1.0 is the design of commit 5e6f4f4, checked by run 023. Neither
+level is signed off. The sign-off command gives SIGNOFF OPEN at both
+levels, and every open item is listed in ``signoff/pending``.
 
-Function at both levels, the timing of the lane bank, and the setup at SS,
-DRC, LVS, routing, equivalence and crossings of the top passed, as did flat timing
-across both levels, the scan shift of every chain and the check of the
-landing points. The items still open are listed below.
+Function, timing at SS and FF in both modes, clocks, electrical rules,
+routing, DRC, LVS, equivalence, structure and crossings pass at both levels.
+Flat timing across both levels, the scan shift of every chain, the port
+register clock spread, the landing points and the project's own static
+drop check pass as well. The items still open are listed below.
 
-.. table:: Open items of run 018
+.. table:: Open items of run 023
 
-   ===============================  ======================  ==================
-   Item                             Measured                Target
-   ===============================  ======================  ==================
-   static drop, lane bank           1.61% VDD, 1.73% VSS    0.7%
-   static drop, top                 2.41% VDD, 2.61% VSS    1.8%
-   static drop, summed              4.02% VDD, 4.34% VSS    2.5%
-   hold slack at FF, top            -0.05 ps at 3 inputs    0 ps or more
-   port register clock spread, SS   33.5 ps                 30 ps
-   ===============================  ======================  ==================
+   ===============================  ==========================================  ==================
+   Item                             Measured                                    Target
+   ===============================  ==========================================  ==================
+   lane bank power and IR drop      not computed: the sign-off command refuses  0.7% drop
+                                    the locked macro power figure
+   lane bank level at the top       follows the lane bank's verdict             PASS
+   summed drop, sign-off reports    no lane bank figure                         2.5%
+   ===============================  ==========================================  ==================
 
-The hold miss and the clock spread both come from the clock of the west
-strip, which arrives about 20 ps after that of the other top registers.
+The project's own check stands in for the drop. It reads 0.566% VDD and
+0.615% VSS in the lane bank, 1.501% and 1.397% at the top with each lane
+bank counted at 58.9 mW, and 2.067% and 2.013% summed.

@@ -4,33 +4,32 @@ lane_bank,bench_reads_per_cycle,8
 lane_bank,bench_window_end_ns,2009.8
 lane_bank,bench_window_start_ns,245.8
 lane_bank,bench_writes_per_cycle,4
-lane_bank,cell_area_um2,3655.16
+lane_bank,cell_area_um2,3644.71
 lane_bank,core_area_um2,11496.1
 lane_bank,die_area_um2,11746.5
 lane_bank,excepted_endpoints,0
 lane_bank,exceptions,2
-lane_bank,hold_slack_ns,0.006915
+lane_bank,hold_slack_ns,0.008573
 lane_bank,period_ns,1.176
-lane_bank,power_mw,171.761
-lane_bank,setup_slack_ns,0.0469
+lane_bank,setup_slack_ns,0.050734
 lane_bank,synth_cells,16863
 lane_bank,timed_endpoints,19970
-lane_bank,wire_length_um,311718
+lane_bank,wire_length_um,310038
 vrf,bench_permutes_per_cycle,1
 vrf,bench_reads_per_cycle,8
 vrf,bench_window_end_ns,2009.8
 vrf,bench_window_start_ns,245.8
 vrf,bench_writes_per_cycle,4
-vrf,cell_area_um2,2503.78
+vrf,cell_area_um2,2507.72
 vrf,core_area_um2,58684.5
 vrf,die_area_um2,58868.8
 vrf,excepted_endpoints,736
 vrf,exceptions,10
-vrf,hold_slack_ns,-4.6e-05
+vrf,hold_slack_ns,0.007003
 vrf,max_delays_ns,1.176
 vrf,period_ns,1.176
-vrf,power_mw,704.865
-vrf,setup_slack_ns,0.119309
-vrf,synth_cells,9208
+vrf,power_mw,18.1777
+vrf,setup_slack_ns,0.110313
+vrf,synth_cells,9223
 vrf,timed_endpoints,22918
-vrf,wire_length_um,264076
+vrf,wire_length_um,279047

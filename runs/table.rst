@@ -34,6 +34,7 @@ standard cells with taps, and utilization adds the macros, over the core.
    014  014-first-signoff          sign-off      0        0        7.0        1         0      3683.5     53.4 %
    018  018-first-pass-release     sign-off      0        0        6.9        n/a       0      3663.5     53.5 %
    022  022-closure-clock-budgets  sign-off      0        0        8.6        n/a       0      3676.6     53.3 %
+   023  023-release-1.0            sign-off      0        0        8.6        n/a       0      3676.6     53.3 %
    ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
 
 Up to run 011 the hold figures are from ideal clocks, before the clock tree
@@ -71,4 +72,5 @@ placeholder lane bank views, run 015 the views of the placed lane bank.
    020  020-flat-timing            flat timing   0        0        2.8        n/a       n/a    n/a        n/a
    021  021-ir-stand-in            own IR check  n/a      n/a      n/a        n/a       n/a    n/a        n/a
    022  022-closure-clock-budgets  sign-off      0        0        5.7        n/a       0      2502.5     n/a
+   023  023-release-1.0            sign-off      0        0        7.0        n/a       0      2507.7     n/a
    ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
