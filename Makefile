@@ -161,12 +161,17 @@ $(LB)/lane_bank.png: $(LB)/stamps/picture
 	@env LEF_FILES='$(LEF_FILES)' IN_DEF=$(LB)/3_3_place.def OUT_PNG=$@ PICTURE_WIDTH=640 \
 	    $(PICTURE) flow/common/picture.tcl > $(LB)/picture.log 2>&1 || (tail -20 $(LB)/picture.log; exit 1)
 
+# The routing is drawn on M6 alone, as any lower layer covers the whole
+# standard cell area at 800 pixels. M1 is shown for the macro blockages, and
+# the edge pins are marked on M7, which the lane bank does not use.
+$(LB)/stamps/picture_routed $(LB)/lane_bank_routed.png: PICTURE_LAYERS := M1 M6
+
 $(LB)/stamps/picture_routed: FORCE $(LB)/6_final.def
-	@$(STAMP) $@ '$(PICTURE)' routed -- flow/common/picture.tcl $(LB)/6_final.def
+	@$(STAMP) $@ '$(PICTURE)' routed '$(PICTURE_LAYERS)' M7 800 -- flow/common/picture.tcl $(LB)/6_final.def
 
 $(LB)/lane_bank_routed.png: $(LB)/stamps/picture_routed
 	@echo "lane_bank: picture, routed"
-	@env LEF_FILES='$(LEF_FILES)' IN_DEF=$(LB)/6_final.def OUT_PNG=$@ PICTURE_WIDTH=640 PICTURE_NO_SIGNALS=1 \
+	@env LEF_FILES='$(LEF_FILES)' IN_DEF=$(LB)/6_final.def OUT_PNG=$@ PICTURE_WIDTH=800 PICTURE_LAYERS='$(PICTURE_LAYERS)' PICTURE_PIN_LAYER=M7 \
 	    $(PICTURE) flow/common/picture.tcl > $(LB)/picture_routed.log 2>&1 || (tail -20 $(LB)/picture_routed.log; exit 1)
 
 # Insertion delay, skew and macro lead behind the tree (estimated wires) and
