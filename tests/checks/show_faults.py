@@ -11,6 +11,7 @@ import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+CASES = os.path.join(HERE, "..", "cases")
 SCRIPTS = os.path.join(HERE, "..", "..", "scripts")
 RECLOCKED_FLOP = r"u_permute.g_input\[2\].data_q\[9\]$_DFF_P_"
 
@@ -48,15 +49,15 @@ def main():
 
     # Damaged inputs
     steps = [
-        [python, os.path.join(HERE, "damage_spef.py"), "--input", args.lane_bank_parasitics,
+        [python, os.path.join(CASES, "damage_spef.py"), "--input", args.lane_bank_parasitics,
          "--output", damaged("lane_bank_slow_wires"), "--scale", "5"],
-        [python, os.path.join(HERE, "damage_spef.py"), "--input", args.top_parasitics,
+        [python, os.path.join(CASES, "damage_spef.py"), "--input", args.top_parasitics,
          "--output", damaged("vrf_missing_nets"), "--drop", r"^net8\d{3}$"],
-        [python, os.path.join(HERE, "damage_netlist.py"), "--input", args.lane_bank_netlist,
+        [python, os.path.join(CASES, "damage_netlist.py"), "--input", args.lane_bank_netlist,
          "--output", damaged("lane_bank_flop_out_of_shift.v")],
-        [python, os.path.join(HERE, "damage_def.py"), "--input", args.lane_bank_def,
+        [python, os.path.join(CASES, "damage_def.py"), "--input", args.lane_bank_def,
          "--output", damaged("lane_bank_slvt.def"), "--slvt", "0.4"],
-        [python, os.path.join(HERE, "damage_def.py"), "--input", args.top_def,
+        [python, os.path.join(CASES, "damage_def.py"), "--input", args.top_def,
          "--output", damaged("vrf_wide_channel.def"), "--move", "u_lane0", "0", "1000",
          "--reclock", RECLOCKED_FLOP, "pclk"],
     ]
@@ -79,7 +80,8 @@ def main():
     scan = [python, os.path.join(SCRIPTS, "scan_shift.py"), "--sim", args.sim, "--top-netlist", args.top_netlist,
             "--cells", args.cells, "--macro-models", args.macro_models]
     targets = [python, os.path.join(SCRIPTS, "check_targets.py"), "--lef", args.lef]
-    ir = [python, os.path.join(SCRIPTS, "check_ir.py"), "--lane-bank-report", os.path.join(HERE, "ir_lane_bank.json")]
+    ir = [python, os.path.join(SCRIPTS, "check_ir.py"), "--macro-mw", "fakeregfile_32x46=1.5"]
+    ir_lane = ["--lane-bank-result", os.path.join(CASES, "ir_lane_bank_result.json")]
     landing = [python, os.path.join(SCRIPTS, "landing.py"), "check", "--top-def", args.top_def,
                "--lef", args.lef.split()[-1]]
 
@@ -97,25 +99,36 @@ def main():
          flat + ["--tool", os.path.join(out, "no_such_timer"), "--top-parasitics", args.top_parasitics,
                  "--lane-bank-parasitics", args.lane_bank_parasitics, "--out", damaged("flat_no_timer")],
          flat_good, ["no summary"]),
+        ("flat timing, the lane bank budgets of release 1.0",
+         flat + ["--tool", args.sta, "--top-parasitics", args.top_parasitics,
+                 "--lane-bank-parasitics", args.lane_bank_parasitics,
+                 "--lane-bank-sdc", f"func={os.path.join(CASES, 'lane_bank_func_release_1_0.sdc')}",
+                 "--out", damaged("flat_release_1_0")],
+         flat_good, ["have a side over its budget share", "top over"]),
         ("scan shift, one flop's scan enable tied low",
          scan + ["--lane-bank-netlist", damaged("lane_bank_flop_out_of_shift.v"), "--out", damaged("scan")],
          scan + ["--lane-bank-netlist", args.lane_bank_netlist, "--out", damaged("scan_good")],
          ["FAULT: returns", "chains fail"]),
         ("targets, moved lane bank, SLVT swap, foreign clock, skewed arrivals",
          targets + ["--lane-bank-def", damaged("lane_bank_slvt.def"), "--top-def", damaged("vrf_wide_channel.def"),
-                    "--clock-arrivals", os.path.join(HERE, "skewed_arrivals.tsv")],
+                    "--clock-arrivals", os.path.join(CASES, "skewed_arrivals.tsv")],
          targets + ["--lane-bank-def", args.lane_bank_def, "--top-def", args.top_def,
-                    "--clock-arrivals", os.path.join(HERE, "balanced_arrivals.tsv")],
+                    "--clock-arrivals", os.path.join(CASES, "balanced_arrivals.tsv")],
          ["the channel between u_lane0 and u_lane2", "SLVT cells", "is clocked from clk, pclk",
           "arrives +49.8 ps from the mean"]),
         ("IR drop, top rail over the shared limit",
-         ir + ["--top-report", os.path.join(HERE, "ir_top_over.json")],
-         ir + ["--top-report", os.path.join(HERE, "ir_top_within.json")],
-         ["2.57%   2.50%  FAIL"]),
+         ir + ir_lane + ["--top-report", os.path.join(CASES, "ir_top_over.json")],
+         ir + ir_lane + ["--top-report", os.path.join(CASES, "ir_top_within.json")],
+         ["2.570%   2.50%  FAIL"]),
         ("IR drop, top report without the ir check",
-         ir + ["--top-report", os.path.join(HERE, "ir_top_missing.json")],
-         ir + ["--top-report", os.path.join(HERE, "ir_top_within.json")],
+         ir + ir_lane + ["--top-report", os.path.join(CASES, "ir_top_missing.json")],
+         ir + ir_lane + ["--top-report", os.path.join(CASES, "ir_top_within.json")],
          ["no drop figure for VDD"]),
+        ("IR drop, lane bank analysis with the macro model's own power",
+         ir + ["--lane-bank-result", os.path.join(CASES, "ir_lane_bank_model_power.json"),
+               "--top-report", os.path.join(CASES, "ir_top_within.json")],
+         ir + ir_lane + ["--top-report", os.path.join(CASES, "ir_top_within.json")],
+         ["counts fakeregfile_32x46 at None mW"]),
         ("landing points, one VDD source taken out of the lane bank's set-up",
          landing + ["--layout", damaged("lane_bank_layout_missing_source.toml")],
          landing + ["--layout", os.path.join(HERE, "..", "..", "signoff", "lane_bank_layout.toml")],
