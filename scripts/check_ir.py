@@ -2,9 +2,13 @@
 # ============================================================================
 # check_ir.py  Static IR drop of both levels added per rail
 # ============================================================================
-"""Reads the sign-off reports of the lane bank and of the top, adds the
-worst static drop of each rail at both levels, and fails above the limit
-or when a rail's figure is missing from either report."""
+"""Adds, per rail, the top's worst static drop from its sign-off report to
+the lane bank's worst drop from the project's own analysis, in which every
+register file macro counts the specification's power. The sign-off command
+counts the macro model's own power at the lane bank, so its lane bank figure
+does not rest on the specification's assumption and is not used here. The
+check fails above the limit, when a figure is missing from either input, or
+when the lane bank's analysis did not count its macros at the given power."""
 
 import argparse
 import json
@@ -16,8 +20,8 @@ RAILS = ("VDD", "VSS")
 PERCENT = re.compile(r"(-?\d+(?:\.\d+)?)\s*%")
 
 
-def rail_drop(report, rail):
-    """The drop of one rail in percent, and where it was read."""
+def report_drop(report, rail):
+    """The drop of one rail in percent from a sign-off report, and where it was read."""
     checks = report.get("checks", {})
     ir = checks.get("ir", {})
     names = (f"ir_drop_pct_{rail}", f"ir_drop_{rail}_pct")
@@ -33,40 +37,71 @@ def rail_drop(report, rail):
     return None, None
 
 
+def result_drop(result, rail):
+    """The drop of one rail in percent from the own analysis."""
+    figure = result.get("rails", {}).get(rail, {}).get("worst_pct")
+    if isinstance(figure, (int, float)):
+        return float(figure), f"own analysis {rail}"
+    return None, None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lane-bank-report", required=True, help="report.json of the lane bank's sign-off")
     parser.add_argument("--top-report", required=True, help="report.json of the top's sign-off")
+    parser.add_argument("--lane-bank-result", required=True,
+                        help="result.json of the lane bank's own drop analysis (scripts/ir_drop.py level)")
+    parser.add_argument("--macro-mw", action="append", required=True,
+                        help="CELL=MW that the lane bank's analysis must have counted for each macro")
     parser.add_argument("--rails", nargs="+", default=list(RAILS))
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="limit per rail, percent of the supply")
     args = parser.parse_args()
 
-    reports = {}
-    for level, path in (("lane_bank", args.lane_bank_report), ("vrf", args.top_report)):
-        try:
-            reports[level] = json.load(open(path, encoding="utf-8"))
-        except (OSError, ValueError) as error:
-            sys.exit(f"check_ir.py: cannot read {path}: {error}")
-        if reports[level].get("top") != level:
-            sys.exit(f"check_ir.py: {path} is the report of {reports[level].get('top')}, not {level}")
+    try:
+        report = json.load(open(args.top_report, encoding="utf-8"))
+    except (OSError, ValueError) as error:
+        sys.exit(f"check_ir.py: FAIL, cannot read {args.top_report}: {error}")
+    if report.get("top") != "vrf":
+        sys.exit(f"check_ir.py: FAIL, {args.top_report} is the report of {report.get('top')}, not vrf")
+    try:
+        result = json.load(open(args.lane_bank_result, encoding="utf-8"))
+    except (OSError, ValueError) as error:
+        sys.exit(f"check_ir.py: FAIL, cannot read {args.lane_bank_result}: {error}")
+    if result.get("level") != "lane_bank":
+        sys.exit(f"check_ir.py: FAIL, {args.lane_bank_result} is the result of {result.get('level')}, not lane_bank")
 
+    # The lane bank's macros must count exactly the specification's power
+    counted = result.get("macro_mw", {})
+    for value in args.macro_mw:
+        cell, _, figure = value.partition("=")
+        try:
+            wanted = float(figure)
+        except ValueError:
+            sys.exit(f"check_ir.py: FAIL, --macro-mw takes CELL=MW, not '{value}'")
+        if counted.get(cell) != wanted:
+            sys.exit(f"check_ir.py: FAIL, the lane bank's analysis counts {cell} at {counted.get(cell)} mW,"
+                     f" not {wanted:g} mW")
+    basis = ", ".join(f"{cell} at {milliwatts:g} mW" for cell, milliwatts in counted.items())
+
+    print(f"Top: the sign-off command's drop ({args.top_report}).")
+    print(f"Lane bank: the own analysis with every macro counted as the specification assumes, {basis}"
+          f" ({args.lane_bank_result}).")
     faults = 0
     print(f"{'rail':<6} {'lane bank':>10} {'top':>8} {'sum':>8} {'limit':>7}  verdict")
     for rail in args.rails:
-        drops, sources = {}, {}
-        for level, report in reports.items():
-            drops[level], sources[level] = rail_drop(report, rail)
-        missing = [level for level, drop in drops.items() if drop is None]
+        lane, lane_source = result_drop(result, rail)
+        top, top_source = report_drop(report, rail)
+        missing = [name for name, drop in (("the lane bank's analysis", lane), ("the top's report", top))
+                   if drop is None]
         if missing:
             faults += 1
-            print(f"{rail:<6} FAIL: no drop figure for {rail} in the report of {' and '.join(missing)}")
+            print(f"{rail:<6} FAIL: no drop figure for {rail} in {' and '.join(missing)}")
             continue
-        total = drops["lane_bank"] + drops["vrf"]
+        total = lane + top
         verdict = "pass" if total <= args.limit else "FAIL"
         if verdict != "pass":
             faults += 1
-        print(f"{rail:<6} {drops['lane_bank']:>9.2f}% {drops['vrf']:>7.2f}% {total:>7.2f}% {args.limit:>6.2f}%  {verdict}"
-              f"  (lane bank {sources['lane_bank']}, top {sources['vrf']})")
+        print(f"{rail:<6} {lane:>9.3f}% {top:>7.3f}% {total:>7.3f}% {args.limit:>6.2f}%  {verdict}"
+              f"  (lane bank {lane_source}, top {top_source})")
 
     if faults:
         sys.exit(f"check_ir.py: {faults} of {len(args.rails)} rails fail")

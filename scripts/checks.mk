@@ -20,7 +20,7 @@ CHECK_ARRIVALS     = $(foreach mode,func shift,$(foreach corner,SS FF,$(CHECKS)/
 .PHONY: checks check-flat check-scan check-targets check-ir check-landing check-faults check-standin \
         check-ir-standin
 
-checks: check-flat check-scan check-targets check-ir check-ir-standin check-landing
+checks: check-flat check-scan check-targets check-ir-standin check-ir check-landing
 
 check-flat:
 	python3 scripts/flat_timing.py --tool '$(CHECK_STA)' --threads $(CHECK_THREADS) --clocks $(CHECK_CLOCKS) \
@@ -38,8 +38,11 @@ check-targets:
 	python3 scripts/check_targets.py --lane-bank-def $(CHECK_LB_DEF) --top-def $(CHECK_VRF_DEF) \
 	    --lef '$(CHECK_LEFS)' $(addprefix --clock-arrivals ,$(CHECK_ARRIVALS))
 
+# The top's drop from its sign-off report and the lane bank's own drop with
+# its macros at the specification's power, added per rail
 check-ir:
-	python3 scripts/check_ir.py --lane-bank-report $(LB_FINAL)/report.json --top-report $(VRF_FINAL)/report.json
+	python3 scripts/check_ir.py --top-report $(VRF_FINAL)/report.json \
+	    --lane-bank-result $(IR_STANDIN)/lane_bank/result.json --macro-mw $(IR_MACRO_MW)
 
 check-landing:
 	python3 scripts/landing.py check --top-def $(CHECK_VRF_DEF) --lef $(LANE_BANK_LEF) \
@@ -63,9 +66,11 @@ check-standin:
 	    $(CHECK_STA) tests/checks/placed_views.tcl > $(CHECKS)/standin_vrf.log 2>&1
 
 # Static IR drop of each level from the workload's instance powers, and
-# both summed. It stands in while the sign-off command cannot run the lane
-# bank's power check. Every step runs, and the target fails if any fails.
+# both summed, with every register file macro at the 1.5 mW that the
+# specification assumes, where the sign-off command counts the model's
+# 4.7 mW. Every step runs, and the target fails if any fails.
 IR_STANDIN        := $(CHECKS)/ir_standin
+IR_MACRO_MW       ?= fakeregfile_32x46=1.5
 IR_LB_DB          ?= $(LB)/6_final.odb
 IR_VRF_DB         ?= $(VRF)/final.odb
 IR_LB_INSTANCES   ?= $(LB_FINAL)/power/instances.tsv
@@ -73,7 +78,7 @@ IR_VRF_INSTANCES  ?= $(VRF_FINAL)/power/instances.tsv
 IR_LB_LAYOUT      ?= signoff/lane_bank_layout.toml
 IR_VRF_LAYOUT     ?= signoff/vrf_layout.toml
 IR_LEVEL           = python3 scripts/ir_drop.py level --tool '$(CHECK_STA)' --threads $(CHECK_THREADS) \
-                     --platform $(PLATFORM_DIR) --libs '$(LIBS_TT)'
+                     --platform $(PLATFORM_DIR) --libs '$(LIBS_TT)' --macro-mw $(IR_MACRO_MW)
 
 check-ir-standin:
 	@status=0; \
@@ -86,13 +91,31 @@ check-ir-standin:
 	python3 scripts/ir_drop.py sum $(IR_STANDIN)/lane_bank/result.json $(IR_STANDIN)/vrf/result.json || status=1; \
 	exit $$status
 
-# Budget table of every lane bank pin, and the input hold budgets that the
-# flat timing runs at FF support
-.PHONY: pin-budgets hold-budgets
+# Budget table of every lane bank pin, and the budgets that give the top
+# its margin on the measured sides of the flat timing runs
+.PHONY: pin-budgets budget-split
 
 pin-budgets:
 	python3 scripts/pin_budgets.py --lef $(LANE_BANK_LEF) --top-def $(CHECK_VRF_DEF) --cell-lef '$(LEF_FILES)' \
 	    --out doc/generated/lane_bank_pin_budgets.csv
 
-hold-budgets:
-	python3 scripts/hold_budgets.py --flat $(CHECKS)/flat
+budget-split:
+	python3 scripts/budget_split.py --flat $(CHECKS)/flat
+
+# Flat timing on the flow's own extraction, whose single SPEF serves both
+# corners, and the port register spread against sign-off's
+FLOW_SPEF := $(CHECKS)/flow_spef
+.PHONY: spread-compare
+
+spread-compare:
+	@mkdir -p $(FLOW_SPEF)/lane_bank $(FLOW_SPEF)/vrf
+	@for corner in SS FF; do \
+	    ln -sf $(abspath $(LB)/6_final.spef) $(FLOW_SPEF)/lane_bank/$$corner.spef; \
+	    ln -sf $(abspath $(VRF)/final.spef) $(FLOW_SPEF)/vrf/$$corner.spef; \
+	done
+	python3 scripts/flat_timing.py --tool '$(CHECK_STA)' --threads $(CHECK_THREADS) --clocks $(CHECK_CLOCKS) \
+	    --top-netlist $(CHECK_VRF_NETLIST) --lane-bank-netlist $(CHECK_LB_NETLIST) \
+	    --top-parasitics $(FLOW_SPEF)/vrf --lane-bank-parasitics $(FLOW_SPEF)/lane_bank \
+	    --libs SS='$(LIBS_SS)' --libs FF='$(LIBS_FF)' \
+	    --sdc func=constraints/vrf_func.sdc --sdc shift=constraints/vrf_shift.sdc --out $(CHECKS)/flat_flow || true
+	python3 scripts/spread_compare.py $(CHECKS)/flat_flow $(CHECKS)/flat --names flow sign-off

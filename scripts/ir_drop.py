@@ -49,11 +49,27 @@ def level_limits(path):
     return float(limit), offsets
 
 
-def instance_powers(path, offsets):
-    """Instance powers in W, with each listed macro moved by its offset and
-    held at zero or above, and the range of each macro before and after."""
+def macro_powers(values):
+    """CELL=MW arguments as {cell: mW}."""
+    found = {}
+    for value in values or []:
+        cell, sep, figure = value.partition("=")
+        try:
+            milliwatts = float(figure)
+        except ValueError:
+            milliwatts = -1.0
+        if not sep or not cell or not milliwatts > 0:
+            raise CheckError(f"--macro-mw takes CELL=MW with a power above zero, not '{value}'")
+        found[cell] = milliwatts
+    return found
+
+
+def instance_powers(path, offsets, fixed):
+    """Instance powers in W, each macro of a fixed cell at its given power
+    and each other listed macro moved by its offset and held at zero or
+    above, with the range of each macro before and after."""
     powers = {}
-    ranges = {cell: [] for cell in offsets}
+    ranges = {cell: [] for cell in list(offsets) + list(fixed)}
     try:
         stream = open(path, encoding="utf-8")
     except OSError as error:
@@ -75,7 +91,10 @@ def instance_powers(path, offsets):
             name, cell = fields[0], fields[1]
             if name in powers:
                 raise CheckError(f"{path} line {number}: {name} listed twice")
-            if cell in offsets:
+            if cell in fixed:
+                ranges[cell].append((watts, fixed[cell] / 1000))
+                watts = fixed[cell] / 1000
+            elif cell in offsets:
                 counted = max(0.0, watts + offsets[cell] / 1000)
                 ranges[cell].append((watts, counted))
                 watts = counted
@@ -83,7 +102,7 @@ def instance_powers(path, offsets):
     if not powers:
         raise CheckError(f"{path} lists no instance")
     for cell, seen in ranges.items():
-        if not seen:
+        if not seen and cell not in fixed:
             raise CheckError(f"{path} has no instance of {cell}, which the limits give a power offset")
     return powers, ranges
 
@@ -109,6 +128,8 @@ def feed_points(path):
 # ----------------------------------------------------------------------------
 def print_macros(ranges, where):
     for cell, seen in ranges.items():
+        if not seen:
+            continue
         liberty = [watts for watts, _ in seen]
         counted = [watts for _, watts in seen]
         print(f"{where}: {len(seen)} x {cell}, {1000 * min(liberty):.3f} to {1000 * max(liberty):.3f} mW"
@@ -122,7 +143,8 @@ def run_level(args):
     os.makedirs(args.out, exist_ok=True)
 
     limit, offsets = level_limits(args.limits)
-    powers, ranges = instance_powers(args.instances, offsets)
+    fixed = macro_powers(args.macro_mw)
+    powers, ranges = instance_powers(args.instances, offsets, fixed)
     print_macros(ranges, args.level)
 
     # Blocks placed in this level draw their own level's total
@@ -130,7 +152,7 @@ def run_level(args):
         if not (args.block_instances and args.block_limits):
             raise CheckError("--block-cell needs --block-instances and --block-limits")
         _, block_offsets = level_limits(args.block_limits)
-        block_powers, block_ranges = instance_powers(args.block_instances, block_offsets)
+        block_powers, block_ranges = instance_powers(args.block_instances, block_offsets, fixed)
         print_macros(block_ranges, args.block_cell)
         block_total = sum(watts for _, watts in block_powers.values())
         placed = [name for name, (cell, _) in powers.items() if cell == args.block_cell]
@@ -139,6 +161,12 @@ def run_level(args):
         for name in placed:
             powers[name] = (args.block_cell, block_total)
         print(f"{args.level}: {len(placed)} x {args.block_cell} at {1000 * block_total:.3f} mW each")
+
+    counted = {cell: milliwatts for cell, milliwatts in fixed.items()
+               if ranges.get(cell) or (args.block_cell and block_ranges.get(cell))}
+    if sorted(counted) != sorted(fixed):
+        missing = sorted(set(fixed) - set(counted))
+        raise CheckError(f"no instance of {', '.join(missing)}, which --macro-mw gives a power")
 
     power_file = os.path.join(args.out, "instance_power.tsv")
     with open(power_file, "w", encoding="utf-8") as stream:
@@ -188,7 +216,7 @@ def run_level(args):
 
     # Verdicts
     result = {"level": args.level, "database": args.db, "instances": args.instances,
-              "layout": args.layout, "limit_pct": limit, "supply_v": SUPPLY_V, "rails": {}}
+              "layout": args.layout, "limit_pct": limit, "supply_v": SUPPLY_V, "macro_mw": counted, "rails": {}}
     faults = 0
     for rail in RAILS:
         row = rows[rail]
@@ -257,6 +285,7 @@ def main():
     level.add_argument("--block-cell", help="cell of a hardened block placed in this level")
     level.add_argument("--block-instances", help="instance powers of that block")
     level.add_argument("--block-limits", help="limits file of that block")
+    level.add_argument("--macro-mw", action="append", help="CELL=MW: each macro of CELL counts exactly MW")
     level.add_argument("--out", required=True)
 
     total = commands.add_parser("sum", help="drops of several levels added per rail")

@@ -43,13 +43,13 @@ signoff-vrf: signoff-lane_bank vrf
 	    echo $$? > $(VERDICTS)/signoff_vrf
 
 signoff: signoff-vrf
-	@for check in flat scan targets ir ir-standin landing; do \
+	@for check in flat scan targets ir-standin ir landing; do \
 	    echo "checks: $$check"; \
 	    $(MAKE) --no-print-directory check-$$check; echo $$? > $(VERDICTS)/check_$$check; \
 	done
 	@python3 scripts/verdicts.py build/signoff/lane_bank/report.json build/signoff/vrf/report.json \
-	    $(VERDICTS)/check_flat $(VERDICTS)/check_scan $(VERDICTS)/check_targets $(VERDICTS)/check_ir \
-	    $(VERDICTS)/check_ir-standin $(VERDICTS)/check_landing
+	    $(VERDICTS)/check_flat $(VERDICTS)/check_scan $(VERDICTS)/check_targets $(VERDICTS)/check_ir-standin \
+	    $(VERDICTS)/check_ir $(VERDICTS)/check_landing
 
 signoff-timed:
 	@mkdir -p build
