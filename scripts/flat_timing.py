@@ -3,7 +3,9 @@
 # flat_timing.py  Flat timing of both levels by mode and corner
 # ============================================================================
 """Runs flow/common/flat_timing.tcl once for each mode and corner, in the
-timer given by --tool, and fails unless every run ends with a PASS summary."""
+timer given by --tool, and fails unless every run ends with a PASS summary
+and both sides of every crossing group meet their share of the lane bank's
+budgets in every lane."""
 
 import argparse
 import os
@@ -191,6 +193,13 @@ def main():
             if problem:
                 verdict = "FAIL"
                 found["fault"].append(problem)
+
+            # Each side of every crossing must meet its share of the budget,
+            # not only the whole path.
+            over = [row for row in rows or [] if row["split"] != "within"]
+            if over:
+                verdict = "FAIL"
+                found["fault"].append(f"{len(over)} lane, group and check rows have a side over its budget share")
             groups[(mode, corner)] = rows or []
             results.append((mode, corner, found, verdict))
 
