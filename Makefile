@@ -106,7 +106,7 @@ $(eval $(call lb_stage,3_1_global,flow/lane_bank/global_place.tcl,$(LB)/2_5_grid
 $(eval $(call lb_stage,3_2_stitch,flow/common/scan_stitch.tcl,$(LB)/3_1_global.odb,SCAN_MAX_LENGTH=600))
 $(eval $(call lb_stage,3_3_place,flow/lane_bank/detail_place.tcl,$(LB)/3_2_stitch.odb,OUT_DEF=$(LB)/3_3_place.def OUT_NETLIST=$(LB)/3_3_place.v))
 
-$(LB)/3_3_place.def $(LB)/3_3_place.v: $(LB)/3_3_place.odb
+$(LB)/3_3_place.def $(LB)/3_3_place.v: $(LB)/3_3_place.odb ;
 
 # Clock tree, repair and routing
 LB_MARGINS     := SETUP_MARGIN=10 HOLD_MARGIN=8
@@ -120,7 +120,7 @@ $(eval $(call lb_stage,5_2_route,flow/lane_bank/detail_route.tcl,$(LB)/5_1_globa
 $(eval $(call lb_stage,5_3_fill,flow/lane_bank/fill.tcl,$(LB)/5_2_route.odb,,LB_ENV_BUILT,))
 $(eval $(call lb_stage,6_final,flow/lane_bank/final.tcl,$(LB)/5_3_fill.odb,$(LB_FINAL_OUT),LB_ENV_BUILT,$(PLATFORM_DIR)/rcx_patterns.rules))
 
-$(LB)/6_final.def $(LB)/6_final.v $(LB)/6_final.spef: $(LB)/6_final.odb
+$(LB)/6_final.def $(LB)/6_final.v $(LB)/6_final.spef: $(LB)/6_final.odb ;
 
 # GDS, with the cells kept as instances and the macro as a black box
 LB_GDS_CELLS   := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds

@@ -350,6 +350,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 if {$::env(HOLD_REPAIR)} {
+    lane_output_budget perm_out_* $perm_out_hold_budget $lane_hold_uncertainty [list $insertion_ss $insertion_ff]
     repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement
@@ -357,6 +358,7 @@ check_placement -verbose
 
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
+# Hold through perm_out_ reads the lane banks at their budget from here on.
 timing_summary $reports/clock_summary.rpt "repaired"
 timing_paths $reports/clock
 

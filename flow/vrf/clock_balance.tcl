@@ -123,3 +123,51 @@ proc lane_arrival {corner insertion} {
     }
     expr {$sum / [llength $::lane_pins]}
 }
+
+# Earliest arrival at a pin at one corner, over both edges
+proc pin_early {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    set found {}
+    foreach {-> early} [regexp -all -inline {\(clk \^\) [rf] (-?[0-9.]+):} $text] {
+        lappend found $early
+    }
+    if {![llength $found]} {
+        error "clock_balance.tcl: no arrival at $pin"
+    }
+    tcl::mathfunc::min {*}$found
+}
+
+# Hold budget view of lane bank outputs
+# A lane bank promises that an output holds until its hold budget after the
+# lane bank's mean register arrival, plus the hold uncertainty, and nothing
+# beyond. Each arc from clk to the pins that PATTERN names is given exactly
+# that time at each corner, so a hold repair closes the top's own side of
+# those paths against the budget, not the whole path. The cell derate is
+# measured on one pin and divided out. There is no command to take an
+# assigned delay back, so the session keeps the view until it ends.
+proc lane_output_budget {pattern budget uncertainty insertions} {
+    set count 0
+    foreach clock_pin $::lane_pins {
+        set lane [[$clock_pin getInst] getName]
+        set pins [get_pins $lane/$pattern]
+        if {![llength $pins]} {
+            error "clock_balance.tcl: $lane has no pin $pattern"
+        }
+        foreach corner {SS FF} insertion $insertions {
+            set slew [get_property [get_pins $lane/clk] actual_rise_transition_max]
+            set mean [expr {[clock_arrival $lane/clk $corner] + [insertion_at $insertion $slew] - [lindex $insertion 2]}]
+            set early [pin_early $lane/clk $corner]
+            set delay [expr {$mean + $uncertainty - $budget - $early}]
+            set probe [lindex $pins 0]
+            set_assigned_delay -cell -min -scene $corner -from [get_pins $lane/clk] -to $probe $delay
+            set ratio [expr {([pin_early $probe $corner] - $early) / $delay}]
+            foreach pin $pins {
+                set_assigned_delay -cell -min -scene $corner -from [get_pins $lane/clk] -to $pin [expr {$delay / $ratio}]
+            }
+            puts [format "lane output budget: %s %s at %s, mean register arrival %.1f ps, pins held to %.1f ps" \
+                $lane $pattern $corner $mean [expr {$mean + $uncertainty - $budget}]]
+        }
+        incr count [llength $pins]
+    }
+    return $count
+}

@@ -35,6 +35,7 @@ write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_L] $::env(OUT_
 # -----------------------------------------------------------------------------
 puts "cut resistances set: [set_cut_resistances]"
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+write_spef $::env(OUT_SPEF)
 timing_summary $reports/final_summary.rpt "routed"
 timing_paths $reports/final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt

@@ -38,3 +38,9 @@ set hold_margin  10
 # largest gap over 5,643 endpoints within 60 ps), and the ECO's own routes
 # took 0.4 ps more, so 8 ps covers both.
 set eco_hold_margin 8
+
+# The lane banks' permute outputs hold for their budget in the lane bank's
+# constraints (set_output_delay -min on perm_out_*, with its hold
+# uncertainty), and the top's side of those paths is repaired against it.
+set perm_out_hold_budget 0
+set lane_hold_uncertainty 8

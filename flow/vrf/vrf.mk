@@ -104,7 +104,7 @@ $(eval $(call vrf_stage,pins,flow/vrf/pins.tcl,$(VRF)/regions.odb,))
 $(eval $(call vrf_stage,power,flow/vrf/power.tcl,$(VRF)/pins.odb,))
 $(eval $(call vrf_stage,placed,flow/vrf/place.tcl,$(VRF)/power.odb,OUT_DEF=$(VRF)/placed.def,flow/vrf/scan_stitch.tcl))
 
-$(VRF)/placed.def: $(VRF)/placed.odb
+$(VRF)/placed.def: $(VRF)/placed.odb ;
 
 # Clock tree, routing and the final database, at SS and FF
 VRF_SESSION     := flow/vrf/open.tcl flow/vrf/settings.tcl flow/vrf/summary.tcl flow/vrf/clock_balance.tcl flow/common/congestion.tcl \
@@ -116,10 +116,10 @@ $(eval $(call vrf_stage,groute,flow/vrf/groute.tcl,$(VRF)/clocked.odb,$(VRF_ROUT
 $(eval $(call vrf_stage,routed,flow/vrf/droute.tcl,$(VRF)/groute.odb,$(VRF_ROUTED_ENV),$(VRF_SESSION)))
 $(eval $(call vrf_stage,eco,flow/vrf/eco.tcl,$(VRF)/routed.odb,$(VRF_ROUTED_ENV),$(VRF_SESSION)))
 $(eval $(call vrf_stage,final,flow/vrf/finish.tcl,$(VRF)/eco.odb,$(VRF_ROUTED_ENV) \
-    OUT_DEF=$(VRF)/final.def OUT_NETLIST=$(VRF)/final.v LANE_BANK_POWER_W=$(VRF_LANE_POWER_W) \
+    OUT_DEF=$(VRF)/final.def OUT_NETLIST=$(VRF)/final.v OUT_SPEF=$(VRF)/final.spef LANE_BANK_POWER_W=$(VRF_LANE_POWER_W) \
     SUPPLY_VOLTS=$(VRF_SUPPLY_VOLTS) FEED_PITCH=30,$(VRF_SESSION) flow/vrf/feed_points.tcl))
 
-$(VRF)/final.def $(VRF)/final.v: $(VRF)/final.odb
+$(VRF)/final.def $(VRF)/final.v $(VRF)/final.spef: $(VRF)/final.odb ;
 
 # GDS: the top's DEF streamed with the cells' and the lane banks' layouts
 VRF_CELL_GDS    := $(VRF_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
