@@ -25,33 +25,35 @@ set_load 10 [all_outputs]
 # ----------------------------------------------------------------------------
 # Budgets are in ps at SS, count from the mean register clock arrival and
 # hold in all four placements of the lane bank. Inputs from top registers
-# hold at least the delay given as -min (sched_ 40, cfg_ 40, rst_n 80 ps):
-# the shortest path from the top's launching register at FF, less the
-# 30 ps port register spread target, half the launching clock's early to
-# late spread and the lane bank's offset from the clock's mean
-# (scripts/hold_budgets.py). Every other pin has a hold budget of 0 ps.
+# hold at least the delay given as -min, and every other pin 0 ps unless a
+# -min is given. The estimates below set the first budgets. Where flat
+# timing of both levels found the top's side of a group with less room than
+# 20 ps in setup or 10 ps in hold (one delay stage of the top's clock
+# balance at SS and at FF, rounded up), the budget was moved by what the top
+# needs (scripts/budget_split.py): wb_, ld_ and scan_ setup, and wb_, ld_,
+# scan_, cfg_, rst_n and perm_wr_ hold.
 #
 # Pins that face a top port take the port delay, 55 ps for the top's edge
 # buffer and 4 um of wire, and 10% of the period (118 ps) held back. The
 # scan ports face top ports at 40% of the period, which gives
 # 0.5 x period + 55 in either mode.
 #
-#   group      port   buffer  held back  delay
-#   opnd_      470    55      118        643 out
-#   wb_        470    55      118        643 in
-#   ld_        590    55      118        763 in
-#   st_        590    55      118        763 out
-#   scan_      470    55      118        643 in and out (5055 in shift)
+#   group      port   buffer  held back  delay  moved
+#   opnd_      470    55      118        643    643 out
+#   wb_        470    55      118        643    710 in, -min -10
+#   ld_        590    55      118        763    810 in, -min -10
+#   st_        590    55      118        763    763 out
+#   scan_      470    55      118        643    680 in and out (5055 in shift), -min -10
 #
 # Pins that meet a top register in the channel or the spine share the
 # period less 10% (1176 - 118 = 1058) in proportion to the delay estimated
 # on each side. The lane bank's share L sets the delay outside, 1176 - L.
 #
 #   group      top (ps)                          lane (ps)                     L    delay
-#   sched_     60 clk-q, 180 channel, 30 fanout  150 queue entry select        378  798 in
-#   cfg_       270 as the broadcast              600 arbitration, read address 730  446 in
-#   rst_n      270 as the broadcast              250 reset fan-out             509  667 in
-#   perm_wr_   60 clk-q, 60 spine wire           50 port register              311  865 in
+#   sched_     60 clk-q, 180 channel, 30 fanout  150 queue entry select        378  798 in, -min 40
+#   cfg_       270 as the broadcast              600 arbitration, read address 730  446 in, -min 25
+#   rst_n      270 as the broadcast              250 reset fan-out             509  667 in, -min 75
+#   perm_wr_   60 clk-q, 60 spine wire           50 port register              311  865 in, -min -5
 #   nfull      60 centre OR, 180 channel, 50     90 clk-q, wire to pin         251  925 out
 #   err_ inj_  300 sum, first error, set-up      90 clk-q, wire to pin         244  932 out
 #   perm_out_  80 spine wire, set-up             90 clk-q, wire to pin         560  616 out
@@ -60,10 +62,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Execution interface
-set_input_delay  {*}$outside -max 643 [get_ports {wb_fma0_* wb_fma1_*}]
-set_input_delay  {*}$outside -min 0   [get_ports {wb_fma0_* wb_fma1_*}]
-set_input_delay  {*}$outside -max 763 [get_ports {ld_*}]
-set_input_delay  {*}$outside -min 0   [get_ports {ld_*}]
+set_input_delay  {*}$outside -max 710 [get_ports {wb_fma0_* wb_fma1_*}]
+set_input_delay  {*}$outside -min -10 [get_ports {wb_fma0_* wb_fma1_*}]
+set_input_delay  {*}$outside -max 810 [get_ports {ld_*}]
+set_input_delay  {*}$outside -min -10 [get_ports {ld_*}]
 set_output_delay {*}$outside -max 643 [get_ports {opnd_*}]
 set_output_delay {*}$outside -min 0   [get_ports {opnd_*}]
 set_output_delay {*}$outside -max 763 [get_ports {st_*}]
@@ -71,20 +73,20 @@ set_output_delay {*}$outside -min 0   [get_ports {st_*}]
 
 # Scan ports
 # scan_en is held by case analysis in both modes and takes the chain ports'
-# budget only so that no input is left without a delay.
-set scan_delay [expr {0.5 * [get_property [get_clocks clk] period] + 55}]
+# budget only so that no input is left without a delay. Each mode sets
+# scan_delay before this file is read.
 set_input_delay  {*}$outside -max $scan_delay [get_ports {scan_in* scan_en}]
-set_input_delay  {*}$outside -min 0           [get_ports {scan_in* scan_en}]
+set_input_delay  {*}$outside -min -10          [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside -max $scan_delay [get_ports {scan_out*}]
-set_output_delay {*}$outside -min 0           [get_ports {scan_out*}]
+set_output_delay {*}$outside -min -10          [get_ports {scan_out*}]
 
 # Scheduler broadcast, configuration and reset
 set_input_delay  {*}$outside -max 798 [get_ports {sched_*}]
 set_input_delay  {*}$outside -min 40  [get_ports {sched_*}]
 set_input_delay  {*}$outside -max 446 [get_ports {cfg_*}]
-set_input_delay  {*}$outside -min 40  [get_ports {cfg_*}]
+set_input_delay  {*}$outside -min 25  [get_ports {cfg_*}]
 set_input_delay  {*}$outside -max 667 [get_ports {rst_n}]
-set_input_delay  {*}$outside -min 80  [get_ports {rst_n}]
+set_input_delay  {*}$outside -min 75  [get_ports {rst_n}]
 
 # Stall and error reports
 set_output_delay {*}$outside -max 925 [get_ports {nfull*}]
@@ -96,4 +98,4 @@ set_output_delay {*}$outside -min 0   [get_ports {err_* inj_*}]
 set_output_delay {*}$outside -max 616 [get_ports {perm_out_*}]
 set_output_delay {*}$outside -min 0   [get_ports {perm_out_*}]
 set_input_delay  {*}$outside -max 865 [get_ports {perm_wr_*}]
-set_input_delay  {*}$outside -min 0   [get_ports {perm_wr_*}]
+set_input_delay  {*}$outside -min -5  [get_ports {perm_wr_*}]

@@ -11,6 +11,9 @@ create_clock -name clk -period 1176 [get_ports clk]
 set_case_analysis 0 [get_ports scan_en]
 
 # Shared constraints
+# Scan ports face top ports at 40% of the period: 0.5 x period + 55, moved
+# from 643 to the top's measured side
+set scan_delay 680
 source constraints/lane_bank_common.sdc
 
 # Port drivers

@@ -11,6 +11,8 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_case_analysis 1 [get_ports scan_en]
 
 # Shared constraints
+# Scan ports face top ports at 40% of the period: 0.5 x period + 55
+set scan_delay 5055
 source constraints/lane_bank_common.sdc
 
 # Port drivers

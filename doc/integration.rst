@@ -321,19 +321,43 @@ A placement must keep these rules:
 ----------------
 
 Every lane bank pin has one port budget, in ps at SS from the mean clock
-arrival at the registers of the lane bank, which holds in all four placements
-because its estimates take the lane bank farthest from the source. A pin
-that faces a top port takes the delay of that port, 55 ps for the edge
-buffer and wire of the top, and 118 ps (10% of the period) held back, and the lane bank
-keeps the rest of the period. A pin that meets a top register in the
-channel or the spine shares the period less 10% (1,058 ps) with the top in
-proportion to the delay estimated on each side. The Tineola-VRF
-Implementation Plan, section 4.6, gives the estimates and the budget of each
-pin group, and ``doc/generated/lane_bank_pin_budgets.csv``, written by
-``scripts/pin_budgets.py``, lists the budget of every pin. Inputs from top
-registers hold for a minimum delay after the mean clock arrival (``sched_``
-and ``cfg_`` 40 ps, ``rst_n`` 80 ps), derived from flat timing at FF as the
-same section gives. Every other pin has a hold budget of 0 ps.
+arrival at the registers of the lane bank, which holds in all four
+placements. A pin that faces a top port first took the delay of that port,
+55 ps for the edge buffer and wire of the top, and 118 ps (10% of the
+period) held back, and a pin that meets a top register shared the period
+less 10% with the top in proportion to the delay estimated on each side.
+Flat timing of both levels then measured the room of each side, and the
+groups whose top side had less than 20 ps in setup or 10 ps in hold were
+moved to the top's measured side (Tineola-VRF Implementation Plan, sections
+4.6 and 4.7). The table gives the budgets in force.
+
+.. table:: Lane bank port budgets in force (ps)
+
+   =====================  ======  ======  =========================================
+   Pin group              Setup   Hold    Derivation
+   =====================  ======  ======  =========================================
+   ``wb_``                710     -10     moved: top measured at SS and FF
+   ``ld_``                810     -10     moved: top measured at SS and FF
+   ``scan_``              680     -10     moved; 5,055 in ``shift``
+   ``opnd_``              643     0       port delay, edge buffer, held back
+   ``st_``                763     0       port delay, edge buffer, held back
+   ``sched_``             798     40      shared; hold from d - h - S - e
+   ``cfg_``               446     25      shared; hold moved
+   ``rst_n``              667     75      shared; hold moved
+   ``perm_wr_``           865     -5      shared; hold moved
+   ``nfull``              925     0       shared
+   ``err_``, ``inj_``     932     0       shared
+   ``perm_out_``          616     0       shared; top repairs its side
+   =====================  ======  ======  =========================================
+
+``doc/generated/lane_bank_pin_budgets.csv``, written by
+``scripts/pin_budgets.py``, lists the budget of every pin. A negative hold
+budget lets an input change that long before the mean clock arrival, or an
+output that long after it. The ``perm_out_`` paths end at permute input
+registers of the top that sit late at SS, so the top repairs its own side of
+them against the 0 ps budget instead of moving it. ``make check-flat`` fails
+when either side of any group misses its share in any lane bank, corner or
+mode.
 
 6 Hand-off views
 ================

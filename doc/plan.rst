@@ -753,32 +753,15 @@ each side. The share of the lane bank is L = 1,058 x lane / (top + lane),
 and the delay outside is 1,176 - L. The 35 ps uncertainty of the lane bank
 comes out of its share, and the 10% held back is left to the top.
 
-Inputs from top registers hold for a minimum delay after the mean clock
-arrival, and every other pin has a hold budget of 0 ps. The minimum delay of
-a pin group is what the top can promise in every placement. It is the least,
-over the group's pins, the four placements and both modes at FF, of
-d - h - S - e, rounded down to 5 ps and never below 0. Here d is the
-shortest delay from the early clock at the launching register to the pin, h
-is half the early to late spread of that clock, S is the 30 ps limit on the
-clock spread at port registers and e is the amount by which the lane bank's
-mean lies above the mean of all registers. The margins cover what may move
-between builds: the launching register may sit up to S ahead of the clock's
-mean, OCV puts its early arrival h further ahead, and the lane bank's mean
-may lie above the clock's. Inputs fed from top ports (``wb_``, ``ld_``,
-``scan_in``) and ``perm_wr_`` get 0 ps, because their 26.5 to 38 ps of path
-is used up by the margins. ``scripts/hold_budgets.py`` computes the values
-from flat timing (run 020 and the build of commit 715491f).
-
-.. table:: Lane bank input hold budgets
-
-   ===========  ==========================  ===============
-   Pin group    Shortest d at FF (ps)       Hold budget (ps)
-   ===========  ==========================  ===============
-   ``sched_``   95.3                        40
-   ``cfg_``     93.7                        40
-   ``rst_n``    138.4                       80
-   others       26.5 to 38                  0
-   ===========  ==========================  ===============
+Inputs from top registers first held for a minimum delay after the mean
+clock arrival, the least over the group's pins, the four placements and both
+modes at FF of d - h - S - e, rounded down to 5 ps and never below 0. Here d
+is the shortest delay from the early clock at the launching register to the
+pin, h half the early to late spread of that clock, S the 30 ps limit on the
+clock spread at port registers and e the amount by which the lane bank's mean
+lies above the mean of all registers. This gave ``sched_`` and ``cfg_``
+40 ps, ``rst_n`` 80 ps and every other pin 0 ps (run 020). Section 4.7 gives
+the budgets that flat timing of both levels moved from these.
 
 Inputs are driven by
 ``BUFx2_ASAP7_75t_L`` and outputs carry 10 fF, as at the ports of the top.
@@ -786,7 +769,8 @@ The scan ports of the top take 40% of the period, as the APB ports do. In
 ``shift`` the same values apply against the 10 ns period, except on
 ``scan_in`` and ``scan_out``, whose delay outside becomes
 4,000 + 55 + 1,000 = 5,055 ps. ``scan_en`` is held by case analysis in both
-modes and needs no budget. ``clk`` has none.
+modes and needs no budget. ``clk`` has none. The first budget of each pin
+group is given below.
 
 .. list-table:: Lane bank port budgets (ps)
    :header-rows: 1
@@ -901,6 +885,62 @@ Every share leaves room for the stage estimates of section 4. The tightest
 is ``cfg_``, where the lane side of the path in section 4.2 comes to about
 650 ps (505 ps of logic, the macro setup, the early macro clock and OCV)
 against a share of 730 ps less 35 ps of uncertainty.
+
+4.7 Budgets from the measured sides
+-----------------------------------
+
+A budget splits each path that crosses the boundary into a top side and a
+lane bank side, and each side must meet its share in all four placements,
+at SS and FF and in both modes. Flat timing of both levels measures the
+room of each side against the split, per lane bank and pin group
+(``make check-flat``, which fails when either side of a group misses its
+share). Raising a setup budget by x, or lowering a hold budget by x, gives
+the top x more room and the lane bank x less, at every corner.
+
+The top keeps 20 ps of room in setup and 10 ps in hold. Between builds the
+top's clock balance can move the lane banks against the top's registers by
+one delay stage, 16.5 ps at SS and 9.3 ps at FF, which these margins cover
+after rounding up to 5 ps. A group whose top side had less room was moved
+by the least whole step that restores the margin everywhere, and the lane
+bank was closed again against the new budgets. ``scripts/budget_split.py``
+reads the flat timing runs and gives these moves. The table lists the groups
+that moved, from the flat timing of run 024.
+
+.. table:: Budgets moved to the top's measured side (ps)
+
+   ===========  =====  ======  =========  =========  ===
+   Pin group    Check  Before  Top at SS  Top at FF  New
+   ===========  =====  ======  =========  =========  ===
+   ``wb_``      setup  643     -42.6      66.2       710
+   ``ld_``      setup  763     -26.1      74.3       810
+   ``scan_``    setup  643     -14.8      79.9       680
+   ``wb_``      hold   0       15.5       1.7        -10
+   ``ld_``      hold   0       15.6       1.7        -10
+   ``scan_``    hold   0       15.5       1.7        -10
+   ``cfg_``     hold   40      80.1       -2.1       25
+   ``rst_n``    hold   80      136.0      7.7        75
+   ``perm_wr_`` hold   0       53.0       7.2        -5
+   ===========  =====  ======  =========  =========  ===
+
+The ``scan_`` setup budget applies in ``func``; in ``shift`` it stays 5,055
+ps, where the top has 868 ps. A negative hold budget lets the input change
+that long before the lane bank's mean clock arrival, or the output change
+that long after it, and the lane bank's own hold repair pays for it.
+
+One number cannot serve both corners where the two sides scale differently.
+``perm_out_`` hold had -37.2 ps on the top's side at SS and -5.8 ps at FF in
+release 1.0, against 46.8 ps and 18.6 ps on the lane bank's side, so a budget
+that gave the top its room at SS took the lane bank below zero at FF. The
+cause is on the top's side. Its permute input registers sit behind clock
+gates whose gated trees add two buffer stages, and the top's registers are
+balanced against the lane banks to the middle of SS and FF, which leaves
+them late at SS. The top therefore repairs its own side of these paths
+against the budget. In the clock tree and ECO stages each arc of the lane
+bank's timing view from ``clk`` to ``perm_out_`` is given, at each corner,
+exactly the time that the budget promises (the lane bank's mean register
+arrival plus the 8 ps hold uncertainty, less the 0 ps hold budget), and hold
+repair then closes the top's side to its margin. The budget stays 0 ps, and
+the lane bank keeps its own room.
 
 5 Power
 =======
