@@ -31,7 +31,7 @@ set_load 10 [all_outputs]
 # 20 ps in setup or 10 ps in hold (one delay stage of the top's clock
 # balance at SS and at FF, rounded up), the budget was moved by what the top
 # needs (scripts/budget_split.py): wb_, ld_ and scan_ setup, and wb_, ld_,
-# scan_, cfg_, rst_n and perm_wr_ hold.
+# scan_in, cfg_, rst_n and perm_wr_ hold.
 #
 # Pins that face a top port take the port delay, 55 ps for the top's edge
 # buffer and 4 um of wire, and 10% of the period (118 ps) held back. The
@@ -43,7 +43,7 @@ set_load 10 [all_outputs]
 #   wb_        470    55      118        643    710 in, -min -10
 #   ld_        590    55      118        763    810 in, -min -10
 #   st_        590    55      118        763    763 out
-#   scan_      470    55      118        643    680 in and out (5055 in shift), -min -10
+#   scan_      470    55      118        643    680 in and out (5055 in shift), -min -10 in
 #
 # Pins that meet a top register in the channel or the spine share the
 # period less 10% (1176 - 118 = 1058) in proportion to the delay estimated
@@ -78,7 +78,7 @@ set_output_delay {*}$outside -min 0   [get_ports {st_*}]
 set_input_delay  {*}$outside -max $scan_delay [get_ports {scan_in* scan_en}]
 set_input_delay  {*}$outside -min -10          [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside -max $scan_delay [get_ports {scan_out*}]
-set_output_delay {*}$outside -min -10          [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0            [get_ports {scan_out*}]
 
 # Scheduler broadcast, configuration and reset
 set_input_delay  {*}$outside -max 798 [get_ports {sched_*}]

@@ -338,7 +338,8 @@ moved to the top's measured side (Tineola-VRF Implementation Plan, sections
    =====================  ======  ======  =========================================
    ``wb_``                710     -10     moved: top measured at SS and FF
    ``ld_``                810     -10     moved: top measured at SS and FF
-   ``scan_``              680     -10     moved; 5,055 in ``shift``
+   ``scan_in``            680     -10     moved; 5,055 in ``shift``
+   ``scan_out``           680     0       moved in setup; 5,055 in ``shift``
    ``opnd_``              643     0       port delay, edge buffer, held back
    ``st_``                763     0       port delay, edge buffer, held back
    ``sched_``             798     40      shared; hold from d - h - S - e

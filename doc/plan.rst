@@ -916,14 +916,17 @@ that moved, from the flat timing of run 024.
    ``scan_``    setup  643     -14.8      79.9       680
    ``wb_``      hold   0       15.5       1.7        -10
    ``ld_``      hold   0       15.6       1.7        -10
-   ``scan_``    hold   0       15.5       1.7        -10
+   ``scan_in``  hold   0       15.5       1.7        -10
    ``cfg_``     hold   40      80.1       -2.1       25
    ``rst_n``    hold   80      136.0      7.7        75
    ``perm_wr_`` hold   0       53.0       7.2        -5
    ===========  =====  ======  =========  =========  ===
 
-The ``scan_`` setup budget applies in ``func``; in ``shift`` it stays 5,055
-ps, where the top has 868 ps. A negative hold budget lets the input change
+The ``scan_`` setup budget applies to ``scan_in`` and ``scan_out`` in
+``func``; in ``shift`` it stays 5,055 ps, where the top has 868 ps. The scan
+ports were one group in run 024. Moving the hold budget of ``scan_out`` as
+well left the lane bank's side of it 0.7 ps short at FF in flat timing
+(run 025), so the outputs keep 0 ps and form a group of their own. A negative hold budget lets the input change
 that long before the lane bank's mean clock arrival, or the output change
 that long after it, and the lane bank's own hold repair pays for it.
 
