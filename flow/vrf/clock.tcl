@@ -190,31 +190,88 @@ proc own_branches {} {
 
 set trimmed {}
 set region_tolerance 8.0
+
+# A delay buffer taken out again: its loads go back to its input net
+proc take_out {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    set above [[$inst findITerm A] getNet]
+    set below [[$inst findITerm Y] getNet]
+    foreach iterm [$below getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $above
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $below
+}
+
+# Region means over SS and FF
+proc region_means {} {
+    set means {}
+    foreach corner {SS FF} {
+        set found [dict map {region times} [region_arrivals $corner] {mean $times}]
+        puts "clock.tcl: $corner region means [dict map {region time} $found {format %.1f $time}]"
+        dict for {region time} $found {
+            set before [expr {[dict exists $means $region] ? [dict get $means $region] : 0.0}]
+            dict set means $region [expr {$before + $time / 2}]
+        }
+    }
+    return $means
+}
+
+# A region that one step made later than every other region by more than
+# it was early goes back to where it was and is not moved again. One delay
+# buffer ahead of a large branch can add far more than the gap.
 proc balance_regions {} {
     global delay_cell region_tolerance trimmed
+    set settled {}
+    set moved {}
     for {set step 0} {$step < 30} {incr step} {
         estimate_parasitics -placement
-        set early {}
-        foreach corner {SS FF} {
-            set means [dict map {region times} [region_arrivals $corner] {mean $times}]
-            set latest [tcl::mathfunc::max {*}[dict values $means]]
-            dict for {region time} $means {
-                set before [expr {[dict exists $early $region] ? [dict get $early $region] : 0.0}]
-                dict set early $region [expr {$before + ($latest - $time) / 2}]
+        set means [region_means]
+        set undone 0
+        dict for {region entry} $moved {
+            lassign $entry gap buffers
+            set others [dict values [dict remove $means $region]]
+            set late [expr {[dict get $means $region] - [tcl::mathfunc::max {*}$others]}]
+            if {$late > $gap} {
+                foreach buffer $buffers {
+                    take_out $buffer
+                }
+                dict incr trimmed $region -[llength $buffers]
+                lappend settled $region
+                set undone 1
+                puts [format "clock.tcl: %s came %.1f ps late after %.1f ps early, its %d buffers taken out" \
+                    $region $late $gap [llength $buffers]]
             }
-            puts "clock.tcl: $corner region means [dict map {region time} $means {format %.1f $time}]"
         }
-        set early [dict filter $early script {region amount} {expr {$amount > $region_tolerance}}]
+        set moved {}
+        if {$undone} {
+            detailed_placement
+            continue
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        set early {}
+        dict for {region time} $means {
+            if {$latest - $time > $region_tolerance && $region ni $settled} {
+                dict set early $region [expr {$latest - $time}]
+            }
+        }
         if {![dict size $early]} {
             return
         }
         set branches [own_branches]
-        dict for {region amount} $early {
+        dict for {region gap} $early {
+            set buffers {}
             foreach name [dict get $branches $region] {
-                insert_buffer -net $name -buffer_cell $delay_cell \
-                    -buffer_name clock_region_delay -net_name clock_region_delay
+                set buffer [insert_buffer -net $name -buffer_cell $delay_cell \
+                    -buffer_name clock_region_delay -net_name clock_region_delay]
+                lappend buffers [$buffer getName]
                 dict incr trimmed $region
             }
+            dict set moved $region [list $gap $buffers]
         }
         detailed_placement
     }
@@ -350,7 +407,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 if {$::env(HOLD_REPAIR)} {
-    lane_output_budget perm_out_* $perm_out_hold_budget $lane_hold_uncertainty [list $insertion_ss $insertion_ff]
+    foreach {pattern budget} $lane_output_holds {
+        lane_output_budget $pattern $budget $lane_hold_uncertainty [list $insertion_ss $insertion_ff]
+    }
     repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement
@@ -358,7 +417,7 @@ check_placement -verbose
 
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
-# Hold through perm_out_ reads the lane banks at their budget from here on.
+# Hold through the lane bank outputs reads them at their budget from here on.
 timing_summary $reports/clock_summary.rpt "repaired"
 timing_paths $reports/clock
 

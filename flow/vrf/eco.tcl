@@ -198,7 +198,9 @@ close $balance
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 if {$::env(HOLD_REPAIR)} {
-    lane_output_budget perm_out_* $perm_out_hold_budget $lane_hold_uncertainty [list $insertion_ss $insertion_ff]
+    foreach {pattern budget} $lane_output_holds {
+        lane_output_budget $pattern $budget $lane_hold_uncertainty [list $insertion_ss $insertion_ff]
+    }
     repair_timing -hold -hold_margin $eco_hold_margin
 }
 detailed_placement

@@ -39,8 +39,8 @@ set hold_margin  10
 # took 0.4 ps more, so 8 ps covers both.
 set eco_hold_margin 8
 
-# The lane banks' permute outputs hold for their budget in the lane bank's
-# constraints (set_output_delay -min on perm_out_*, with its hold
+# The lane banks' outputs that top registers capture hold for their budget
+# in the lane bank's constraints (set_output_delay -min, with its hold
 # uncertainty), and the top's side of those paths is repaired against it.
-set perm_out_hold_budget 0
+set lane_output_holds {perm_out_* 0 nfull* 0 err_* 0 inj_* 0}
 set lane_hold_uncertainty 8
