@@ -908,19 +908,19 @@ that moved, from the flat timing of run 024.
 
 .. table:: Budgets moved to the top's measured side (ps)
 
-   ===========  =====  ======  =========  =========  ===
-   Pin group    Check  Before  Top at SS  Top at FF  New
-   ===========  =====  ======  =========  =========  ===
-   ``wb_``      setup  643     -42.6      66.2       710
-   ``ld_``      setup  763     -26.1      74.3       810
-   ``scan_``    setup  643     -14.8      79.9       680
-   ``wb_``      hold   0       15.5       1.7        -10
-   ``ld_``      hold   0       15.6       1.7        -10
-   ``scan_in``  hold   0       15.5       1.7        -10
-   ``cfg_``     hold   40      80.1       -2.1       25
-   ``rst_n``    hold   80      136.0      7.7        75
-   ``perm_wr_`` hold   0       53.0       7.2        -5
-   ===========  =====  ======  =========  =========  ===
+   ============  =====  ======  =========  =========  ===
+   Pin group     Check  Before  Top at SS  Top at FF  New
+   ============  =====  ======  =========  =========  ===
+   ``wb_``       setup  643     -42.6      66.2       710
+   ``ld_``       setup  763     -26.1      74.3       810
+   ``scan_``     setup  643     -14.8      79.9       680
+   ``wb_``       hold   0       15.5       1.7        -10
+   ``ld_``       hold   0       15.6       1.7        -10
+   ``scan_in``   hold   0       15.5       1.7        -10
+   ``cfg_``      hold   40      80.1       -2.1       25
+   ``rst_n``     hold   80      136.0      7.7        75
+   ``perm_wr_``  hold   0       53.0       7.2        -5
+   ============  =====  ======  =========  =========  ===
 
 The ``scan_`` setup budget applies to ``scan_in`` and ``scan_out`` in
 ``func``; in ``shift`` it stays 5,055 ps, where the top has 868 ps. The scan

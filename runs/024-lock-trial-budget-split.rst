@@ -1,10 +1,10 @@
 .. ============================================================================
-.. 024-lock-trial-budget-split.rst  Macro power lock, top side of perm_out_
+.. 024-lock-trial-budget-split.rst  Macro power lock, permute output hold
 .. ============================================================================
 
-==========================================================================
-Run 024: Macro Power as Locked, Top Side of perm_out_ and the Budget Split
-==========================================================================
+====================================================================================
+Run 024: Macro Power as Locked, Top Side of the Permute Outputs and the Budget Split
+====================================================================================
 
 1 Run
 =====
@@ -61,8 +61,8 @@ Liberty and power.macro_mw state, if anything, so power and IR drop are
 estimates". The top's worst points are rebuffer cells in the channel, at
 (192.834, 90.99) on VDD and (115.83, 90.72) on VSS.
 
-3 Top side of perm_out_
-=======================
+3 Top side of the permute outputs
+=================================
 
 In release 1.0 the top's side of ``perm_out_`` hold had -37.2 ps at SS and
 -5.8 ps at FF against the 0 ps budget, while the lane bank's side had 46.8
