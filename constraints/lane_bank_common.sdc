@@ -31,7 +31,7 @@ set_load 10 [all_outputs]
 # 20 ps in setup or 10 ps in hold (one delay stage of the top's clock
 # balance at SS and at FF, rounded up), the budget was moved by what the top
 # needs (scripts/budget_split.py): wb_, ld_ and scan_ setup, and wb_, ld_,
-# scan_in, cfg_, rst_n and perm_wr_ hold.
+# scan_in, cfg_, rst_n, perm_wr_ and opnd_ hold.
 #
 # Pins that face a top port take the port delay, 55 ps for the top's edge
 # buffer and 4 um of wire, and 10% of the period (118 ps) held back. The
@@ -39,7 +39,7 @@ set_load 10 [all_outputs]
 # 0.5 x period + 55 in either mode.
 #
 #   group      port   buffer  held back  delay  moved
-#   opnd_      470    55      118        643    643 out
+#   opnd_      470    55      118        643    643 out, -min -5
 #   wb_        470    55      118        643    710 in, -min -10
 #   ld_        590    55      118        763    810 in, -min -10
 #   st_        590    55      118        763    763 out
@@ -53,7 +53,7 @@ set_load 10 [all_outputs]
 #   sched_     60 clk-q, 180 channel, 30 fanout  150 queue entry select        378  798 in, -min 40
 #   cfg_       270 as the broadcast              600 arbitration, read address 730  446 in, -min 25
 #   rst_n      270 as the broadcast              250 reset fan-out             509  667 in, -min 75
-#   perm_wr_   60 clk-q, 60 spine wire           50 port register              311  865 in, -min -5
+#   perm_wr_   60 clk-q, 60 spine wire           50 port register              311  865 in, -min -10
 #   nfull      60 centre OR, 180 channel, 50     90 clk-q, wire to pin         251  925 out
 #   err_ inj_  300 sum, first error, set-up      90 clk-q, wire to pin         244  932 out
 #   perm_out_  80 spine wire, set-up             90 clk-q, wire to pin         560  616 out
@@ -67,7 +67,7 @@ set_input_delay  {*}$outside -min -10 [get_ports {wb_fma0_* wb_fma1_*}]
 set_input_delay  {*}$outside -max 810 [get_ports {ld_*}]
 set_input_delay  {*}$outside -min -10 [get_ports {ld_*}]
 set_output_delay {*}$outside -max 643 [get_ports {opnd_*}]
-set_output_delay {*}$outside -min 0   [get_ports {opnd_*}]
+set_output_delay {*}$outside -min -5  [get_ports {opnd_*}]
 set_output_delay {*}$outside -max 763 [get_ports {st_*}]
 set_output_delay {*}$outside -min 0   [get_ports {st_*}]
 
@@ -98,4 +98,4 @@ set_output_delay {*}$outside -min 0   [get_ports {err_* inj_*}]
 set_output_delay {*}$outside -max 616 [get_ports {perm_out_*}]
 set_output_delay {*}$outside -min 0   [get_ports {perm_out_*}]
 set_input_delay  {*}$outside -max 865 [get_ports {perm_wr_*}]
-set_input_delay  {*}$outside -min -5  [get_ports {perm_wr_*}]
+set_input_delay  {*}$outside -min -10 [get_ports {perm_wr_*}]

@@ -340,14 +340,14 @@ moved to the top's measured side (Tineola-VRF Implementation Plan, sections
    ``ld_``                810     -10     moved: top measured at SS and FF
    ``scan_in``            680     -10     moved; 5,055 in ``shift``
    ``scan_out``           680     0       moved in setup; 5,055 in ``shift``
-   ``opnd_``              643     0       port delay, edge buffer, held back
+   ``opnd_``              643     -5      port delay, edge buffer; hold moved
    ``st_``                763     0       port delay, edge buffer, held back
    ``sched_``             798     40      shared; hold from d - h - S - e
    ``cfg_``               446     25      shared; hold moved
    ``rst_n``              667     75      shared; hold moved
-   ``perm_wr_``           865     -5      shared; hold moved
-   ``nfull``              925     0       shared
-   ``err_``, ``inj_``     932     0       shared
+   ``perm_wr_``           865     -10     shared; hold moved
+   ``nfull``              925     0       shared; top repairs its side
+   ``err_``, ``inj_``     932     0       shared; top repairs its side
    ``perm_out_``          616     0       shared; top repairs its side
    =====================  ======  ======  =========================================
 

@@ -922,6 +922,11 @@ that moved, from the flat timing of run 024.
    ``perm_wr_``  hold   0       53.0       7.2        -5
    ============  =====  ======  =========  =========  ===
 
+Run 025 closed the lane bank against these budgets and read the sides
+again. Two more groups had less than 10 ps on the top's side at FF and
+moved: ``opnd_`` hold from 0 to -5 ps (5.7 ps) and ``perm_wr_`` hold from
+-5 to -10 ps (9.5 ps).
+
 The ``scan_`` setup budget applies to ``scan_in`` and ``scan_out`` in
 ``func``; in ``shift`` it stays 5,055 ps, where the top has 868 ps. The scan
 ports were one group in run 024. Moving the hold budget of ``scan_out`` as
@@ -942,7 +947,10 @@ against the budget. In the clock tree and ECO stages each arc of the lane
 bank's timing view from ``clk`` to ``perm_out_`` is given, at each corner,
 exactly the time that the budget promises (the lane bank's mean register
 arrival plus the 8 ps hold uncertainty, less the 0 ps hold budget), and hold
-repair then closes the top's side to its margin. The budget stays 0 ps, and
+repair then closes the top's side to its margin. The ECO stage repairs hold
+with an 8 ps margin, so its view holds the outputs 2 ps earlier and the
+top's side keeps 10 ps. ``nfull``, ``err_`` and ``inj_``, which also end
+at top registers, are repaired the same way. The budget stays 0 ps, and
 the lane bank keeps its own room.
 
 5 Power

@@ -408,7 +408,8 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 if {$::env(HOLD_REPAIR)} {
     foreach {pattern budget} $lane_output_holds {
-        lane_output_budget $pattern $budget $lane_hold_uncertainty [list $insertion_ss $insertion_ff]
+        lane_output_budget $pattern $budget \
+            [expr {$lane_hold_uncertainty - max(0, $top_side_hold_margin - $hold_margin)}] [list $insertion_ss $insertion_ff]
     }
     repair_timing -hold -hold_margin $hold_margin
 }

@@ -127,27 +127,34 @@ set port_clocks [dict keys [dict merge \
 puts $balance "port registers of the top: [llength $port_clocks]"
 
 # Top port registers at one corner against the mean over every register of
-# the clock, the lane banks' included: the earliest and the latest
+# the clock, the lane banks' included, each with whether it lies in the west
+# strip, and the west strip's share of every register
 proc top_deviation {corner insertion} {
     global lane_registers port_clocks
-    set times [concat {*}[dict values [region_arrivals $corner]]]
+    set regions [region_arrivals $corner]
+    set times [concat {*}[dict values $regions]]
+    set lanes [lane_arrival $corner $insertion]
+    set count [expr {[llength $times] + $lane_registers}]
+    set all [expr {([tcl::mathop::+ {*}$times] + $lane_registers * $lanes) / $count}]
+    set west_share [expr {[llength [dict get $regions west]] / double($count)}]
     # Registers of pclk give no arrival of clk and are left out.
-    set ports {}
+    set found {}
     foreach pin $port_clocks {
         if {![catch {clock_arrival $pin $corner} time]} {
-            lappend ports $time
+            set group [[[ord::get_db_block] findInst [regsub {/CLK$} $pin {}]] getGroup]
+            lappend found [list [expr {$time - $all}] [expr {$group ne "NULL" && [$group getName] eq "west"}]]
         }
     }
-    set lanes [lane_arrival $corner $insertion]
-    set all [expr {([tcl::mathop::+ {*}$times] + $lane_registers * $lanes) / ([llength $times] + $lane_registers)}]
-    list [expr {[tcl::mathfunc::min {*}$ports] - $all}] [expr {[tcl::mathfunc::max {*}$ports] - $all}]
+    list $found $west_share
 }
 
-# Each move is one delay buffer ahead of the lane branch, which moves the
+# Each move is one delay buffer: ahead of the lane branch, which moves the
 # top's registers early against the mean by the lane banks' share of one
-# buffer delay, or ahead of both register chains, which moves them late by
-# as much. The move that lowers the largest deviation at SS and FF is made,
-# until none does; the buffer delay is that of a register delay stage.
+# buffer delay; ahead of both register chains, which moves them late by as
+# much; or ahead of the west strip's tap alone, whose registers the routed
+# wires put earlier than the estimates did. The move that lowers the
+# largest deviation at SS and FF is made, until none does; the buffer delay
+# is that of a register delay stage.
 set share [expr {$lane_registers / double($lane_registers + [llength [concat {*}[dict values [region_arrivals SS]]]])}]
 set stage ""
 foreach inst [$block getInsts] {
@@ -160,35 +167,59 @@ foreach inst [$block getInsts] {
 if {$stage eq ""} {
     error "eco.tcl: no register delay stage drives a single load"
 }
-for {set step 0} {$step < 6} {incr step} {
+set moves {none lanes registers west}
+for {set step 0} {$step < 8} {incr step} {
     set cost {}
-    foreach move {none lanes registers} {
+    foreach move $moves {
         dict set cost $move 0.0
     }
     foreach corner {SS FF} insertion [list $insertion_ss $insertion_ff] {
-        lassign [top_deviation $corner $insertion] early late
+        lassign [top_deviation $corner $insertion] found west_share
         set delay [expr {[clock_arrival "[$stage getName]/Y" $corner] - [clock_arrival "[$stage getName]/A" $corner]}]
-        foreach move {none lanes registers} shift [list 0.0 [expr {-$share * $delay}] [expr {$share * $delay}]] {
-            set worst [expr {max(abs($early + $shift), abs($late + $shift))}]
+        foreach move $moves {
+            set worst 0.0
+            foreach entry $found {
+                lassign $entry deviation west
+                switch $move {
+                    none      { set shift 0.0 }
+                    lanes     { set shift [expr {-$share * $delay}] }
+                    registers { set shift [expr {$share * $delay}] }
+                    west      { set shift [expr {($west ? $delay : 0.0) - $west_share * $delay}] }
+                }
+                set worst [expr {max($worst, abs($deviation + $shift))}]
+            }
             dict set cost $move [expr {max([dict get $cost $move], $worst)}]
         }
-        puts $balance [format "step %d %s: top registers %.1f to %+.1f ps from the mean, one stage %.1f ps" \
-            $step $corner $early $late $delay]
+        set deviations [lmap entry $found {lindex $entry 0}]
+        set west_deviations [lmap entry $found {expr {[lindex $entry 1] ? [lindex $entry 0] : [continue]}}]
+        if {![llength $west_deviations]} {
+            error "eco.tcl: no port register of the top lies in the west strip"
+        }
+        puts $balance [format "step %d %s: top registers %.1f to %+.1f ps from the mean, west strip %.1f to %+.1f ps, one stage %.1f ps" \
+            $step $corner [tcl::mathfunc::min {*}$deviations] [tcl::mathfunc::max {*}$deviations] \
+            [tcl::mathfunc::min {*}$west_deviations] [tcl::mathfunc::max {*}$west_deviations] $delay]
     }
     set best none
-    foreach move {lanes registers} {
+    foreach move [lrange $moves 1 end] {
         if {[dict get $cost $move] < [dict get $cost $best] - 0.5} {
             set best $move
         }
     }
     puts $balance "step $step: largest deviation [dict map {move value} $cost {format %.1f $value}], move $best"
-    if {$best eq "none"} {
-        break
-    } elseif {$best eq "lanes"} {
-        delay_ahead [named {^clock_lanes[0-9]*$}] A clock_lane_delay
-    } else {
-        foreach chain {{^clock_register_delay[0-9]*$} {^clock_west_tap[0-9]*$}} {
-            delay_ahead [named $chain] A clock_register_delay
+    switch $best {
+        none {
+            break
+        }
+        lanes {
+            delay_ahead [named {^clock_lanes[0-9]*$}] A clock_lane_delay
+        }
+        registers {
+            foreach chain {{^clock_register_delay[0-9]*$} {^clock_west_tap[0-9]*$}} {
+                delay_ahead [named $chain] A clock_register_delay
+            }
+        }
+        west {
+            delay_ahead [named {^clock_west_tap[0-9]*$}] A clock_west_delay
         }
     }
 }
@@ -199,7 +230,8 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 if {$::env(HOLD_REPAIR)} {
     foreach {pattern budget} $lane_output_holds {
-        lane_output_budget $pattern $budget $lane_hold_uncertainty [list $insertion_ss $insertion_ff]
+        lane_output_budget $pattern $budget \
+            [expr {$lane_hold_uncertainty - max(0, $top_side_hold_margin - $eco_hold_margin)}] [list $insertion_ss $insertion_ff]
     }
     repair_timing -hold -hold_margin $eco_hold_margin
 }

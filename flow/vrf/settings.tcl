@@ -44,3 +44,8 @@ set eco_hold_margin 8
 # uncertainty), and the top's side of those paths is repaired against it.
 set lane_output_holds {perm_out_* 0 nfull* 0 err_* 0 inj_* 0}
 set lane_hold_uncertainty 8
+
+# The top's side of every lane bank crossing keeps 10 ps of hold room
+# (Implementation Plan, section 4.7). A repair with a smaller margin holds
+# the lane bank outputs that much earlier in its view.
+set top_side_hold_margin 10
