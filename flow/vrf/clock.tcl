@@ -221,59 +221,49 @@ proc region_means {} {
     return $means
 }
 
-# A region that one step made later than every other region by more than
-# it was early goes back to where it was and is not moved again. One delay
-# buffer ahead of a large branch can add far more than the gap.
+# Each step puts one delay buffer ahead of every branch of each region that
+# is early by more than the tolerance. One buffer ahead of a large branch
+# can add far more than the gap, and regions then overtake one another, so
+# a step that does not narrow the range of the region means is taken out
+# again and ends the balance.
 proc balance_regions {} {
     global delay_cell region_tolerance trimmed
-    set settled {}
-    set moved {}
+    estimate_parasitics -placement
+    set means [region_means]
     for {set step 0} {$step < 30} {incr step} {
-        estimate_parasitics -placement
-        set means [region_means]
-        set undone 0
-        dict for {region entry} $moved {
-            lassign $entry gap buffers
-            set others [dict values [dict remove $means $region]]
-            set late [expr {[dict get $means $region] - [tcl::mathfunc::max {*}$others]}]
-            if {$late > $gap} {
-                foreach buffer $buffers {
-                    take_out $buffer
-                }
-                dict incr trimmed $region -[llength $buffers]
-                lappend settled $region
-                set undone 1
-                puts [format "clock.tcl: %s came %.1f ps late after %.1f ps early, its %d buffers taken out" \
-                    $region $late $gap [llength $buffers]]
-            }
-        }
-        set moved {}
-        if {$undone} {
-            detailed_placement
-            continue
-        }
         set latest [tcl::mathfunc::max {*}[dict values $means]]
-        set early {}
-        dict for {region time} $means {
-            if {$latest - $time > $region_tolerance && $region ni $settled} {
-                dict set early $region [expr {$latest - $time}]
-            }
-        }
+        set range [expr {$latest - [tcl::mathfunc::min {*}[dict values $means]]}]
+        set early [dict filter $means script {region time} {expr {$latest - $time > $region_tolerance}}]
         if {![dict size $early]} {
             return
         }
         set branches [own_branches]
-        dict for {region gap} $early {
-            set buffers {}
+        set buffers {}
+        foreach region [dict keys $early] {
             foreach name [dict get $branches $region] {
                 set buffer [insert_buffer -net $name -buffer_cell $delay_cell \
                     -buffer_name clock_region_delay -net_name clock_region_delay]
                 lappend buffers [$buffer getName]
                 dict incr trimmed $region
             }
-            dict set moved $region [list $gap $buffers]
         }
         detailed_placement
+        estimate_parasitics -placement
+        set after [region_means]
+        set narrowed [expr {[tcl::mathfunc::max {*}[dict values $after]] - [tcl::mathfunc::min {*}[dict values $after]]}]
+        if {$narrowed > $range - 0.5} {
+            foreach buffer $buffers {
+                take_out $buffer
+            }
+            foreach region [dict keys $early] {
+                dict incr trimmed $region -[llength [dict get $branches $region]]
+            }
+            detailed_placement
+            puts [format "clock.tcl: a step on %s left the regions %.1f ps apart against %.1f ps, taken out" \
+                [dict keys $early] $narrowed $range]
+            return
+        }
+        set means $after
     }
     error "clock.tcl: the regions stay apart after 30 steps"
 }
