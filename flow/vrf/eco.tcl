@@ -152,9 +152,9 @@ proc top_deviation {corner insertion} {
 # top's registers early against the mean by the lane banks' share of one
 # buffer delay; ahead of both register chains, which moves them late by as
 # much; or ahead of the west strip's tap alone, whose registers the routed
-# wires put earlier than the estimates did. The move that lowers the
-# largest deviation at SS and FF is made, until none does; the buffer delay
-# is that of a register delay stage.
+# wires put earlier than the estimates did. Moves are made while they lower
+# the largest deviation at SS and FF; the buffer delay is that of a register
+# delay stage.
 set share [expr {$lane_registers / double($lane_registers + [llength [concat {*}[dict values [region_arrivals SS]]]])}]
 set stage ""
 foreach inst [$block getInsts] {
@@ -167,28 +167,41 @@ foreach inst [$block getInsts] {
 if {$stage eq ""} {
     error "eco.tcl: no register delay stage drives a single load"
 }
+# Shift of one port register against the mean for one move at one corner
+proc move_shift {move west delay west_share} {
+    global share
+    switch $move {
+        none      { return 0.0 }
+        lanes     { return [expr {-$share * $delay}] }
+        registers { return [expr {$share * $delay}] }
+        west      { return [expr {($west ? $delay : 0.0) - $west_share * $delay}] }
+    }
+}
+
+# Each step looks two moves ahead, since a west strip move can make room
+# for a lane branch move that alone would overshoot, and makes the first
+# move of the best pair.
 set moves {none lanes registers west}
 for {set step 0} {$step < 8} {incr step} {
     set cost {}
-    foreach move $moves {
-        dict set cost $move 0.0
+    foreach first $moves {
+        foreach second $moves {
+            dict set cost [list $first $second] 0.0
+        }
     }
     foreach corner {SS FF} insertion [list $insertion_ss $insertion_ff] {
         lassign [top_deviation $corner $insertion] found west_share
         set delay [expr {[clock_arrival "[$stage getName]/Y" $corner] - [clock_arrival "[$stage getName]/A" $corner]}]
-        foreach move $moves {
+        dict for {pair value} $cost {
+            lassign $pair first second
             set worst 0.0
             foreach entry $found {
                 lassign $entry deviation west
-                switch $move {
-                    none      { set shift 0.0 }
-                    lanes     { set shift [expr {-$share * $delay}] }
-                    registers { set shift [expr {$share * $delay}] }
-                    west      { set shift [expr {($west ? $delay : 0.0) - $west_share * $delay}] }
-                }
-                set worst [expr {max($worst, abs($deviation + $shift))}]
+                set moved [expr {$deviation + [move_shift $first $west $delay $west_share]
+                                 + [move_shift $second $west $delay $west_share]}]
+                set worst [expr {max($worst, abs($moved))}]
             }
-            dict set cost $move [expr {max([dict get $cost $move], $worst)}]
+            dict set cost $pair [expr {max($value, $worst)}]
         }
         set deviations [lmap entry $found {lindex $entry 0}]
         set west_deviations [lmap entry $found {expr {[lindex $entry 1] ? [lindex $entry 0] : [continue]}}]
@@ -199,14 +212,18 @@ for {set step 0} {$step < 8} {incr step} {
             $step $corner [tcl::mathfunc::min {*}$deviations] [tcl::mathfunc::max {*}$deviations] \
             [tcl::mathfunc::min {*}$west_deviations] [tcl::mathfunc::max {*}$west_deviations] $delay]
     }
-    set best none
-    foreach move [lrange $moves 1 end] {
-        if {[dict get $cost $move] < [dict get $cost $best] - 0.5} {
-            set best $move
+    set best {none none}
+    dict for {pair value} $cost {
+        if {$value < [dict get $cost $best] - 0.5} {
+            set best $pair
         }
     }
-    puts $balance "step $step: largest deviation [dict map {move value} $cost {format %.1f $value}], move $best"
-    switch $best {
+    if {[lindex $best 0] eq "none"} {
+        set best [list [lindex $best 1] none]
+    }
+    puts $balance "step $step: largest deviation now [format %.1f [dict get $cost {none none}]],\
+        best pair $best at [format %.1f [dict get $cost $best]]"
+    switch [lindex $best 0] {
         none {
             break
         }
