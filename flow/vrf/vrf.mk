@@ -50,7 +50,7 @@ VRF_ENV          = PLATFORM_DIR=$(VRF_PLATFORM) \
                    REPORTS_DIR=$(VRF_REPORTS) \
                    HOLD_REPAIR=$(VRF_HOLD_REPAIR)
 
-$(VRF)/%: THREADS = $(VRF_THREADS)
+$(VRF)/%: private THREADS = $(VRF_THREADS)
 
 # Hold repair, left off while the lane bank views come from its placement:
 # their clock pin carries every register of the block with no tree inside,
@@ -63,7 +63,7 @@ VRF_LANE_POWER_W ?= 0.050
 VRF_SUPPLY_VOLTS ?= 0.70
 
 # The reset synchronizers need the kit's flop with an asynchronous clear.
-$(VRF_NETLIST): SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
+$(VRF_NETLIST): private SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 
 # -----------------------------------------------------------------------------
 # Stages
