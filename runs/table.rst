@@ -17,32 +17,36 @@ standard cells with taps, and utilization adds the macros, over the core.
 
 .. table:: Lane bank runs
 
-   ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
-   Run  Record                     Stage         WNS ps   TNS ps   Hold ps    Overflow  DRC    Cell um2   Utilization
-   ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
-   001  001-first-synthesis        synthesis     0        n/a      n/a        n/a       n/a    2635.5     n/a
-   002  002-first-placement        placement     0        0        -11.7      11889     n/a    3178.2     49.0 %
-   003  003-macro-ties             placement     0        0        -11.8      7852      n/a    3172.8     48.9 %
-   004  004-wider-channels         placement     0        0        -11.6      5138      n/a    3170.3     48.9 %
-   005  005-macro-grid             placement     0        0        -11.3      2910      n/a    3170.4     48.9 %
-   006  006-supply-straps          placement     0        0        -11.4      3488      n/a    3191.2     49.1 %
-   007  007-check-faults           checks        n/a      n/a      n/a        n/a       n/a    n/a        n/a
-   010  010-equivalence-early      placement     n/a      n/a      n/a        n/a       n/a    n/a        n/a
-   011  011-tie-cells-kept         placement     0        0        -11.0      729       n/a    3142.9     48.6 %
-   012  012-budgets-clock-tree     repair        0        0        8.1        n/a       n/a    n/a        53.0 %
-   013  013-macro-band-routing     routed        0        0        8.0        1         0      3683.5     53.4 %
-   014  014-first-signoff          sign-off      0        0        7.0        1         0      3683.5     53.4 %
-   018  018-first-pass-release     sign-off      0        0        6.9        n/a       0      3663.5     53.5 %
-   022  022-closure-clock-budgets  sign-off      0        0        8.6        n/a       0      3676.6     53.3 %
-   023  023-release-1.0            sign-off      0        0        8.6        n/a       0      3676.6     53.3 %
-   ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
+   ===  ===========================  =========  ======  ======  =======  ========  ===  ========  ===========
+   Run  Record                       Stage      WNS ps  TNS ps  Hold ps  Overflow  DRC  Cell um2  Utilization
+   ===  ===========================  =========  ======  ======  =======  ========  ===  ========  ===========
+   001  001-first-synthesis          synthesis  0       n/a     n/a      n/a       n/a  2635.5    n/a
+   002  002-first-placement          placement  0       0       -11.7    11889     n/a  3178.2    49.0 %
+   003  003-macro-ties               placement  0       0       -11.8    7852      n/a  3172.8    48.9 %
+   004  004-wider-channels           placement  0       0       -11.6    5138      n/a  3170.3    48.9 %
+   005  005-macro-grid               placement  0       0       -11.3    2910      n/a  3170.4    48.9 %
+   006  006-supply-straps            placement  0       0       -11.4    3488      n/a  3191.2    49.1 %
+   007  007-check-faults             checks     n/a     n/a     n/a      n/a       n/a  n/a       n/a
+   010  010-equivalence-early        placement  n/a     n/a     n/a      n/a       n/a  n/a       n/a
+   011  011-tie-cells-kept           placement  0       0       -11.0    729       n/a  3142.9    48.6 %
+   012  012-budgets-clock-tree       repair     0       0       8.1      n/a       n/a  n/a       53.0 %
+   013  013-macro-band-routing       routed     0       0       8.0      1         0    3683.5    53.4 %
+   014  014-first-signoff            sign-off   0       0       7.0      1         0    3683.5    53.4 %
+   018  018-first-pass-release       sign-off   0       0       6.9      n/a       0    3663.5    53.5 %
+   022  022-closure-clock-budgets    sign-off   0       0       8.6      n/a       0    3676.6    53.3 %
+   023  023-release-1.0              sign-off   0       0       8.6      n/a       0    3676.6    53.3 %
+   024  024-lock-trial-budget-split  sign-off   0       0       8.6      n/a       0    3644.7    53.3 %
+   025  025-budgets-closed           sign-off   0       0       6.9      n/a       0    3663.8    53.5 %
+   ===  ===========================  =========  ======  ======  =======  ========  ===  ========  ===========
 
 Up to run 011 the hold figures are from ideal clocks, before the clock tree
 and any hold repair. From run 012 on the clocks are propagated through the
 tree, hold is the worst of SS and FF, run 012 is on estimated wires, and
 runs 013 and 014 are on extracted wires (run 014 as sign-off reads them).
 Overflow from run 013 on is that of the global route, over the capacity
-less the layer reserve, and DRC counts the router's markers.
+less the layer reserve, and DRC counts the router's markers. From run 024 on
+the cell area is the sign-off command's figure, which leaves out the tap
+cells.
 
 2 Top level
 ===========
@@ -59,18 +63,20 @@ placeholder lane bank views, run 015 the views of the placed lane bank.
 
 .. table:: Top level runs
 
-   ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
-   Run  Record                     Stage         WNS ps   TNS ps   Hold ps    Overflow  DRC    Cell um2   Utilization
-   ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
-   008  008-vrf-floorplan          placement     -2959.5  -2959.5  36.0       1068      n/a    2215.7     83.8 %
-   009  009-vrf-placement          placement     -2959.3  -2959.3  28.4       975       n/a    2521.6     84.1 %
-   015  015-vrf-clock-route        routed        0        0        -77.0      3594      0      2357.5     84.0 %
-   016  016-vrf-routed-views       GDS           0        0        10.0       3877      0      2546.2     84.3 %
-   017  017-project-checks         flat timing   0        0        7.0        n/a       n/a    n/a        n/a
-   018  018-first-pass-release     sign-off      0        0        -0.05      n/a       0      2503.8     n/a
-   019  019-mutants                function      n/a      n/a      n/a        n/a       n/a    n/a        n/a
-   020  020-flat-timing            flat timing   0        0        2.8        n/a       n/a    n/a        n/a
-   021  021-ir-stand-in            own IR check  n/a      n/a      n/a        n/a       n/a    n/a        n/a
-   022  022-closure-clock-budgets  sign-off      0        0        5.7        n/a       0      2502.5     n/a
-   023  023-release-1.0            sign-off      0        0        7.0        n/a       0      2507.7     n/a
-   ===  =========================  ============  =======  =======  =========  ========  =====  =========  ===========
+   ===  ===========================  ============  =======  =======  =======  ========  ===  ========  ===========
+   Run  Record                       Stage         WNS ps   TNS ps   Hold ps  Overflow  DRC  Cell um2  Utilization
+   ===  ===========================  ============  =======  =======  =======  ========  ===  ========  ===========
+   008  008-vrf-floorplan            placement     -2959.5  -2959.5  36.0     1068      n/a  2215.7    83.8 %
+   009  009-vrf-placement            placement     -2959.3  -2959.3  28.4     975       n/a  2521.6    84.1 %
+   015  015-vrf-clock-route          routed        0        0        -77.0    3594      0    2357.5    84.0 %
+   016  016-vrf-routed-views         GDS           0        0        10.0     3877      0    2546.2    84.3 %
+   017  017-project-checks           flat timing   0        0        7.0      n/a       n/a  n/a       n/a
+   018  018-first-pass-release       sign-off      0        0        -0.05    n/a       0    2503.8    n/a
+   019  019-mutants                  function      n/a      n/a      n/a      n/a       n/a  n/a       n/a
+   020  020-flat-timing              flat timing   0        0        2.8      n/a       n/a  n/a       n/a
+   021  021-ir-stand-in              own IR check  n/a      n/a      n/a      n/a       n/a  n/a       n/a
+   022  022-closure-clock-budgets    sign-off      0        0        5.7      n/a       0    2502.5    n/a
+   023  023-release-1.0              sign-off      0        0        7.0      n/a       0    2507.7    n/a
+   024  024-lock-trial-budget-split  sign-off      0        0        5.8      n/a       n/a  2678.3    n/a
+   025  025-budgets-closed           sign-off      0        0        6.9      n/a       0    2569.8    n/a
+   ===  ===========================  ============  =======  =======  =======  ========  ===  ========  ===========
