@@ -30,7 +30,12 @@ def main():
     if args.slvt:
         start, end = text.index("\nCOMPONENTS "), text.index("\nEND COMPONENTS")
         lines = text[start:end].split("\n")
-        logic = [i for i, line in enumerate(lines) if re.search(r"_ASAP7_75t_L ", line) and "TAPCELL" not in line]
+        # Logic cells only: the DEF may list filler, decap and tap cells
+        # first, and the target check leaves them out of the share.
+        masters = [re.match(r"\s*- \S+ (\S+)", line) for line in lines]
+        logic = [i for i, line in enumerate(lines)
+                 if masters[i] and masters[i].group(1).endswith("_ASAP7_75t_L")
+                 and not masters[i].group(1).startswith(("TAPCELL", "FILLER", "DECAP"))]
         for i in logic[:int(len(logic) * args.slvt)]:
             lines[i] = lines[i].replace("_ASAP7_75t_L ", "_ASAP7_75t_SL ", 1)
         text = text[:start] + "\n".join(lines) + text[end:]
