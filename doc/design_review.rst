@@ -116,7 +116,7 @@ the final layout come in the first full pass.
      - Shares of 0.7% in the lane bank and 1.8% at the top, feed points on
        M9 at most 30 um apart on each rail, wide straps over the macro band.
      - ir check at both levels with those feed points (first full pass).
-     - pass on the own check: lane bank 0.566 % VDD, 0.615 % VSS, top 1.501 % and 1.397 % against 1.8 %, summed 2.067 % and 2.013 % (make check-ir-standin, run 023); open on the sign-off command, which cannot run the lane bank's ir check with the locked macro power (tool row)
+     - pass: top 1.422 % VDD and 1.507 % VSS against 1.8 % by the sign-off command with each lane bank at 60 mW; summed with the lane bank's own drop at 1.5 mW a macro, 2.025 % and 2.159 % against 2.5 % (make check-ir, run 026); the lane bank's share is open on the sign-off command, which counts each macro at the model's 4.7 mW (1.2254 % and 1.3151 %, tool row), and passes on the own check (0.603 % and 0.652 %)
    * - 9
      - The outline was sized from first-synthesis cells, without scan flops,
        taps, the clock tree and repair, and from a low cell estimate. The
@@ -156,7 +156,7 @@ the final layout come in the first full pass.
      - The lane bank is analysed with sources only at the landing points of
        the via stacks, one pattern for all four orientations.
      - ir check of the lane bank with those sources (first full pass).
-     - pass on the own check: sources equal the top's vias point by point (make check-landing), the lane bank drops 0.566 % VDD and 0.615 % VSS against 0.7 % (make check-ir-standin, run 023); the sign-off command's ir check cannot run (tool row)
+     - pass on the own check: sources equal the top's vias point by point (make check-landing), the lane bank drops 0.603 % VDD and 0.652 % VSS against 0.7 % with each macro at 1.5 mW (make check-ir-standin, run 026); the sign-off command's ir check runs with the same sources but counts the macro model's 4.7 mW, 1.2254 % and 1.3151 % (tool row)
    * - 13
      - A 3-bit wait count that rises in every lost cycle saturates under
        shuffle traffic. The oldest head then no longer wins, and a requestor

@@ -14,73 +14,84 @@ Implementation Plan, Design Review, Protocol Models and Integration Notes). Run 
 `runs/`. The tools, their versions and which tool runs each step are listed
 in `tools/README.rst`.
 
-## Release 1.0
+## Targets and measured results
 
-Release 1.0 is the design of commit 5e6f4f4, built and checked by run 023:
-`make signoff-timed` from a clean checkout (33.8 minutes at 8 threads),
+The table gives each target of the specification with the measured figure
+of run 026, release 1.1, built from a clean checkout of commit e332c89.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 5% OCV, setup uncertainty 35 ps | 850 MHz (1.176 ns) | setup slack: lane bank +23.4 ps, top +101.2 ps, flat met | 026 |
+| Hold at FF, uncertainty 8 ps | met | lane bank +7.4 ps, top +6.3 ps, flat met (+7.4 ps) | 026 |
+| Modes | func and scan shift at 100 MHz | both timed at both levels and flat | 026 |
+| Lane bank port budgets | each side of every crossing within its share | least room of the top's side 11.2 ps, of the lane bank's side 7.3 ps, in all four placements, both corners and modes | 026 |
+| Throughput | 8 reads, 4 writes, 1 permute a cycle | 8, 4, 1 | 026 |
+| Lane bank utilization | 53 % | 53.6 % | 026 |
+| Channels between lane banks | at most 12 um | 11.592 um | 026 |
+| Port register clock spread | at most 30 ps | 19.3 ps at SS, 22.8 ps at FF | 026 |
+| Static IR drop, lane bank | 0.7 %, macros at 1.5 mW | own check 0.603 % VDD, 0.652 % VSS; sign-off command 1.2254 % and 1.3151 % with the macro model's 4.7 mW (open, tool) | 026 |
+| Static IR drop, top | 1.8 %, each lane bank at 60 mW | 1.422 % VDD, 1.507 % VSS (sign-off command) | 026 |
+| Static IR drop, summed | 2.5 % | 2.025 % VDD, 2.159 % VSS (top from sign-off, lane bank from the own check) | 026 |
+| Lane bank size | about 27,000 cells, 24 macros | 17,007 synthesized cells, 26,877 after layout, 24 macros | 026 |
+| Whole block | about 125,000 cells, 96 macros | 77,245 synthesized cells over both levels, 96 macros | 026 |
+
+## Release 1.1
+
+Release 1.1 is the design of commit e332c89, built and checked by run 026:
+`make signoff-timed` from a clean checkout (28.1 minutes at 8 threads),
 then `signoff run signoff/NAME.toml --release` at both levels and `make
-handoff` (`runs/023-release-1.0.rst`). Every figure below comes from that
+handoff` (`runs/026-release-1.1.rst`). Every figure above comes from that
 run. RTL freeze stands at commit 973697c (Implementation Plan, section 8),
 and the lane bank outline is fixed at 152.616 x 76.968 um.
 
 Neither level is signed off. The sign-off command gives SIGNOFF OPEN at the
 lane bank and at the top, and every open item stands in `signoff/pending`.
-The lane bank's power and IR checks cannot run, because the sign-off
-command (1.6d) refuses the locked macro power figure of -3.2 mW ("must be a
-macro of the layout, with a power above zero"); those rows start with
-'tool:'. The top's levels check follows the lane bank's verdict, and the
-top's own IR check counts no lane bank power for the same reason. The
-project's own static drop check (`make check-ir-standin`) stands in for both
-levels and passes.
+
+Changes from release 1.0:
+
+- the locked limits give the lane bank no macro power figure, so its power
+  and drop count the macro model's own power, and count each lane bank at
+  60 mW at the top. Both levels' power and IR checks now run;
+- the summed drop adds the top's drop from its sign-off report to the lane
+  bank's own drop with each macro at 1.5 mW (`make check-ir`);
+- the lane bank budgets of `wb_`, `ld_` and `scan_` setup and of `wb_`,
+  `ld_`, `scan_in`, `cfg_`, `rst_n`, `perm_wr_` and `opnd_` hold moved to
+  the top's measured side, with 20 ps of setup and 10 ps of hold room kept
+  for the top (Implementation Plan, section 4.7), and the lane bank was
+  closed again on them;
+- the top repairs its own side of the lane bank outputs that its registers
+  capture (`perm_out_`, `nfull`, `err_`, `inj_`) against their hold budget;
+- `make check-flat` fails when either side of a crossing misses its share;
+- the top's clock balance takes out region steps that do not narrow the
+  regions' spread, and its ECO stage can move the west strip alone and
+  looks two moves ahead;
+- the checks' bad inputs live in `tests/cases/`, and the routed lane bank
+  picture shows its routing, cells and pin edges.
 
 Closed:
 
 - function at both levels: testbench, coverage, gate-level runs and the
-  mutants of the sign-off command, and the throughput goals (8 reads, 4
-  writes and one permute per cycle). One surviving mutant is killed by a
-  reset run from a random start; the six others are shown unreachable or
-  unobservable with checkers (Implementation Plan, section 7.4);
-- timing of both levels at SS and FF in both modes: lane bank setup
-  +50.7 ps and hold +8.6 ps, top setup +110.3 ps and hold +7.0 ps; flat
-  timing across both levels; the port register clock spread (22.9 ps at
-  SS, 27.4 ps at FF against 30 ps);
+  mutants of the sign-off command, and the throughput goals. One surviving
+  mutant is killed by a reset run from a random start; the six others are
+  shown unreachable or unobservable with checkers (Implementation Plan,
+  section 7.4);
+- timing of both levels at SS and FF in both modes, flat timing across both
+  levels with both sides of every crossing within its share, and the port
+  register clock spread;
 - clocks, electrical rules, routing, DRC, LVS, equivalence, structure and
   crossings at both levels; the scan shift of every chain; the lane bank
   landing points and the top's feed points against the flow's;
-- static drop by the own check: lane bank 0.566 % VDD and 0.615 % VSS
-  against 0.7 %, top 1.501 % and 1.397 % against 1.8 %, summed 2.067 % and
-  2.013 % against 2.5 %.
+- power at both levels and the top's static drop from the sign-off command,
+  and the summed drop.
 
 Open:
 
-- `lane_bank:power:run`, `lane_bank:ir:run` (tool): the sign-off command
-  cannot count the macros at the specification's 1.5 mW;
-- `vrf:levels:lane_bank`, which follows them, and `ir_sum` (tool), which
-  reads no lane bank drop from the sign-off report;
-- noted, not failing: on the top side the port-fed lane bank inputs
-  (`wb_`, `ld_`, `scan_`) take up to 46.4 ps more than the 55 ps of edge
-  buffer and wire that the lane bank's budgets assume at SS, and the
-  `perm_out_` capture registers take up to 5.8 ps of the lane bank's hold
-  room at FF; flat timing covers both with room to spare (run 023,
-  section 4).
-
-## Targets and measured results
-
-The table gives each target of the specification with the measured figure
-of run 023 (clean checkout of commit 5e6f4f4).
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 5% OCV, setup uncertainty 35 ps | 850 MHz (1.176 ns) | setup slack: lane bank +50.7 ps, top +110.3 ps, flat met | 023 |
-| Hold at FF, uncertainty 8 ps | met | lane bank +8.6 ps, top +7.0 ps, flat met (+8.0 ps) | 023 |
-| Modes | func and scan shift at 100 MHz | both timed at both levels and flat | 023 |
-| Throughput | 8 reads, 4 writes, 1 permute a cycle | 8, 4, 1 | 023 |
-| Lane bank utilization | 53 % | 53.3 % | 023 |
-| Channels between lane banks | at most 12 um | 11.592 um | 023 |
-| Port register clock spread | at most 30 ps | 22.9 ps at SS, 27.4 ps at FF | 023 |
-| Static IR drop, own check | 0.7 % lane bank, 1.8 % top, 2.5 % summed | 0.566/0.615 %, 1.501/1.397 %, 2.067/2.013 % (sign-off's check cannot run: open, tool) | 023 |
-| Lane bank size | about 27,000 cells, 24 macros | 16,863 synthesized cells, 25,064 after layout, 24 macros | 023 |
-| Whole block | about 125,000 cells, 96 macros | 76,675 synthesized cells over both levels, 96 macros | 023 |
+- `lane_bank:ir` (tool): the sign-off command counts each macro at the
+  model's own 4.73 to 4.77 mW and can only add to it, so the lane bank
+  drops 1.2254 % and 1.3151 % against 0.7 %. The project's own check (`make
+  check-ir-standin`) counts each macro at the specification's 1.5 mW, stands
+  in, and reads 0.603 % VDD, 0.652 % VSS;
+- `vrf:levels:lane_bank`, which follows the lane bank's verdict.
 
 ## Building
 
@@ -96,8 +107,11 @@ outside the checkout (for example under `/var/cache`) before the first run.
 | `make lane_bank` | the lane bank from synthesis to GDS and its views |
 | `make vrf` | the top from synthesis to GDS, with the lane banks merged |
 | `make lane_bank-ci` | the lane bank through placement, checks, equivalence and early sign-off |
-| `make checks` | flat timing, scan shift, target, summed IR, own IR and landing checks |
-| `make check-ir-standin` | the own static drop check of both levels and their sum |
+| `make checks` | flat timing with the budget split, scan shift, target, own IR, summed IR and landing checks |
+| `make check-ir-standin` | the own static drop check of both levels and their sum, each macro at 1.5 mW |
+| `make check-faults` | each project check run on a damaged input from `tests/cases/`, which it must fail |
+| `make budget-split` | the least room of each side of every lane bank crossing and the budgets that give the top its margin, from flat timing |
+| `make spread-compare` | flat timing on the flow's own extraction, and the port register spread against sign-off's |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC, pin budgets and pin orders) from a finished build and its sign-off, into build/handoff |
 | `make pin-orders`, `make pin-budgets` | the top's pin order lists and the lane bank's per-pin budget table in doc/generated |
 | `make signoff` | every level from a clean checkout to GDS, sign-off at each level (recorded), then the checks, with every verdict |
