@@ -92,6 +92,14 @@ Open:
   check-ir-standin`) counts each macro at the specification's 1.5 mW, stands
   in, and reads 0.603 % VDD, 0.652 % VSS;
 - `vrf:levels:lane_bank`, which follows the lane bank's verdict.
+- noted, not failing: the port register spread depends on the ECO stage's
+  estimate of the lane banks' clock arrival, which sat 3.5 to 5 ps early,
+  and sign-off's extraction moves the spread by up to 5.8 ps more; the
+  margins are 10.7 ps at SS and 7.2 ps at FF (run 026, section 5). The
+  lane bank's own drop keeps 0.048 % to its 0.7 % share on VSS. The top's
+  side of the port-fed groups (`wb_`, `ld_`, `scan_`) read about 180 ps
+  more setup room than in release 1.0 on the same budget, a change that was
+  not traced (run 026, section 4).
 
 ## Building
 
