@@ -224,9 +224,10 @@ levels against ``runs/signoff.csv``:
 
 ``make handoff`` then packed 20 views into ``build/handoff`` in 4 s, each
 checked against what its level's sign-off read. The whole sequence took
-52.5 minutes. CI (``.ci/run``) passed on a clean checkout of commit f15c58b, with
-no HOME set, in 13.0 minutes at 8 threads (781 s; the longest steps are the function sign-off of the lane bank,
-267 s, and of the top, 227 s).
+52.5 minutes. CI (``.ci/run``) passed on a clean checkout of commit
+f15c58b, with no HOME set, in 13.0 minutes at 8 threads (781 s). Its longest
+steps are the function sign-off of the lane bank (267 s) and of the top
+(227 s).
 
 7 Not run or unchecked
 ======================
