@@ -88,13 +88,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Lane banks
 # -----------------------------------------------------------------------------
 # M6 straps are the lane bank's supply pins, in pairs of VSS below VDD
-# every 5.4 um. M7 straps cross them every 10.8 um and join every strap of
-# their own net: VDD at the x of the lane bank's own drop sources as drawn,
-# VSS 0.576 um east. The abstract lacks the lane bank's M5 that joins the
-# straps inside, so each strap is fed, or the top's drop analysis finds it
-# cut off. An M8 strap of each net beside each pair keeps the M7 runs under
-# a micron.
+# every 5.4 um, and every 2.7 um over its macro band. M7 straps cross them
+# every 10.8 um and join every strap of their own net: VDD at the x of the
+# lane bank's own drop sources as drawn, VSS 0.576 um east. The abstract
+# lacks the lane bank's M5 that joins the straps inside, so each strap is
+# fed, or the top's drop analysis finds it cut off. An M8 strap of each net
+# beside each pair of the 5.4 um lattice keeps the M7 runs under a micron
+# there, and under 2.7 um to the pairs between them.
 set landing_pitch 10.8
+set lane_pair_pitch 5.4
 set landing_start 0.732
 set m7_width      0.160
 set m7_apart      0.576
@@ -143,7 +145,14 @@ foreach orient {R0 MY MX R180} {
         add_pdn_stripe -grid $grid -layer M7 -width $m7_width -pitch $landing_pitch \
             -offset $offset -nets $net
     }
+    # The pairs between those of the 5.4 um lattice are too close for M8
+    # straps of their own.
+    set last_m8 {}
     foreach pair $pairs {
+        if {$last_m8 ne {} && $pair - $last_m8 < 0.9 * $lane_pair_pitch * $dbu} {
+            continue
+        }
+        set last_m8 $pair
         foreach net {VSS VDD} side {-1 1} {
             set y [expr {$pair + $side * $m8_apart * $dbu}]
             # pdngen refuses a strap within its width of the edge, and one
