@@ -6,9 +6,10 @@
 the lane bank's worst drop from the project's own analysis, in which every
 register file macro counts the specification's power. The sign-off command
 counts the macro model's own power at the lane bank, so its lane bank figure
-does not rest on the specification's assumption and is not used here. The
-check fails above the limit, when a figure is missing from either input, or
-when the lane bank's analysis did not count its macros at the given power."""
+does not rest on the specification's assumption and is not judged here; its
+sum with the top's drop is printed beside the verdict as a bound. The check
+fails above the limit, when a figure is missing from any input, or when the
+lane bank's analysis did not count its macros at the given power."""
 
 import argparse
 import json
@@ -50,6 +51,8 @@ def main():
     parser.add_argument("--top-report", required=True, help="report.json of the top's sign-off")
     parser.add_argument("--lane-bank-result", required=True,
                         help="result.json of the lane bank's own drop analysis (scripts/ir_drop.py level)")
+    parser.add_argument("--lane-bank-report", required=True,
+                        help="report.json of the lane bank's sign-off, whose drop counts the macro model's power")
     parser.add_argument("--macro-mw", action="append", required=True,
                         help="CELL=MW that the lane bank's analysis must have counted for each macro")
     parser.add_argument("--rails", nargs="+", default=list(RAILS))
@@ -66,6 +69,13 @@ def main():
         result = json.load(open(args.lane_bank_result, encoding="utf-8"))
     except (OSError, ValueError) as error:
         sys.exit(f"check_ir.py: FAIL, cannot read {args.lane_bank_result}: {error}")
+    try:
+        lane_report = json.load(open(args.lane_bank_report, encoding="utf-8"))
+    except (OSError, ValueError) as error:
+        sys.exit(f"check_ir.py: FAIL, cannot read {args.lane_bank_report}: {error}")
+    if lane_report.get("top") != "lane_bank":
+        sys.exit(f"check_ir.py: FAIL, {args.lane_bank_report} is the report of {lane_report.get('top')},"
+                 f" not lane_bank")
     if result.get("level") != "lane_bank":
         sys.exit(f"check_ir.py: FAIL, {args.lane_bank_result} is the result of {result.get('level')}, not lane_bank")
 
@@ -86,11 +96,16 @@ def main():
     print(f"Lane bank: the own analysis with every macro counted as the specification assumes, {basis}"
           f" ({args.lane_bank_result}).")
     faults = 0
-    print(f"{'rail':<6} {'lane bank':>10} {'top':>8} {'sum':>8} {'limit':>7}  verdict")
+    print(f"Bound: the lane bank's drop from its sign-off report ({args.lane_bank_report}), with the macro"
+          f" model's power, added to the top's; printed, not judged.")
+    print(f"{'rail':<6} {'lane bank':>10} {'top':>8} {'sum':>8} {'limit':>7}  verdict"
+          f"  {'bound':>8} {'lane cmd':>9}")
     for rail in args.rails:
         lane, lane_source = result_drop(result, rail)
         top, top_source = report_drop(report, rail)
-        missing = [name for name, drop in (("the lane bank's analysis", lane), ("the top's report", top))
+        lane_command, lane_command_source = report_drop(lane_report, rail)
+        missing = [name for name, drop in (("the lane bank's analysis", lane), ("the top's report", top),
+                                           ("the lane bank's report", lane_command))
                    if drop is None]
         if missing:
             faults += 1
@@ -100,8 +115,9 @@ def main():
         verdict = "pass" if total <= args.limit else "FAIL"
         if verdict != "pass":
             faults += 1
-        print(f"{rail:<6} {lane:>9.3f}% {top:>7.3f}% {total:>7.3f}% {args.limit:>6.2f}%  {verdict}"
-              f"  (lane bank {lane_source}, top {top_source})")
+        print(f"{rail:<6} {lane:>9.3f}% {top:>7.3f}% {total:>7.3f}% {args.limit:>6.2f}%  {verdict:<7}"
+              f"  {lane_command + top:>7.3f}% {lane_command:>8.4f}%  (lane bank {lane_source},"
+              f" top {top_source}, lane command {lane_command_source})")
 
     if faults:
         sys.exit(f"check_ir.py: {faults} of {len(args.rails)} rails fail")

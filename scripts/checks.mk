@@ -39,10 +39,12 @@ check-targets:
 	    --lef '$(CHECK_LEFS)' $(addprefix --clock-arrivals ,$(CHECK_ARRIVALS))
 
 # The top's drop from its sign-off report and the lane bank's own drop with
-# its macros at the specification's power, added per rail
+# its macros at the specification's power, added per rail; beside it, as a
+# bound, the sum with the lane bank's drop from its sign-off report
 check-ir:
 	python3 scripts/check_ir.py --top-report $(VRF_FINAL)/report.json \
-	    --lane-bank-result $(IR_STANDIN)/lane_bank/result.json --macro-mw $(IR_MACRO_MW)
+	    --lane-bank-result $(IR_STANDIN)/lane_bank/result.json --macro-mw $(IR_MACRO_MW) \
+	    --lane-bank-report $(LB_FINAL)/report.json
 
 check-landing:
 	python3 scripts/landing.py check --top-def $(CHECK_VRF_DEF) --lef $(LANE_BANK_LEF) \

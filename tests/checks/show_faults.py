@@ -81,7 +81,8 @@ def main():
             "--cells", args.cells, "--macro-models", args.macro_models]
     targets = [python, os.path.join(SCRIPTS, "check_targets.py"), "--lef", args.lef]
     ir = [python, os.path.join(SCRIPTS, "check_ir.py"), "--macro-mw", "fakeregfile_32x46=1.5"]
-    ir_lane = ["--lane-bank-result", os.path.join(CASES, "ir_lane_bank_result.json")]
+    ir_lane = ["--lane-bank-result", os.path.join(CASES, "ir_lane_bank_result.json"),
+               "--lane-bank-report", os.path.join(CASES, "ir_lane_bank_report.json")]
     landing = [python, os.path.join(SCRIPTS, "landing.py"), "check", "--top-def", args.top_def,
                "--lef", args.lef.split()[-1]]
 
@@ -124,8 +125,15 @@ def main():
          ir + ir_lane + ["--top-report", os.path.join(CASES, "ir_top_missing.json")],
          ir + ir_lane + ["--top-report", os.path.join(CASES, "ir_top_within.json")],
          ["no drop figure for VDD"]),
+        ("IR drop, lane bank report without the ir check for the bound",
+         ir + ["--lane-bank-result", os.path.join(CASES, "ir_lane_bank_result.json"),
+               "--lane-bank-report", os.path.join(CASES, "ir_lane_bank_report_missing.json"),
+               "--top-report", os.path.join(CASES, "ir_top_within.json")],
+         ir + ir_lane + ["--top-report", os.path.join(CASES, "ir_top_within.json")],
+         ["no drop figure for VDD in the lane bank's report"]),
         ("IR drop, lane bank analysis with the macro model's own power",
          ir + ["--lane-bank-result", os.path.join(CASES, "ir_lane_bank_model_power.json"),
+               "--lane-bank-report", os.path.join(CASES, "ir_lane_bank_report.json"),
                "--top-report", os.path.join(CASES, "ir_top_within.json")],
          ir + ir_lane + ["--top-report", os.path.join(CASES, "ir_top_within.json")],
          ["counts fakeregfile_32x46 at None mW"]),
