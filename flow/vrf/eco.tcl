@@ -142,7 +142,8 @@ proc top_deviation {corner insertion} {
     foreach pin $port_clocks {
         if {![catch {clock_arrival $pin $corner} time]} {
             set group [[[ord::get_db_block] findInst [regsub {/CLK$} $pin {}]] getGroup]
-            lappend found [list [expr {$time - $all}] [expr {$group ne "NULL" && [$group getName] eq "west"}]]
+            lappend found [list [expr {$time - $all}] [expr {$group ne "NULL" && [$group getName] eq "west"}] \
+                [regsub {/CLK$} $pin {}]]
         }
     }
     list $found $west_share
@@ -151,10 +152,14 @@ proc top_deviation {corner insertion} {
 # Each move is one delay buffer: ahead of the lane branch, which moves the
 # top's registers early against the mean by the lane banks' share of one
 # buffer delay; ahead of both register chains, which moves them late by as
-# much; or ahead of the west strip's tap alone, whose registers the routed
-# wires put earlier than the estimates did. Moves are made while they lower
-# the largest deviation at SS and FF; the buffer delay is that of a register
-# delay stage.
+# much; ahead of the west strip's tap alone, whose registers the routed
+# wires put earlier than the estimates did; or ahead of the driver of the
+# clock leaf of the earliest port register, which moves that leaf alone.
+# The leaf move serves where a few registers on one leaf set the spread:
+# the top's tree comes out earlier against the lane banks at FF than at SS,
+# so no move of a whole region can mend both corners (run 030). Moves are
+# made while they lower the largest deviation at SS and FF; the buffer
+# delay is that of a register delay stage.
 set share [expr {$lane_registers / double($lane_registers + [llength [concat {*}[dict values [region_arrivals SS]]]])}]
 set stage ""
 foreach inst [$block getInsts] {
@@ -168,20 +173,48 @@ if {$stage eq ""} {
     error "eco.tcl: no register delay stage drives a single load"
 }
 # Shift of one port register against the mean for one move at one corner
-proc move_shift {move west delay west_share} {
+proc move_shift {move west leaf delay west_share leaf_share} {
     global share
     switch $move {
         none      { return 0.0 }
         lanes     { return [expr {-$share * $delay}] }
         registers { return [expr {$share * $delay}] }
         west      { return [expr {($west ? $delay : 0.0) - $west_share * $delay}] }
+        leaf      { return [expr {($leaf ? $delay : 0.0) - $leaf_share * $delay}] }
     }
+}
+
+# The clock leaf of the earliest port register at either corner: the net
+# on its clock pin, the instances that net clocks, and its driver
+proc earliest_leaf {deviations} {
+    set earliest {}
+    foreach found $deviations {
+        foreach entry $found {
+            lassign $entry deviation west inst
+            if {$earliest eq {} || $deviation < [lindex $earliest 0]} {
+                set earliest [list $deviation $inst]
+            }
+        }
+    }
+    set net [[[[ord::get_db_block] findInst [lindex $earliest 1]] findITerm CLK] getNet]
+    set members {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            # The database escapes brackets in names, the timer does not.
+            dict set members [string map {\\ {}} [[$iterm getInst] getName]] 1
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "eco.tcl: the clock leaf [$net getName] has no driver"
+    }
+    list $members [$driver getInst] [dict size $members]
 }
 
 # Each step looks two moves ahead, since a west strip move can make room
 # for a lane branch move that alone would overshoot, and makes the first
 # move of the best pair.
-set moves {none lanes registers west}
+set moves {none lanes registers west leaf}
 for {set step 0} {$step < 8} {incr step} {
     set cost {}
     foreach first $moves {
@@ -189,16 +222,31 @@ for {set step 0} {$step < 8} {incr step} {
             dict set cost [list $first $second] 0.0
         }
     }
+    set measured {}
     foreach corner {SS FF} insertion [list $insertion_ss $insertion_ff] {
-        lassign [top_deviation $corner $insertion] found west_share
+        dict set measured $corner [top_deviation $corner $insertion]
+    }
+    lassign [earliest_leaf [lmap corner {SS FF} {lindex [dict get $measured $corner] 0}]] \
+        leaf_members leaf_driver leaf_count
+    foreach corner {SS FF} {
+        set sorted [lsort -real -index 0 [lindex [dict get $measured $corner] 0]]
+        puts $balance [format "step %d %s: earliest %s, latest %s" $step $corner \
+            [join [lmap entry [lrange $sorted 0 2] {format "%s %+.1f" [lindex $entry 2] [lindex $entry 0]}] ", "] \
+            [join [lmap entry [lrange $sorted end-2 end] {format "%s %+.1f" [lindex $entry 2] [lindex $entry 0]}] ", "]]
+    }
+    puts $balance "step $step: leaf of the earliest port register: [$leaf_driver getName], $leaf_count clock pins"
+    foreach corner {SS FF} {
+        lassign [dict get $measured $corner] found west_share
+        set leaf_share [expr {$leaf_count * $share / double($lane_registers)}]
         set delay [expr {[clock_arrival "[$stage getName]/Y" $corner] - [clock_arrival "[$stage getName]/A" $corner]}]
         dict for {pair value} $cost {
             lassign $pair first second
             set worst 0.0
             foreach entry $found {
-                lassign $entry deviation west
-                set moved [expr {$deviation + [move_shift $first $west $delay $west_share]
-                                 + [move_shift $second $west $delay $west_share]}]
+                lassign $entry deviation west inst
+                set leaf [dict exists $leaf_members [string map {\\ {}} $inst]]
+                set moved [expr {$deviation + [move_shift $first $west $leaf $delay $west_share $leaf_share]
+                                 + [move_shift $second $west $leaf $delay $west_share $leaf_share]}]
                 set worst [expr {max($worst, abs($moved))}]
             }
             dict set cost $pair [expr {max($value, $worst)}]
@@ -237,6 +285,11 @@ for {set step 0} {$step < 8} {incr step} {
         }
         west {
             delay_ahead [named {^clock_west_tap[0-9]*$}] A clock_west_delay
+        }
+        leaf {
+            set pin [expr {[$leaf_driver findITerm A] ne "NULL" ? "A" : "CLK"}]
+            puts $balance "step $step: leaf of [$leaf_driver getName] delayed, $leaf_count clock pins"
+            delay_ahead $leaf_driver $pin clock_leaf_delay
         }
     }
 }
