@@ -135,7 +135,7 @@ $(LB)/6_final.gds: $(LB)/stamps/gds
 	    -rd out=$@ > $(LB)/gds.log 2>&1 || (tail -20 $(LB)/gds.log; exit 1)
 
 lane_bank-floorplan: $(LB)/2_5_grid.odb
-lane_bank-route: $(LB)/6_final.gds $(LB)/lane_bank_routed.png $(LB)/reports/clock_tree.rpt $(LB)/reports/clock_SS.rpt \
+lane_bank-route: $(LB)/6_final.gds $(LB)/lane_bank_routed.png $(LB)/lane_bank_grid.png $(LB)/reports/clock_tree.rpt $(LB)/reports/clock_SS.rpt \
                  $(LB)/reports/clock_FF.rpt $(LB)/reports/final_targets.ok
 
 # Placed reports
@@ -173,6 +173,15 @@ $(LB)/lane_bank_routed.png: $(LB)/stamps/picture_routed
 	@echo "lane_bank: picture, routed"
 	@env LEF_FILES='$(LEF_FILES)' IN_DEF=$(LB)/6_final.def OUT_PNG=$@ PICTURE_WIDTH=800 PICTURE_LAYERS='$(PICTURE_LAYERS)' PICTURE_PIN_LAYER=M7 \
 	    $(PICTURE) flow/common/picture.tcl > $(LB)/picture_routed.log 2>&1 || (tail -20 $(LB)/picture_routed.log; exit 1)
+
+# The supply grid alone on M5 and M6, with the cells beneath it
+$(LB)/stamps/picture_grid: FORCE $(LB)/6_final.def
+	@$(STAMP) $@ '$(PICTURE)' grid 'M5 M6' 800 -- flow/common/picture.tcl $(LB)/6_final.def
+
+$(LB)/lane_bank_grid.png: $(LB)/stamps/picture_grid
+	@echo "lane_bank: picture, supply grid"
+	@env LEF_FILES='$(LEF_FILES)' IN_DEF=$(LB)/6_final.def OUT_PNG=$@ PICTURE_WIDTH=800 PICTURE_LAYERS='M5 M6' PICTURE_SUPPLY=1 \
+	    $(PICTURE) flow/common/picture.tcl > $(LB)/picture_grid.log 2>&1 || (tail -20 $(LB)/picture_grid.log; exit 1)
 
 # Insertion delay, skew and macro lead behind the tree (estimated wires) and
 # on the routed block at each corner (extracted wires)

@@ -8,11 +8,19 @@ foreach lef $::env(LEF_FILES) {
 read_def $::env(IN_DEF)
 
 # Cells, macros, blockages and pins, without the supply grid, rails and
-# filler cells
-set options [list \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    -display_option {{Instances/Physical/Fill cell} false}]
+# filler cells; with PICTURE_SUPPLY the supply grid alone, without the
+# signal, clock and other nets
+if {[info exists ::env(PICTURE_SUPPLY)]} {
+    set options [list -display_option {{Instances/Physical/Fill cell} false}]
+    foreach type {Signal Clock Reset {Tie off} Scan Analog} {
+        lappend options -display_option [list Nets/$type false]
+    }
+} else {
+    set options [list \
+        -display_option {Nets/Power false} \
+        -display_option {Nets/Ground false} \
+        -display_option {{Instances/Physical/Fill cell} false}]
+}
 
 # Metal layers, by default all but M1 and M2. Edge pins and macro blockages
 # are drawn only on a shown layer.
