@@ -116,7 +116,7 @@ the final layout come in the first full pass.
      - Shares of 0.7% in the lane bank and 1.8% at the top, feed points on
        M9 at most 30 um apart on each rail, wide straps over the macro band.
      - ir check at both levels with those feed points (first full pass).
-     - pass: top 1.422 % VDD and 1.507 % VSS against 1.8 % by the sign-off command with each lane bank at 60 mW; summed with the lane bank's own drop at 1.5 mW a macro, 2.025 % and 2.159 % against 2.5 % (make check-ir, run 026); the lane bank's share is open on the sign-off command, which counts each macro at the model's 4.7 mW (1.2254 % and 1.3151 %, tool row), and passes on the own check (0.603 % and 0.652 %)
+     - pass: top 1.402 % VDD and 1.492 % VSS against 1.8 % by the sign-off command with each lane bank at 60 mW; lane bank 0.6411 % and 0.6313 % against 0.7 % by the sign-off command with each macro at the model's 4.7 mW, after the band grid of run 028; summed with the lane bank's own drop at 1.5 mW a macro, 1.747 % and 1.914 % against 2.5 % (make check-ir, run 030), and 2.043 % and 2.123 % with the lane bank's sign-off figure
    * - 9
      - The outline was sized from first-synthesis cells, without scan flops,
        taps, the clock tree and repair, and from a low cell estimate. The
@@ -156,7 +156,7 @@ the final layout come in the first full pass.
      - The lane bank is analysed with sources only at the landing points of
        the via stacks, one pattern for all four orientations.
      - ir check of the lane bank with those sources (first full pass).
-     - pass on the own check: sources equal the top's vias point by point (make check-landing), the lane bank drops 0.603 % VDD and 0.652 % VSS against 0.7 % with each macro at 1.5 mW (make check-ir-standin, run 026); the sign-off command's ir check runs with the same sources but counts the macro model's 4.7 mW, 1.2254 % and 1.3151 % (tool row)
+     - pass: sources equal the top's vias point by point, 300 VDD and 280 VSS a lane bank (make check-landing); the sign-off command's ir check with those sources reads 0.6411 % VDD and 0.6313 % VSS against 0.7 % with each macro at the model's 4.7 mW, and the own check 0.345 % and 0.422 % at 1.5 mW a macro (run 030); the drop along the M6 straps between the landing columns held about half of the lane bank's drop before the band grid (run 027)
    * - 13
      - A 3-bit wait count that rises in every lost cycle saturates under
        shuffle traffic. The oldest head then no longer wins, and a requestor

@@ -162,6 +162,19 @@ free of top cells, and its abstract blocks M1 to M6 over its whole outline.
 The top routes over the lane banks on M7, where its supply straps cross each
 lane bank every 10.8 um.
 
+3.4 Lane bank grid
+------------------
+
+Each lane bank's supply pins are its M6 straps: 20 a net, in pairs of VSS
+below VDD every 5.4 um, and every 2.7 um over its macro band along the
+south edge as drawn. The top's M7 straps land on each of them at the
+columns of section 5.1, 300 VDD and 280 VSS points a lane bank. Inside, M5
+straps every 2.7 um, and a second set over each register file macro, carry
+the current down to the macros' M4 stripes and the rails. With every macro
+at the model's 4.7 mW the lane bank drops 0.6411% on VDD and 0.6313% on
+VSS against its 0.7% share, and 0.345% and 0.422% with each macro at the
+specification's 1.5 mW (run 030).
+
 4 Clocks, resets and test
 =========================
 
@@ -360,6 +373,17 @@ them against the 0 ps budget instead of moving it. ``make check-flat`` fails
 when either side of any group misses its share in any lane bank, corner or
 mode.
 
+The top's side of ``wb_``, ``ld_`` and ``scan_`` setup reads about 114 ps
+more room in release 1.1 than in release 1.0. The budgets of release 1.0
+held these inputs at 0 ps of hold, and the top's hold repair put buffers
+on its side of 175 of them in the two west lane banks, in the spine, whose
+detour delayed those paths by about 107 to 129 ps; under the -10 ps hold
+budgets the top needs none, and the lane bank repairs these pins' hold on
+its own side (run 029). Flat timing counted both builds correctly. The
+setup budgets of 710, 810 and 680 ps were derived while those buffers
+stood, so they now leave the top 105 to 135 ps against its 20 ps margin
+and the lane bank 90 to 253 ps; they stay as handed over.
+
 6 Hand-off views
 ================
 
@@ -405,35 +429,24 @@ in place, and the clocks are propagated.
 7 Sign-off status
 =================
 
-Release 1.1 is the design of commit e332c89, checked by run 026. Neither
-level is signed off. The sign-off command gives SIGNOFF OPEN at both
-levels, and every open item is listed in ``signoff/pending``.
+Release 1.2 is the design of commit 99cb564, checked by run 030. Both
+levels are signed off: the sign-off command gives SIGNOFF PASS at the lane
+bank and at the top, and ``signoff/pending`` is empty.
 
 Function, timing at SS and FF in both modes, clocks, electrical rules,
-routing, DRC, LVS, equivalence, structure, crossings and power pass at both
-levels, and the top's static drop passes at 1.422% on VDD and 1.507% on VSS
-against 1.8%, with each lane bank counted at 60 mW. Flat timing across both
-levels, with both sides of every crossing within its budget share, the scan
-shift of every chain, the port register clock spread, the landing points,
-the project's own static drop and the summed drop pass as well. The items
-still open are listed below.
-
-.. table:: Open items of run 026
-
-   ===============================  ==========================================  ==========
-   Item                             Measured                                    Target
-   ===============================  ==========================================  ==========
-   lane bank IR drop, sign-off      1.2254% VDD, 1.3151% VSS, each macro at     0.7%
-   command                          the model's own 4.73 to 4.77 mW
-   lane bank level at the top       follows the lane bank's verdict             PASS
-   ===============================  ==========================================  ==========
-
-The sign-off command can only add to a macro's own power, so it cannot
-count the 1.5 mW a macro that the specification assumes. The project's own
-check stands in and reads 0.603% on VDD and 0.652% on VSS in the lane bank
-with each macro at 1.5 mW.
+routing, DRC, LVS, equivalence, structure, crossings, power and static drop
+pass at both levels. The lane bank drops 0.6411% on VDD and 0.6313% on VSS
+against its 0.7% share with each macro at the model's own 4.73 to 4.77 mW,
+which the sign-off command counts, and the top 1.402% and 1.492% against
+1.8% with each lane bank at 60 mW. Flat timing across both levels, with
+both sides of every crossing within its budget share, the scan shift of
+every chain, the port register clock spread (21.4 ps at SS, 22.2 ps at FF),
+the landing points, the project's own static drop and the summed drop pass
+as well.
 
 The summed drop adds the top's drop from its sign-off report to the lane
-bank's drop from the own check (``make check-ir``), 2.025% on VDD and
-2.159% on VSS against 2.5%. The command's own lane bank figure is not used
-there, because it does not rest on the specification's macro power.
+bank's drop from the own check with each macro at the specification's
+1.5 mW (``make check-ir``): 1.747% on VDD and 1.914% on VSS against 2.5%.
+With the lane bank's figure from its sign-off report instead, which counts
+the macro model's power, the sum is 2.043% and 2.123%, printed beside it as
+a bound.

@@ -37,7 +37,10 @@ standard cells with taps, and utilization adds the macros, over the core.
    023  023-release-1.0              sign-off   0       0       8.6      n/a       0    3676.6    53.3 %
    024  024-lock-trial-budget-split  sign-off   0       0       8.6      n/a       0    3644.7    53.3 %
    025  025-budgets-closed           sign-off   0       0       6.9      n/a       0    3663.8    53.5 %
-   026  026-release-1.1               sign-off   0       0       7.4      n/a       0    3681.6    53.6 %
+   026  026-release-1.1              sign-off   0       0       7.4      n/a       0    3681.6    53.6 %
+   027  027-ir-drop-analysis         own IR     n/a     n/a     n/a      n/a       n/a  n/a       n/a
+   028  028-band-grid                sign-off   0       0       7.3      22        0    3658.2    53.4 %
+   030  030-release-1.2              sign-off   0       0       7.3      22        0    3658.2    53.4 %
    ===  ===========================  =========  ======  ======  =======  ========  ===  ========  ===========
 
 Up to run 011 the hold figures are from ideal clocks, before the clock tree
@@ -80,5 +83,8 @@ placeholder lane bank views, run 015 the views of the placed lane bank.
    023  023-release-1.0              sign-off      0        0        7.0      n/a       0    2507.7    n/a
    024  024-lock-trial-budget-split  sign-off      0        0        5.8      n/a       n/a  2678.3    n/a
    025  025-budgets-closed           sign-off      0        0        6.9      n/a       0    2569.8    n/a
-   026  026-release-1.1               sign-off      0        0        6.3      n/a       0    2663.6    n/a
+   026  026-release-1.1              sign-off      0        0        6.3      n/a       0    2663.6    n/a
+   028  028-band-grid                sign-off      0        0        4.5      n/a       0    2632.4    n/a
+   029  029-port-side-accounting     flat timing   0        0        n/a      n/a       n/a  n/a       n/a
+   030  030-release-1.2              sign-off      0        0        4.6      n/a       0    2632.4    n/a
    ===  ===========================  ============  =======  =======  =======  ========  ===  ========  ===========

@@ -17,56 +17,60 @@ in `tools/README.rst`.
 ## Targets and measured results
 
 The table gives each target of the specification with the measured figure
-of run 026, release 1.1, built from a clean checkout of commit e332c89.
+of run 030, release 1.2, built from a clean checkout of commit 99cb564.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, setup uncertainty 35 ps | 850 MHz (1.176 ns) | setup slack: lane bank +23.4 ps, top +101.2 ps, flat met | 026 |
-| Hold at FF, uncertainty 8 ps | met | lane bank +7.4 ps, top +6.3 ps, flat met (+7.4 ps) | 026 |
-| Modes | func and scan shift at 100 MHz | both timed at both levels and flat | 026 |
-| Lane bank port budgets | each side of every crossing within its share | least room of the top's side 11.2 ps, of the lane bank's side 7.3 ps, in all four placements, both corners and modes | 026 |
-| Throughput | 8 reads, 4 writes, 1 permute a cycle | 8, 4, 1 | 026 |
-| Lane bank utilization | 53 % | 53.6 % | 026 |
-| Channels between lane banks | at most 12 um | 11.592 um | 026 |
-| Port register clock spread | at most 30 ps | 19.3 ps at SS, 22.8 ps at FF | 026 |
-| Static IR drop, lane bank | 0.7 %, macros at 1.5 mW | own check 0.603 % VDD, 0.652 % VSS; sign-off command 1.2254 % and 1.3151 % with the macro model's 4.7 mW (open, tool) | 026 |
-| Static IR drop, top | 1.8 %, each lane bank at 60 mW | 1.422 % VDD, 1.507 % VSS (sign-off command) | 026 |
-| Static IR drop, summed | 2.5 % | 2.025 % VDD, 2.159 % VSS (top from sign-off, lane bank from the own check) | 026 |
-| Lane bank size | about 27,000 cells, 24 macros | 17,007 synthesized cells, 26,877 after layout, 24 macros | 026 |
-| Whole block | about 125,000 cells, 96 macros | 77,245 synthesized cells over both levels, 96 macros | 026 |
+| Core clock at SS, 5% OCV, setup uncertainty 35 ps | 850 MHz (1.176 ns) | setup slack: lane bank +30.1 ps, top +106.4 ps, flat met | 030 |
+| Hold at FF, uncertainty 8 ps | met | lane bank +7.3 ps, top +4.6 ps, flat met (+5.5 ps) | 030 |
+| Modes | func and scan shift at 100 MHz | both timed at both levels and flat | 030 |
+| Lane bank port budgets | each side of every crossing within its share | least room of the top's side 10.1 ps, of the lane bank's side 6.6 ps, in all four placements, both corners and modes | 030 |
+| Throughput | 8 reads, 4 writes, 1 permute a cycle | 8, 4, 1 | 030 |
+| Lane bank utilization | 53 % | 53.4 % | 030 |
+| Channels between lane banks | at most 12 um | 11.592 um | 030 |
+| Port register clock spread | at most 30 ps | 21.4 ps at SS, 22.2 ps at FF | 030 |
+| Static IR drop, lane bank | 0.7 % | sign-off command, macros at the model's 4.7 mW: 0.6411 % VDD, 0.6313 % VSS; own check, macros at 1.5 mW: 0.345 %, 0.422 % | 030 |
+| Static IR drop, top | 1.8 %, each lane bank at 60 mW | 1.402 % VDD, 1.492 % VSS (sign-off command) | 030 |
+| Static IR drop, summed | 2.5 %, macros at 1.5 mW | 1.747 % VDD, 1.914 % VSS (top from sign-off, lane bank from the own check); with the lane bank's sign-off figure, as a bound, 2.043 % and 2.123 % | 030 |
+| Lane bank size | about 27,000 cells, 24 macros | 17,007 synthesized cells, 26,633 after layout, 24 macros | 030 |
+| Whole block | about 125,000 cells, 96 macros | 77,249 synthesized cells over both levels, 96 macros | 030 |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the design of commit e332c89, built and checked by run 026:
-`make signoff-timed` from a clean checkout (28.1 minutes at 8 threads),
+Release 1.2 is the design of commit 99cb564, built and checked by run 030:
+`make signoff-timed` from a clean checkout (34.0 minutes at 8 threads),
 then `signoff run signoff/NAME.toml --release` at both levels and `make
-handoff` (`runs/026-release-1.1.rst`). Every figure above comes from that
+handoff` (`runs/030-release-1.2.rst`). Every figure above comes from that
 run. RTL freeze stands at commit 973697c (Implementation Plan, section 8),
 and the lane bank outline is fixed at 152.616 x 76.968 um.
 
-Neither level is signed off. The sign-off command gives SIGNOFF OPEN at the
-lane bank and at the top, and every open item stands in `signoff/pending`.
+Both levels are signed off: the sign-off command gives SIGNOFF PASS at the
+lane bank and at the top, and `signoff/pending` is empty.
 
-Changes from release 1.0:
+![Lane bank supply grid](runs/lane_bank_grid.png)
 
-- the locked limits give the lane bank no macro power figure, so its power
-  and drop count the macro model's own power, and count each lane bank at
-  60 mW at the top. Both levels' power and IR checks now run;
-- the summed drop adds the top's drop from its sign-off report to the lane
-  bank's own drop with each macro at 1.5 mW (`make check-ir`);
-- the lane bank budgets of `wb_`, `ld_` and `scan_` setup and of `wb_`,
-  `ld_`, `scan_in`, `cfg_`, `rst_n`, `perm_wr_` and `opnd_` hold moved to
-  the top's measured side, with 20 ps of setup and 10 ps of hold room kept
-  for the top (Implementation Plan, section 4.7), and the lane bank was
-  closed again on them;
-- the top repairs its own side of the lane bank outputs that its registers
-  capture (`perm_out_`, `nfull`, `err_`, `inj_`) against their hold budget;
-- `make check-flat` fails when either side of a crossing misses its share;
-- the top's clock balance takes out region steps that do not narrow the
-  regions' spread, and its ECO stage can move the west strip alone and
-  looks two moves ahead;
-- the checks' bad inputs live in `tests/cases/`, and the routed lane bank
-  picture shows its routing, cells and pin edges.
+Changes from release 1.1:
+
+- the lane bank's grid has six more M6 pairs over its macro band, half way
+  between the others, and a second set of M5 straps over each register file
+  macro up to 3 um above the band; its M5 straps over the pin channels end
+  at the band. At the macro model's power its drop fell from 1.2254 % and
+  1.3151 % to 0.6411 % and 0.6313 % (runs 027 and 028), so the sign-off
+  command's ir check passes and both pending rows are gone;
+- the top lands on the new M6 straps (300 VDD and 280 VSS points a lane
+  bank) and places its M8 straps beside the pairs of the 5.4 um lattice;
+- the top's ECO clock balance can also delay the clock leaf of the earliest
+  port register, which the new lane bank's clock tree needed to keep the
+  port register spread within 30 ps at FF;
+- `make check-ir` prints beside its verdict the summed drop with the lane
+  bank's sign-off figure, as a bound;
+- `runs/lane_bank_grid.png` shows the lane bank's supply grid alone.
+
+The top's side of the port-fed groups (`wb_`, `ld_`, `scan_`) read about
+114 ps more setup room in release 1.1 than in 1.0 on the same budget. Run
+029 traces it to hold buffers that the top of release 1.0 put on its side of
+175 lane bank inputs, placed in the spine, which the -10 ps hold budgets of
+release 1.1 made needless; the flat accounting was right in both builds.
 
 Closed:
 
@@ -81,25 +85,26 @@ Closed:
 - clocks, electrical rules, routing, DRC, LVS, equivalence, structure and
   crossings at both levels; the scan shift of every chain; the lane bank
   landing points and the top's feed points against the flow's;
-- power at both levels and the top's static drop from the sign-off command,
-  and the summed drop.
+- power and static drop at both levels from the sign-off command, and the
+  summed drop;
+- `make check-faults`: each of the eleven project check cases fails on its
+  damaged input and passes on the good one, on this build.
 
-Open:
+Open: nothing fails. Noted, not failing:
 
-- `lane_bank:ir` (tool): the sign-off command counts each macro at the
-  model's own 4.73 to 4.77 mW and can only add to it, so the lane bank
-  drops 1.2254 % and 1.3151 % against 0.7 %. The project's own check (`make
-  check-ir-standin`) counts each macro at the specification's 1.5 mW, stands
-  in, and reads 0.603 % VDD, 0.652 % VSS;
-- `vrf:levels:lane_bank`, which follows the lane bank's verdict.
-- noted, not failing: the port register spread depends on the ECO stage's
-  estimate of the lane banks' clock arrival, which sat 3.5 to 5 ps early,
-  and sign-off's extraction moves the spread by up to 5.8 ps more; the
-  margins are 10.7 ps at SS and 7.2 ps at FF (run 026, section 5). The
-  lane bank's own drop keeps 0.048 % to its 0.7 % share on VSS. The top's
-  side of the port-fed groups (`wb_`, `ld_`, `scan_`) read about 180 ps
-  more setup room than in release 1.0 on the same budget, a change that was
-  not traced (run 026, section 4).
+- the lane bank's drop keeps 0.059 and 0.069 points to its 0.7 % share with
+  the model's power; its worst point is the macro `g_bank[6].g_slice[1]`,
+  and the M6 straps between the landing columns still hold about 70 % of
+  that drop (run 028);
+- the lane bank's global route leaves 22 gcell edges over their capacity
+  less the layer reserve (12 in release 1.1), none over its tracks, and
+  routes clean;
+- the top's own drop analysis with each lane bank at 57.75 mW reads 1.703 %
+  on VDD against 1.8 % (1.476 % in release 1.1), while the sign-off command
+  reads 1.402 %; the cause of the rise in the own analysis was not traced
+  (run 030);
+- the port register spread depends on the ECO stage's estimate of the lane
+  banks' clock arrival (run 026, section 5).
 
 ## Building
 
