@@ -201,3 +201,12 @@ on the good one:
 
    case 9: IR drop, lane bank report without the ir check for the bound: fails as it must (good input: exit 0)
    11 passed, 0 failed
+
+9 CI
+====
+
+``.ci/run`` on a clean checkout of commit e52e63d, with ``HOME`` unset and
+8 threads, passed all six steps in 1,011 s (16.9 minutes): testbench 25 s,
+documents 14 s, sign-off of the function at the top 250 s and at the lane
+bank 332 s, the lane bank flow through placement with its early sign-off
+169 s, and the top's 221 s. Later commits change only this record.
