@@ -9,6 +9,7 @@ import argparse
 import json
 import math
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -19,6 +20,9 @@ SUPPLY_V = 0.7
 SUM_LIMIT_PCT = 2.5
 RAILS = ("VDD", "VSS")
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+NODE = re.compile(r"^(?:ITerm)?Node_([^_]+)_(-?\d+)_(-?\d+)$", re.IGNORECASE)
+AXES = {"R0": (1, 1), "MX": (1, -1), "MY": (-1, 1), "R180": (-1, -1)}
+TIE_REACH_UM = 1.0
 
 
 class CheckError(Exception):
@@ -124,6 +128,200 @@ def feed_points(path):
 
 
 # ----------------------------------------------------------------------------
+# Blocks joined to the level
+# ----------------------------------------------------------------------------
+def read_deck(path):
+    """Resistors, sources and sinks of a supply network deck, each sink
+    with its instance."""
+    resistors, sources, sinks = [], [], []
+    owner = None
+    try:
+        stream = open(path, encoding="utf-8")
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    with stream:
+        for number, line in enumerate(stream, start=1):
+            fields = line.split()
+            if line.startswith("* Sink for "):
+                owner = line[len("* Sink for "):].strip().rsplit("/", 1)[0]
+                continue
+            if not fields or fields[0][0] in "*.":
+                continue
+            kind = fields[0][0].upper()
+            try:
+                if kind == "R" and len(fields) == 4 and fields[3].upper().startswith("R="):
+                    resistors.append((fields[1], fields[2], float(fields[3][2:])))
+                elif kind == "V" and fields[2:4] == ["0", "DC"] and len(fields) == 5:
+                    sources.append((fields[1], float(fields[4])))
+                elif kind == "I" and fields[3] == "DC" and len(fields) == 5 and owner and "0" in fields[1:3]:
+                    sinks.append((owner, fields[1], fields[2], float(fields[4])))
+                    owner = None
+                else:
+                    raise ValueError
+            except ValueError:
+                raise CheckError(f"{path} line {number} unparsed: {line.strip()}")
+    if not (resistors and sources and sinks):
+        raise CheckError(f"{path} lacks resistors, sources or sinks")
+    return resistors, sources, sinks
+
+
+def node_place(name):
+    match = NODE.match(name)
+    if not match:
+        raise CheckError(f"supply network node {name} has no layer and place")
+    return match.group(1).upper(), int(match.group(2)), int(match.group(3))
+
+
+def sink_node(sink):
+    return sink[2] if sink[1] == "0" else sink[1]
+
+
+def read_blocks(path, cell):
+    """Origin and axes of each placed instance of a block cell."""
+    placed = {}
+    try:
+        stream = open(path, encoding="utf-8")
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    with stream:
+        header = stream.readline().split()
+        if header != ["instance", "cell", "orient", "x", "y"]:
+            raise CheckError(f"{path}: header {header} is not instance, cell, orient, x, y")
+        for number, line in enumerate(stream, start=2):
+            fields = line.split()
+            whole = all(re.fullmatch(r"-?\d+", value) for value in fields[3:])
+            if len(fields) != 5 or fields[2] not in AXES or not whole:
+                raise CheckError(f"{path} line {number} unparsed: {line.strip()}")
+            if fields[1] == cell:
+                placed[fields[0]] = (AXES[fields[2]], int(fields[3]), int(fields[4]))
+    if not placed:
+        raise CheckError(f"{path} places no {cell}")
+    return placed
+
+
+def block_figures(path, instances, counted):
+    """The decks of a block's own analysis, which must count the same
+    instance powers and macro powers as this level counts for it."""
+    try:
+        result = json.load(open(path, encoding="utf-8"))
+    except (OSError, ValueError) as error:
+        raise CheckError(f"no block result in {path}: {error}")
+    decks = result.get("decks", {})
+    if sorted(decks) != sorted(RAILS) or not all(os.path.isfile(deck) for deck in decks.values()):
+        raise CheckError(f"{path} holds no supply network decks for {list(RAILS)}; run that level again")
+    if os.path.realpath(result.get("instances", "")) != os.path.realpath(instances):
+        raise CheckError(f"{path} was drawn from {result.get('instances')}, not {instances}")
+    if result.get("macro_mw") != counted:
+        raise CheckError(f"{path} counts macros at {result.get('macro_mw')} mW, not {counted}")
+    return decks, result.get("dbu")
+
+
+def solve_joined(rail, top_deck, block_deck, placed, block_mw, dbu, args, work):
+    """Drop of the level with each placed block drawing through its own
+    network, joined to the level's at the block's supply pins."""
+    resistors, sources, sinks = read_deck(top_deck)
+    block_resistors, block_sources, block_sinks = read_deck(block_deck)
+
+    # The block's network joins at the layer of its own feed points
+    pin_layer = {node_place(node)[0] for node, _ in block_sources}
+    if len(pin_layer) != 1:
+        raise CheckError(f"{block_deck} is fed on layers {sorted(pin_layer)}, not one")
+    pin_layer = pin_layer.pop()
+    drawn = sum(sink[3] for sink in block_sinks) * SUPPLY_V * 1000
+    if abs(drawn - block_mw) > 1e-3 * block_mw:
+        raise CheckError(f"{block_deck} draws {drawn:.3f} mW, not the {block_mw:.3f} mW counted for the block")
+
+    pins = {name: {} for name in placed}
+    for sink in sinks:
+        if sink[0] in pins:
+            _, x, y = node_place(sink_node(sink))
+            pins[sink[0]].setdefault(y, []).append((x, sink_node(sink)))
+    for name, rows in pins.items():
+        if not rows:
+            raise CheckError(f"{top_deck} has no supply pin of {name}")
+        for row in rows.values():
+            row.sort()
+
+    deck = os.path.join(work, f"joined_{rail}.sp")
+    with open(deck, "w", encoding="utf-8") as stream:
+        stream.write(f"* {rail} with each block's own network\n")
+        for number, (first, second, ohms) in enumerate(resistors):
+            stream.write(f"R{number} {first} {second} {ohms:.6e}\n")
+        for number, (node, volts) in enumerate(sources):
+            stream.write(f"V{number} {node} 0 DC {volts:.6f}\n")
+        for number, (owner, first, second, amps) in enumerate(sinks):
+            if owner not in pins:
+                stream.write(f"I{number} {first} {second} DC {amps:.6e}\n")
+
+        # The level's pin shapes carry the pin layer, so the block's own
+        # straps on it are left out and each of its pin layer nodes is tied
+        # to the nearest pin node of the level on the same strap.
+        for index, (name, ((x_axis, y_axis), x_origin, y_origin)) in enumerate(placed.items()):
+            prefix = f"B{index}_"
+            tied = {}
+            for number, (first, second, ohms) in enumerate(block_resistors):
+                ends = [node_place(first), node_place(second)]
+                if ends[0][0] == pin_layer and ends[1][0] == pin_layer:
+                    continue
+                stream.write(f"R{prefix}{number} {prefix}{first} {prefix}{second} {ohms:.6e}\n")
+                for node, (layer, x, y) in zip((first, second), ends):
+                    if layer == pin_layer:
+                        tied[node] = (x_axis * x + x_origin, y_axis * y + y_origin)
+            for number, (node, (x, y)) in enumerate(tied.items()):
+                row = pins[name].get(y)
+                if not row:
+                    raise CheckError(f"{name}: its {pin_layer} node at ({x}, {y}) lies on no supply pin")
+                nearest_x, nearest = min(row, key=lambda pin: abs(pin[0] - x))
+                if abs(nearest_x - x) > TIE_REACH_UM * dbu:
+                    raise CheckError(f"{name}: its {pin_layer} node at ({x}, {y}) lies"
+                                     f" {abs(nearest_x - x)} units from the nearest supply pin node")
+                stream.write(f"RT{prefix}{number} {prefix}{node} {nearest} 1e-3\n")
+            for number, (_, first, second, amps) in enumerate(block_sinks):
+                first, second = (f"{prefix}{node}" if node != "0" else node for node in (first, second))
+                stream.write(f"I{prefix}{number} {first} {second} DC {amps:.6e}\n")
+        voltages = os.path.join(work, f"joined_{rail}.txt")
+        stream.write(".options klu\n.control\nop\n")
+        stream.write(f"print all > {voltages}\n.endc\n.end\n")
+
+    if os.path.exists(voltages):
+        os.remove(voltages)
+    log = os.path.join(work, f"joined_{rail}.log")
+    with open(log, "w", encoding="utf-8") as stream:
+        try:
+            run = subprocess.run(shlex.split(args.spice) + [deck], stdout=stream, stderr=subprocess.STDOUT,
+                                 timeout=args.timeout, check=False)
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"joined solution timed out after {args.timeout} s, see {log}")
+    if run.returncode != 0 or not os.path.isfile(voltages):
+        raise CheckError(f"joined solution ended with {run.returncode} and no voltages, see {log}")
+    volts = {}
+    with open(voltages, encoding="utf-8") as stream:
+        for number, line in enumerate(stream, start=1):
+            fields = line.split()
+            if not fields:
+                continue
+            try:
+                if len(fields) != 3 or fields[1] != "=":
+                    raise ValueError
+                volts[fields[0]] = float(fields[2])
+            except ValueError:
+                raise CheckError(f"{voltages} line {number} unparsed: {line.strip()}")
+
+    def drop(node):
+        value = volts.get(node.lower())
+        if value is None or not math.isfinite(value):
+            raise CheckError(f"{voltages} gives no voltage for {node}")
+        return (SUPPLY_V - value if rail == "VDD" else value) * 1000
+
+    # Worst of the level's own cells and of the blocks' supply pins
+    points = [("cell", sink[0], sink_node(sink)) for sink in sinks if sink[0] not in pins]
+    points += [("block", name, node) for name, rows in pins.items() for row in rows.values() for _, node in row]
+    worst = max(points, key=lambda point: drop(point[2]))
+    inside = max(drop(f"B{index}_{sink_node(sink)}") for index in range(len(placed)) for sink in block_sinks)
+    return drop(worst[2]), worst, inside
+
+
+# ----------------------------------------------------------------------------
 # One level
 # ----------------------------------------------------------------------------
 def print_macros(ranges, where):
@@ -167,6 +365,10 @@ def run_level(args):
     if sorted(counted) != sorted(fixed):
         missing = sorted(set(fixed) - set(counted))
         raise CheckError(f"no instance of {', '.join(missing)}, which --macro-mw gives a power")
+    if args.block_cell:
+        block_result = args.block_result or os.path.join(os.path.dirname(os.path.abspath(args.out)),
+                                                         args.block_cell, "result.json")
+        block_decks, block_dbu = block_figures(block_result, args.block_instances, counted)
 
     power_file = os.path.join(args.out, "instance_power.tsv")
     with open(power_file, "w", encoding="utf-8") as stream:
@@ -213,10 +415,41 @@ def run_level(args):
                 rows[row.get("net")] = row
     if sorted(rows) != sorted(RAILS):
         raise CheckError(f"{table} gives rails {sorted(rows)}, not {list(RAILS)}")
+    units = {row.get("dbu") for row in rows.values()}
+    if len(units) != 1 or not re.fullmatch(r"[1-9]\d*", units.copy().pop() or ""):
+        raise CheckError(f"{table} gives database units {sorted(map(str, units))}, not one whole number")
+    dbu = int(units.pop())
+    decks = {rail: os.path.join(args.out, f"grid_{rail}.sp") for rail in RAILS}
+    for deck in decks.values():
+        if not os.path.isfile(deck):
+            raise CheckError(f"{deck} is missing")
+
+    # The analysis spreads a block's power evenly over every node of its
+    # supply pins, as if the pins were not joined inside. Each block is
+    # therefore solved again with its own network and cells in its place.
+    if args.block_cell:
+        if block_dbu != dbu:
+            raise CheckError(f"{block_result} is in {block_dbu} units a micron, this level in {dbu}")
+        where = read_blocks(os.path.join(args.out, "blocks.tsv"), args.block_cell)
+        if sorted(where) != sorted(placed):
+            raise CheckError(f"{args.out}/blocks.tsv places {sorted(where)}, the powers list {sorted(placed)}")
+        for rail in RAILS:
+            even = float(rows[rail]["worst_mv"])
+            worst, (kind, instance, node), inside = solve_joined(
+                rail, decks[rail], block_decks[rail], where, 1000 * block_total, dbu, args, args.out)
+            layer, x, y = node_place(node)
+            rows[rail].update(worst_mv=f"{worst:.4f}", worst_pct=f"{100 * worst / 1000 / SUPPLY_V:.4f}",
+                              kind="pin" if kind == "block" else kind, instance=instance, layer=layer,
+                              x_um=f"{x / dbu:.4f}", y_um=f"{y / dbu:.4f}")
+            print(f"{args.level} {rail}: {worst:.2f} mV with each {args.block_cell} drawing through its own"
+                  f" network, {even:.2f} mV with its pins drawing evenly, {inside:.2f} mV inside one")
 
     # Verdicts
     result = {"level": args.level, "database": args.db, "instances": args.instances,
-              "layout": args.layout, "limit_pct": limit, "supply_v": SUPPLY_V, "macro_mw": counted, "rails": {}}
+              "layout": args.layout, "limit_pct": limit, "supply_v": SUPPLY_V, "macro_mw": counted,
+              "decks": decks, "dbu": dbu, "rails": {}}
+    if args.block_cell:
+        result["block_result"] = block_result
     faults = 0
     for rail in RAILS:
         row = rows[rail]
@@ -232,6 +465,8 @@ def run_level(args):
         if words["kind"] == "block":
             place = (f"the {words['layer']} supply pins of {words['instance']},"
                      f" centred at ({figures['x_um']:.2f}, {figures['y_um']:.2f})")
+        elif words["kind"] == "pin":
+            place = f"{words['instance']} {words['layer']} supply pin ({figures['x_um']:.2f}, {figures['y_um']:.2f})"
         print(f"{args.level} {rail}: {'PASS' if passed else 'FAIL'} {figures['worst_mv']:.2f} mV,"
               f" {figures['worst_pct']:.3f} % of {SUPPLY_V} V against {limit} %, at {place},"
               f" {figures['power_mw']:.2f} mW, {sources} feed points")
@@ -285,6 +520,9 @@ def main():
     level.add_argument("--block-cell", help="cell of a hardened block placed in this level")
     level.add_argument("--block-instances", help="instance powers of that block")
     level.add_argument("--block-limits", help="limits file of that block")
+    level.add_argument("--block-result", help="result.json of that block's own level, whose networks"
+                       " are joined to this level's; by default the one beside --out named after the block cell")
+    level.add_argument("--spice", default="ngspice -b", help="circuit simulator that solves the joined networks")
     level.add_argument("--macro-mw", action="append", help="CELL=MW: each macro of CELL counts exactly MW")
     level.add_argument("--out", required=True)
 

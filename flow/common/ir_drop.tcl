@@ -95,10 +95,29 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # ----------------------------------------------------------------------------
+# Placed blocks
+# ----------------------------------------------------------------------------
+# Origin and orientation of each block or macro, for joining a block's own
+# network to this level's
+set placements [open $out/blocks.tsv w]
+puts $placements [join {instance cell orient x y} \t]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set origin [odb::Rect]
+    $origin init 0 0 0 0
+    [$inst getTransform] apply $origin
+    puts $placements [join [list [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName] \
+        [$inst getOrient] [$origin xMin] [$origin yMin]] \t]
+}
+close $placements
+
+# ----------------------------------------------------------------------------
 # Drop of each rail
 # ----------------------------------------------------------------------------
 set results [open $out/ir_drop.tsv w]
-puts $results [join {net power_mw sources worst_mv worst_pct kind instance layer x_um y_um} \t]
+puts $results [join {net power_mw sources worst_mv worst_pct kind instance layer x_um y_um dbu} \t]
 
 foreach net {VDD VSS} {
     if {![dict exists $points $net]} {
@@ -149,6 +168,7 @@ foreach net {VDD VSS} {
     }
 
     analyze_power_grid -net $net -vsrc $vsrc -voltage_file $out/ir_$net.csv -error_file $out/grid_$net.rpt
+    write_pg_spice -net $net -vsrc $vsrc $out/grid_$net.sp
 
     # Worst pin of the net
     set channel [open $out/ir_$net.csv]
@@ -196,6 +216,6 @@ foreach net {VDD VSS} {
     puts [format "supply drop %s: %.3f mV (%.3f%%) at %s %s, %d pins, %d feed points" \
         $net [expr {1000 * $worst}] [expr {100 * $worst / $supply}] $kind $place $pins $feeds]
     puts $results [join [list $net [format %.4f [expr {1000 * $total}]] $feeds \
-        [format %.4f [expr {1000 * $worst}]] [format %.4f [expr {100 * $worst / $supply}]] $kind {*}$place] \t]
+        [format %.4f [expr {1000 * $worst}]] [format %.4f [expr {100 * $worst / $supply}]] $kind {*}$place $dbu] \t]
 }
 close $results
