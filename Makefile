@@ -7,6 +7,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/project.mk
 include scripts/handoff.mk
+include scripts/census.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -110,15 +111,21 @@ $(LB)/3_3_place.def $(LB)/3_3_place.v: $(LB)/3_3_place.odb ;
 
 # Clock tree, repair and routing
 LB_MARGINS     := SETUP_MARGIN=10 HOLD_MARGIN=8
+# The routed block keeps a hold buffer only where its path needs it with
+# the trim margin on extracted wires, and mends endpoints below the floor.
+# The flow's extraction read hold at most 4.6 ps above sign-off's on the
+# endpoints within 60 ps of release 1.2 (run 031), so the floor is 5 ps.
+LB_TRIM        := TRIM_MARGIN=6 HOLD_FLOOR=5 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 LB_FINAL_OUT   := OUT_DEF=$(LB)/6_final.def OUT_NETLIST=$(LB)/6_final.v OUT_SPEF=$(LB)/6_final.spef \
                   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
 $(eval $(call lb_stage,4_1_cts,flow/lane_bank/clock_tree.tcl,$(LB)/3_3_place.odb,,LB_ENV_TREE,$(PNR_HOOKS)))
-$(eval $(call lb_stage,4_2_repair,flow/lane_bank/repair.tcl,$(LB)/4_1_cts.odb,$(LB_MARGINS),LB_ENV_BUILT,$(PNR_HOOKS)))
+$(eval $(call lb_stage,4_2_repair,flow/lane_bank/repair.tcl,$(LB)/4_1_cts.odb,$(LB_MARGINS),LB_ENV_BUILT,$(PNR_HOOKS) flow/common/hold_trim.tcl flow/common/scan_order.tcl))
 $(eval $(call lb_stage,5_1_global_route,flow/lane_bank/global_route.tcl,$(LB)/4_2_repair.odb,$(LB_MARGINS),LB_ENV_BUILT,$(PNR_HOOKS)))
 $(eval $(call lb_stage,5_2_route,flow/lane_bank/detail_route.tcl,$(LB)/5_1_global_route.odb,,LB_ENV_BUILT,$(PNR_HOOKS)))
-$(eval $(call lb_stage,5_3_fill,flow/lane_bank/fill.tcl,$(LB)/5_2_route.odb,,LB_ENV_BUILT,))
-$(eval $(call lb_stage,6_final,flow/lane_bank/final.tcl,$(LB)/5_3_fill.odb,$(LB_FINAL_OUT),LB_ENV_BUILT,$(PLATFORM_DIR)/rcx_patterns.rules))
+$(eval $(call lb_stage,5_3_trim,flow/lane_bank/trim.tcl,$(LB)/5_2_route.odb,$(LB_TRIM),LB_ENV_BUILT,$(PNR_HOOKS) flow/common/hold_trim.tcl $(PLATFORM_DIR)/rcx_patterns.rules))
+$(eval $(call lb_stage,5_4_fill,flow/lane_bank/fill.tcl,$(LB)/5_3_trim.odb,,LB_ENV_BUILT,))
+$(eval $(call lb_stage,6_final,flow/lane_bank/final.tcl,$(LB)/5_4_fill.odb,$(LB_FINAL_OUT),LB_ENV_BUILT,$(PLATFORM_DIR)/rcx_patterns.rules))
 
 $(LB)/6_final.def $(LB)/6_final.v $(LB)/6_final.spef: $(LB)/6_final.odb ;
 

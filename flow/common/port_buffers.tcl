@@ -23,7 +23,7 @@ proc restore_port_buffers {} {
         set others {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
                 if {$buffer eq "NULL"} {
                     set buffer $inst
                 }

@@ -17,7 +17,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+set hold_cells [get_lib_cells $hold_delay_cells]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40 -max_utilization 60
+set_dont_use $hold_cells
 puts "global_route.tcl: port buffers: [restore_port_buffers]"
 detailed_placement
 check_placement -verbose

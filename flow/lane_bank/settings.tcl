@@ -16,6 +16,13 @@ set_global_routing_layer_adjustment M3-M6 0.15
 # the chains, and latches have no place in this design.
 set_dont_use {*xp*_ASAP7* *x1p*_ASAP7* DFF* DHL* DLL*}
 
+# Hold delay cells
+# The kit's hold buffers give two to three times the delay of a BUFx2 in
+# the same area. The list above bars them with the tiny cells, and hold
+# repair alone frees them, since their weak drive would slow any path that
+# setup repair or sizing gave them.
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
+
 # Clock wires
 # The tree is routed on M5, whose resistance is under half the platform's
 # estimate for clock wires.

@@ -15,6 +15,13 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # clock gates come from the RTL alone.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 
+# Hold delay cells
+# The kit's hold buffers give two to three times the delay of a BUFx2 in
+# the same area. The list above bars them with the tiny cells, and hold
+# repair alone frees them, since their weak drive would slow any path that
+# setup repair or sizing gave them.
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
+
 set trunk_cell  BUFx12f_ASAP7_75t_L
 set delay_cell  BUFx4f_ASAP7_75t_L
 set fill_cells  {FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
@@ -38,6 +45,13 @@ set hold_margin  10
 # largest gap over 5,643 endpoints within 60 ps), and the ECO's own routes
 # took 0.4 ps more, so 8 ps covers both.
 set eco_hold_margin 8
+
+# The routed top keeps a hold buffer only where its path needs it with the
+# trim margin, and mends endpoints that its new routes leave below the floor.
+# The flow's extraction read hold at most 8.4 ps above sign-off's on the
+# endpoints within 60 ps of release 1.2 (run 031), so the floor is 9 ps.
+set trim_hold_margin 10
+set trim_hold_floor  9
 
 # The lane banks' outputs that top registers capture hold for their budget
 # in the lane bank's constraints (set_output_delay -min, with its hold

@@ -68,7 +68,7 @@ $(VRF_NETLIST): private SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_U
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
-.PHONY: vrf vrf-synth vrf-floorplan vrf-place vrf-reports vrf-picture vrf-cts vrf-route vrf-eco vrf-final vrf-gds
+.PHONY: vrf vrf-synth vrf-floorplan vrf-place vrf-reports vrf-picture vrf-cts vrf-route vrf-eco vrf-trim vrf-final vrf-gds
 
 vrf:           vrf-reports vrf-picture vrf-gds
 vrf-synth:     $(VRF_NETLIST)
@@ -79,6 +79,7 @@ vrf-picture:   $(VRF)/placed.png $(VRF)/final.png
 vrf-cts:       $(VRF)/clocked.odb
 vrf-route:     $(VRF)/routed.odb
 vrf-eco:       $(VRF)/eco.odb
+vrf-trim:      $(VRF)/trim.odb
 vrf-final:     $(VRF)/final.odb
 vrf-gds:       $(VRF)/final.gds
 
@@ -115,7 +116,8 @@ $(eval $(call vrf_stage,clocked,flow/vrf/clock.tcl,$(VRF)/placed.odb,,$(VRF_SESS
 $(eval $(call vrf_stage,groute,flow/vrf/groute.tcl,$(VRF)/clocked.odb,$(VRF_ROUTED_ENV),$(VRF_SESSION)))
 $(eval $(call vrf_stage,routed,flow/vrf/droute.tcl,$(VRF)/groute.odb,$(VRF_ROUTED_ENV),$(VRF_SESSION)))
 $(eval $(call vrf_stage,eco,flow/vrf/eco.tcl,$(VRF)/routed.odb,$(VRF_ROUTED_ENV),$(VRF_SESSION)))
-$(eval $(call vrf_stage,final,flow/vrf/finish.tcl,$(VRF)/eco.odb,$(VRF_ROUTED_ENV) \
+$(eval $(call vrf_stage,trim,flow/vrf/trim.tcl,$(VRF)/eco.odb,$(VRF_ROUTED_ENV),$(VRF_SESSION) flow/common/hold_trim.tcl))
+$(eval $(call vrf_stage,final,flow/vrf/finish.tcl,$(VRF)/trim.odb,$(VRF_ROUTED_ENV) \
     OUT_DEF=$(VRF)/final.def OUT_NETLIST=$(VRF)/final.v OUT_SPEF=$(VRF)/final.spef LANE_BANK_POWER_W=$(VRF_LANE_POWER_W) \
     SUPPLY_VOLTS=$(VRF_SUPPLY_VOLTS) FEED_PITCH=30,$(VRF_SESSION) flow/vrf/feed_points.tcl))
 

@@ -1,0 +1,160 @@
+# =============================================================================
+# trim.tcl  Hold buffers trimmed on the routed top
+# =============================================================================
+
+source flow/vrf/open.tcl
+source flow/vrf/settings.tcl
+source flow/vrf/summary.tcl
+source flow/vrf/clock_balance.tcl
+source flow/common/cut_resistance.tcl
+source flow/common/hold_trim.tcl
+
+set block   [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set report  [open $reports/trim.rpt w]
+
+proc hold_buffers {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^hold} [$inst getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Setup is read in the functional mode, hold in both
+proc summary {channel label} {
+    set_case_analysis 0 [get_ports scan_en]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
+    unset_case_analysis [get_ports scan_en]
+    puts $channel [format "%-20s setup SS %6.1f ps  hold FF %6.1f ps  hold SS %6.1f ps  hold buffers %5d" \
+        $label $setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]] \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] min]] [hold_buffers]]
+    flush $channel
+}
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+}
+
+proc pin_lists {} {
+    set lists {}
+    foreach net [[ord::get_db_block] getNets] {
+        dict set lists [$net getName] [net_pins $net]
+    }
+    return $lists
+}
+
+# Nets whose pins changed lose their wires and are routed again. The router
+# is called until it closes, as in the ECO stage.
+proc route_changes {before} {
+    set touched 0
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr touched
+        }
+    }
+    global_route -end_incremental
+    for {set call 0} {$call < 4} {incr call} {
+        detailed_route -output_drc $::env(REPORTS_DIR)/trim_drc.rpt -verbose 1
+        set violations 0
+        if {[file exists $::env(REPORTS_DIR)/trim_drc.rpt]} {
+            set channel [open $::env(REPORTS_DIR)/trim_drc.rpt]
+            set violations [regexp -all {violation type} [read $channel]]
+            close $channel
+        }
+        if {!$violations} {
+            break
+        }
+    }
+    if {$violations} {
+        error "trim.tcl: $violations router violations left, see $::env(REPORTS_DIR)/trim_drc.rpt"
+    }
+    write_db $::env(OUT_DB)
+    return $touched
+}
+
+proc extract {} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+}
+
+# The database is written after each route, ahead of the extraction that
+# would drop the router's patches, and here once for a stage with nothing
+# to change.
+write_db $::env(OUT_DB)
+
+# Lane bank outputs at their hold budget
+# As in the ECO stage, the top's side of each lane bank crossing is judged
+# against the lane bank's promise, moved earlier so that the trim margin
+# keeps the top's 10 ps of room there.
+set ::lane_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend ::lane_pins [$inst findITerm clk]
+    }
+}
+lassign [lane_clock_pin [lane_view $::env(LIB_FILES)]] capacitance index values
+set insertion_ss [list $index $values [lane_mean_offset [lane_view $::env(LIB_FILES)]]]
+lassign [lane_clock_pin [lane_view $::env(FAST_LIB_FILES)]] capacitance index values
+set insertion_ff [list $index $values [lane_mean_offset [lane_view $::env(FAST_LIB_FILES)]]]
+
+puts "cut resistances set: [set_cut_resistances]"
+extract
+foreach {pattern budget} $lane_output_holds {
+    lane_output_budget $pattern $budget \
+        [expr {$lane_hold_uncertainty - max(0, $top_side_hold_margin - $trim_hold_margin)}] [list $insertion_ss $insertion_ff]
+}
+
+# Both modes' paths
+unset_case_analysis [get_ports scan_en]
+summary $report "routed"
+
+# Trim
+# A second pass reads the routed wires of the first.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set before [pin_lists]
+    global_route -start_incremental
+    set removed [trim_hold_buffers $trim_hold_margin]
+    puts $report "pass $pass, hold buffers removed: [llength $removed]"
+    puts $report "nets routed again: [route_changes $before]"
+    extract
+    summary $report "trimmed, pass $pass"
+    if {![llength $removed]} {
+        break
+    }
+}
+
+# Mend the endpoints that the routed wires left below the floor
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $trim_hold_floor} {
+    set standing {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend standing $inst
+        }
+    }
+    set before [pin_lists]
+    global_route -start_incremental
+    puts $report "hold buffers added: [mend_hold_endpoints $trim_hold_floor]"
+    detailed_placement
+    foreach inst $standing {
+        $inst setPlacementStatus PLACED
+    }
+    puts $report "nets routed again: [route_changes $before]"
+    extract
+    summary $report "mended"
+}
+set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+close $report
+if {$worst < 0} {
+    error "trim.tcl: hold missed by [format %.1f [expr {-$worst}]] ps after the trim"
+}
+
