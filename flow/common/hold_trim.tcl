@@ -114,7 +114,7 @@ proc mend_hold_endpoints {floor {passes 3}} {
 # than the swap gives, the buffer becomes the kit's largest hold buffer,
 # which saves a hold buffer behind it. Setup must keep the room given,
 # since the swap slows the path at SS too.
-proc slow_port_buffers {cell gain hold_margin setup_room} {
+proc slow_port_buffers {cell gain hold_margin setup_room {pattern {^port_buffer_}}} {
     set master [[ord::get_db] findMaster $cell]
     if {$master eq "NULL"} {
         error "hold_trim.tcl: no cell $cell"
@@ -122,7 +122,7 @@ proc slow_port_buffers {cell gain hold_margin setup_room} {
     set swapped 0
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {![regexp {^port_buffer_} $name] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+        if {![regexp $pattern $name] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
             continue
         }
         set output [[$inst findITerm Y] getNet]

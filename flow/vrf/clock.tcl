@@ -6,6 +6,7 @@ source flow/vrf/open.tcl
 source flow/vrf/settings.tcl
 source flow/vrf/summary.tcl
 source flow/vrf/clock_balance.tcl
+source flow/common/hold_trim.tcl
 
 set block   [ord::get_db_block]
 set dbu     [$block getDefUnits]
@@ -401,6 +402,7 @@ if {$::env(HOLD_REPAIR)} {
         lane_output_budget $pattern $budget \
             [expr {$lane_hold_uncertainty - max(0, $top_side_hold_margin - $hold_margin)}] [list $insertion_ss $insertion_ff]
     }
+    puts "clock.tcl: port buffers made delay cells: [slow_port_buffers HB4xp67_ASAP7_75t_L 20 $hold_margin 80 {^input[0-9]+$}]"
     set hold_cells [get_lib_cells $hold_delay_cells]
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin
