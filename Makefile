@@ -113,9 +113,11 @@ $(LB)/3_3_place.def $(LB)/3_3_place.v: $(LB)/3_3_place.odb ;
 LB_MARGINS     := SETUP_MARGIN=10 HOLD_MARGIN=8
 # The routed block keeps a hold buffer only where its path needs it with
 # the trim margin on extracted wires, and mends endpoints below the floor.
-# The flow's extraction read hold at most 4.6 ps above sign-off's on the
-# endpoints within 60 ps of release 1.2 (run 031), so the floor is 5 ps.
-LB_TRIM        := TRIM_MARGIN=6 HOLD_FLOOR=5 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+# The flow's timer read hold on register paths at most 5.4 ps above
+# sign-off, and flat timing read the lane bank's side of an input crossing
+# 8.3 ps below the block's own sign-off (run 032), so paths from input
+# ports get an allowance of 8 ps on top of the floor.
+LB_TRIM        := TRIM_MARGIN=7 HOLD_FLOOR=6 PORT_EXTRA=8 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 LB_FINAL_OUT   := OUT_DEF=$(LB)/6_final.def OUT_NETLIST=$(LB)/6_final.v OUT_SPEF=$(LB)/6_final.spef \
                   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 

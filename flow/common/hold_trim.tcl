@@ -8,9 +8,16 @@
 # until it is routed again, which reads its loads earlier, so later
 # decisions err towards keeping.
 
+# A path that starts at an input port is judged against a floor that is
+# higher by the port allowance: the flow's timer reads the port budgets'
+# reference pins otherwise than sign-off does (run 032).
+proc port_started {path} {
+    expr {[get_property [$path startpoint] is_port] ? 1 : 0}
+}
+
 # Room left at one corner on the worst hold path through a buffer once its
-# own step from input to output is taken out
-proc hold_room {name corner} {
+# own step from input to output is taken out, less the port allowance
+proc hold_room {name corner port_extra} {
     set paths [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner $corner \
                    -group_path_count 1 -endpoint_path_count 1]
     if {![llength $paths]} {
@@ -30,10 +37,11 @@ proc hold_room {name corner} {
     if {$input eq "" || $output eq ""} {
         error "hold_trim.tcl: the worst path through $name/Y misses its pins"
     }
-    expr {[sta::time_sta_ui [$path slack]] - [sta::time_sta_ui [expr {$output - $input}]]}
+    expr {[sta::time_sta_ui [$path slack]] - [sta::time_sta_ui [expr {$output - $input}]]
+          - [port_started $path] * $port_extra}
 }
 
-proc trim_hold_buffers {hold_margin {corners {FF SS}} {pattern {^hold[0-9]+$}}} {
+proc trim_hold_buffers {hold_margin port_extra {corners {FF SS}} {pattern {^hold[0-9]+$}}} {
     set block [ord::get_db_block]
     set ranked {}
     foreach inst [$block getInsts] {
@@ -49,7 +57,7 @@ proc trim_hold_buffers {hold_margin {corners {FF SS}} {pattern {^hold[0-9]+$}}} 
         set name [lindex $entry 0]
         set keep 0
         foreach corner $corners {
-            if {[hold_room $name $corner] < $hold_margin} {
+            if {[hold_room $name $corner $port_extra] < $hold_margin} {
                 set keep 1
                 break
             }
@@ -70,7 +78,7 @@ proc trim_hold_buffers {hold_margin {corners {FF SS}} {pattern {^hold[0-9]+$}}} 
 # whose delay at FF covers the shortfall, and the longest where none does;
 # the next pass sees what is left. The delays are the cells' own at a light
 # load (Liberty, FF, LVT).
-proc mend_hold_endpoints {floor {passes 3}} {
+proc mend_hold_endpoints {floor port_extra {passes 3}} {
     set cells {
         HB1xp67_ASAP7_75t_L  9
         HB2xp67_ASAP7_75t_L 14
@@ -82,15 +90,17 @@ proc mend_hold_endpoints {floor {passes 3}} {
     for {set pass 0} {$pass < $passes} {incr pass} {
         set ends {}
         foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                          -slack_max $floor] {
-            lappend ends [list [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]]
+                          -slack_max [expr {$floor + $port_extra}]] {
+            set short [expr {$floor + [port_started $path] * $port_extra - [sta::time_sta_ui [$path slack]]}]
+            if {$short > 0} {
+                lappend ends [list [get_full_name [$path pin]] $short]
+            }
         }
         if {![llength $ends]} {
             break
         }
         foreach end $ends {
-            lassign $end pin slack
-            set need [expr {$floor - $slack}]
+            lassign $end pin need
             set chosen ""
             foreach {cell delay} $cells {
                 set chosen $cell

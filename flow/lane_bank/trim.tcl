@@ -88,7 +88,7 @@ summary $report "routed"
 for {set pass 1} {$pass <= 2} {incr pass} {
     set before [pin_lists]
     global_route -start_incremental
-    set removed [trim_hold_buffers $::env(TRIM_MARGIN)]
+    set removed [trim_hold_buffers $::env(TRIM_MARGIN) $::env(PORT_EXTRA)]
     puts $report "pass $pass, hold buffers removed: [llength $removed]"
     puts $report "port buffers: [restore_port_buffers]"
     puts $report "nets routed again: [route_changes $before]"
@@ -100,7 +100,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 
 # Mend the endpoints that the routed wires left below the floor
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(HOLD_FLOOR)} {
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(HOLD_FLOOR) + $::env(PORT_EXTRA)} {
     set standing {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -110,7 +110,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(HOLD_FLOOR)} {
     }
     set before [pin_lists]
     global_route -start_incremental
-    puts $report "hold buffers added: [mend_hold_endpoints $::env(HOLD_FLOOR)]"
+    puts $report "hold buffers added: [mend_hold_endpoints $::env(HOLD_FLOOR) $::env(PORT_EXTRA)]"
     detailed_placement
     foreach inst $standing {
         $inst setPlacementStatus PLACED

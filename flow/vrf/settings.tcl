@@ -48,10 +48,14 @@ set eco_hold_margin 8
 
 # The routed top keeps a hold buffer only where its path needs it with the
 # trim margin, and mends endpoints that its new routes leave below the floor.
-# The flow's extraction read hold at most 8.4 ps above sign-off's on the
-# endpoints within 60 ps of release 1.2 (run 031), so the floor is 9 ps.
-set trim_hold_margin 10
-set trim_hold_floor  9
+# On the routed top the flow's timer read hold on register paths at most
+# 9.4 ps above sign-off, and on paths from input ports 12.6 ps above it on
+# average and 18.9 ps at most, since it takes the port budgets' reference
+# pins otherwise (run 032). Paths from input ports get the port allowance
+# on top of the floor.
+set trim_hold_margin 11
+set trim_hold_floor  10
+set trim_port_extra  10
 
 # The lane banks' outputs that top registers capture hold for their budget
 # in the lane bank's constraints (set_output_delay -min, with its hold

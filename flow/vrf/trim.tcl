@@ -122,7 +122,7 @@ summary $report "routed"
 for {set pass 1} {$pass <= 2} {incr pass} {
     set before [pin_lists]
     global_route -start_incremental
-    set removed [trim_hold_buffers $trim_hold_margin]
+    set removed [trim_hold_buffers $trim_hold_margin $trim_port_extra]
     puts $report "pass $pass, hold buffers removed: [llength $removed]"
     puts $report "nets routed again: [route_changes $before]"
     extract
@@ -133,7 +133,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 
 # Mend the endpoints that the routed wires left below the floor
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $trim_hold_floor} {
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $trim_hold_floor + $trim_port_extra} {
     set standing {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -143,7 +143,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $trim_hold_floor} {
     }
     set before [pin_lists]
     global_route -start_incremental
-    puts $report "hold buffers added: [mend_hold_endpoints $trim_hold_floor]"
+    puts $report "hold buffers added: [mend_hold_endpoints $trim_hold_floor $trim_port_extra]"
     detailed_placement
     foreach inst $standing {
         $inst setPlacementStatus PLACED
