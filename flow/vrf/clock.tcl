@@ -322,7 +322,11 @@ for {set step 0} {$step < 40} {incr step} {
                 lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             }
         }
-        insert_buffer -load_pins $loads -buffer_cell $delay_cell \
+        # The first stage drives the register trees' roots across the core,
+        # where a weak cell's slew makes the top later against the lane banks
+        # at SS than at FF; it takes the trunk cell.
+        set cell [expr {[dict get $added registers] ? $delay_cell : $trunk_cell}]
+        insert_buffer -load_pins $loads -buffer_cell $cell \
             -location [list $centre_x $centre_y] -buffer_name clock_register_delay -net_name clock_register_delay
         set tap_driver [[[$west_tap findITerm A] getNet] getFirstOutput]
         unset_dont_touch [$west_tap getName]
