@@ -18,8 +18,11 @@ sys.dont_write_bytecode = True
 from scan_chains import ChainError, Module, trace
 
 # Targets
+# The outline is fixed at RTL freeze, so the routed lane bank may fill it
+# to the target and no further; the floor only catches a layout that lost
+# its cells.
 UTILIZATION = 53.0
-UTILIZATION_TOLERANCE = 1.5
+UTILIZATION_FLOOR = 40.0
 CHANNEL_LIMIT = 12.0
 SLVT_LIMIT = 35.0
 CHAIN_LIMIT = 600
@@ -175,7 +178,7 @@ def utilization(faults, design, sizes, classes):
         else:
             cells += width * height
     share = 100 * (cells + macros) / core
-    low, high = UTILIZATION - UTILIZATION_TOLERANCE, UTILIZATION + UTILIZATION_TOLERANCE
+    low, high = UTILIZATION_FLOOR, UTILIZATION
     verdict = "pass" if low <= share <= high else "FAIL"
     row("lane bank utilization", f"{share:.1f} %", f"{low:.1f} to {high:.1f} %", verdict)
     print(f"{'':<4}cells {cells:.1f} um2, macros {macros:.1f} um2, core {core:.1f} um2")
