@@ -51,6 +51,7 @@ proc scan_load {net {depth 0}} {
             set through [scan_load [[[$iterm getInst] findITerm Y] getNet] [expr {$depth + 1}]]
             if {$through ne ""} {
                 lappend found $through
+                lappend ::scan_link_cells [[$iterm getInst] getName]
             }
         }
     }
@@ -81,14 +82,16 @@ proc scan_output {net {depth 0}} {
     return ""
 }
 
-# Buffers left driving nothing once their scan input has moved
+# Buffers and inverters of the old links left driving nothing
 proc drop_idle_buffers {} {
+    set block [ord::get_db_block]
     set dropped 0
     set again 1
     while {$again} {
         set again 0
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        foreach name [lsort -unique $::scan_link_cells] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
                 continue
             }
             set net [[$inst findITerm Y] getNet]
@@ -107,6 +110,7 @@ proc drop_idle_buffers {} {
 
 proc order_chains_by_clock {} {
     set block [ord::get_db_block]
+    set ::scan_link_cells {}
     set chains 0
     set links 0
     while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
@@ -135,9 +139,9 @@ proc order_chains_by_clock {} {
         }
         set tail_net $net
 
-        # Tail: the scan output port, or the first of the buffers in front
-        set tail [scan_output $tail_net]
-        if {$tail eq ""} {
+        # The last flop stays last, since the buffers between it and the scan
+        # output may drive its function too.
+        if {[scan_output $tail_net] eq ""} {
             error "scan_order.tcl: chain $chains ends on no scan output"
         }
 
@@ -161,22 +165,17 @@ proc order_chains_by_clock {} {
             lappend keyed [list $inst $gate_mean $gate $leaf_mean $leaf $index]
         }
         unset gate_places leaf_places
-        set order [lsort -integer -index 5 $keyed]
+        set order [lsort -integer -index 5 [lrange $keyed 0 end-1]]
         set order [lsort -index 4 $order]
         set order [lsort -real -index 3 $order]
         set order [lsort -index 2 $order]
         set order [lsort -real -index 1 $order]
+        lappend order [lindex $keyed end]
 
         # Stitch again
         foreach inst $flops {
             [$inst findITerm SI] disconnect
         }
-        set held ""
-        if {[$tail getTypeName] eq "dbITerm"} {
-            set held [[$tail getInst] isDoNotTouch]
-            [$tail getInst] setDoNotTouch 0
-        }
-        $tail disconnect
         set net $head_net
         set previous ""
         foreach entry $order {
@@ -187,10 +186,6 @@ proc order_chains_by_clock {} {
             }
             set net [[$inst findITerm QN] getNet]
             set previous $inst
-        }
-        $tail connect $net
-        if {$held ne ""} {
-            [$tail getInst] setDoNotTouch $held
         }
         incr chains
     }
