@@ -296,7 +296,7 @@ $(LB)/reports/targets.ok: $(LB)/stamps/targets
 	    --settings flow/lane_bank/settings.tcl --stage placed
 	@touch $@
 
-# The same targets on the routed block, where utilization must be 53%
+# The same targets on the routed block, which may fill the outline to 53%
 $(LB)/stamps/final_targets: FORCE $(LB)/6_final.def
 	@$(STAMP) $@ -- scripts/check_lane_bank.py flow/lane_bank/settings.tcl $(LB)/6_final.def
 

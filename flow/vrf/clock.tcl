@@ -406,6 +406,9 @@ if {$::env(HOLD_REPAIR)} {
         lane_output_budget $pattern $budget \
             [expr {$lane_hold_uncertainty - max(0, $top_side_hold_margin - $hold_margin)}] [list $insertion_ss $insertion_ff]
     }
+    foreach {pattern budget} $lane_input_holds {
+        lane_input_budget $pattern $budget $lane_hold_uncertainty [list $insertion_ss $insertion_ff]
+    }
     puts "clock.tcl: port buffers made delay cells: [slow_port_buffers HB4xp67_ASAP7_75t_L 20 $hold_margin 80 {^input[0-9]+$}]"
     set hold_cells [get_lib_cells $hold_delay_cells]
     unset_dont_use $hold_cells

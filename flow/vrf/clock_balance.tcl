@@ -171,3 +171,41 @@ proc lane_output_budget {pattern budget uncertainty insertions} {
     }
     return $count
 }
+
+# Hold budget view of lane bank inputs
+# A lane bank input must hold until its hold budget after the lane bank's
+# mean register arrival, which flat timing measures as the top's side of the
+# crossing. The view's own hold checks ask far less where the lane bank has
+# room inside, so each check from clk to the pins that PATTERN names is set
+# to the budget after the mean at each corner, less the hold uncertainty
+# that the SDC adds on top.
+proc lane_input_budget {pattern budget uncertainty insertions} {
+    set count 0
+    foreach clock_pin $::lane_pins {
+        set lane [[$clock_pin getInst] getName]
+        set pins [get_pins $lane/$pattern]
+        if {![llength $pins]} {
+            error "clock_balance.tcl: $lane has no pin $pattern"
+        }
+        foreach corner {SS FF} insertion $insertions {
+            set slew [get_property [get_pins $lane/clk] actual_rise_transition_max]
+            set offset [expr {[insertion_at $insertion $slew] - [lindex $insertion 2]}]
+            # A pin whose view has no hold check from clk (a constant
+            # inside) is counted and left.
+            set unchecked 0
+            foreach pin $pins {
+                if {[catch {set_assigned_check -hold -scene $corner -from [get_pins $lane/clk] -to $pin \
+                                [expr {$offset + $budget - $uncertainty}]} message]} {
+                    if {![string match "*STA-2516*" $message] && ![string match "*no such check*" $message]} {
+                        error $message
+                    }
+                    incr unchecked
+                }
+            }
+            puts [format "lane input budget: %s %s at %s, hold check %.1f ps after the clock pin, %d of %d pins without a check" \
+                $lane $pattern $corner [expr {$offset + $budget - $uncertainty}] $unchecked [llength $pins]]
+        }
+        incr count [llength $pins]
+    }
+    return $count
+}

@@ -303,6 +303,9 @@ if {$::env(HOLD_REPAIR)} {
         lane_output_budget $pattern $budget \
             [expr {$lane_hold_uncertainty - max(0, $top_side_hold_margin - $eco_hold_margin)}] [list $insertion_ss $insertion_ff]
     }
+    foreach {pattern budget} $lane_input_holds {
+        lane_input_budget $pattern $budget $lane_hold_uncertainty [list $insertion_ss $insertion_ff]
+    }
     set hold_cells [get_lib_cells $hold_delay_cells]
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin

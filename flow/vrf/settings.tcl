@@ -61,6 +61,10 @@ set trim_port_extra  10
 # in the lane bank's constraints (set_output_delay -min, with its hold
 # uncertainty), and the top's side of those paths is repaired against it.
 set lane_output_holds {perm_out_* 0 nfull* 0 err_* 0 inj_* 0}
+
+# The lane bank inputs with a positive hold budget (the lane bank's
+# constraints, set_input_delay -min) are held to it on the top's side.
+set lane_input_holds {rst_n 75 sched_* 40 cfg_* 25}
 set lane_hold_uncertainty 8
 
 # The top's side of every lane bank crossing keeps 10 ps of hold room

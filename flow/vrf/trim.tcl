@@ -112,6 +112,9 @@ foreach {pattern budget} $lane_output_holds {
     lane_output_budget $pattern $budget \
         [expr {$lane_hold_uncertainty - max(0, $top_side_hold_margin - $trim_hold_margin)}] [list $insertion_ss $insertion_ff]
 }
+foreach {pattern budget} $lane_input_holds {
+    lane_input_budget $pattern $budget $lane_hold_uncertainty [list $insertion_ss $insertion_ff]
+}
 
 # Both modes' paths
 unset_case_analysis [get_ports scan_en]
