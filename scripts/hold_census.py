@@ -20,17 +20,19 @@ WINDOW_PS = 60.0
 
 LEVELS = {
     "lane_bank": {
-        "stages": ["4_1_cts", "4_2_repair", "5_1_global_route", "5_2_route", "6_final"],
+        "stages": ["4_1_cts", "4_2_repair", "5_1_global_route", "5_2_route", "5_3_trim", "6_final"],
+        "optional": ["5_3_trim"],
         "final": "6_final",
-        "margins": {"4_2_repair": 8.0, "5_1_global_route": 8.0},
+        "margins": {"4_2_repair": 8.0, "5_1_global_route": 8.0, "5_3_trim": 6.0},
         "open": "flow/common/open.tcl",
         "settings": "flow/lane_bank/settings.tcl",
         "global_route": True,
     },
     "vrf": {
-        "stages": ["placed", "clocked", "groute", "routed", "eco", "final"],
+        "stages": ["placed", "clocked", "groute", "routed", "eco", "trim", "final"],
+        "optional": ["trim"],
         "final": "final",
-        "margins": {"clocked": 10.0, "eco": 8.0},
+        "margins": {"clocked": 10.0, "eco": 8.0, "trim": 10.0},
         "open": "flow/vrf/open.tcl",
         "settings": "flow/vrf/settings.tcl",
         "global_route": False,
@@ -174,13 +176,19 @@ def run_session(tool, environment, log):
     return log
 
 
+def present(config, folder, suffix):
+    """Stages of a build; a stage that older flows lack counts where its file exists."""
+    return [stage for stage in config["stages"]
+            if stage not in config.get("optional", ()) or os.path.isfile(f"{folder}/{stage}{suffix}")]
+
+
 def sessions(level, options, raw):
     config = LEVELS[level]
     database = getattr(options, level)
     signoff = getattr(options, f"signoff_{level}")
     common = {"THREADS": str(options.threads), "OUT_DIR": raw, "PLATFORM_DIR": options.platform}
     jobs = []
-    for stage in config["stages"]:
+    for stage in present(config, database, ".odb"):
         jobs.append((options.pnr, {**common, "CENSUS_STEP": "stage", "STAGE": stage,
                       "IN_DB": need(f"{database}/{stage}.odb")}, f"{raw}/stage_{stage}.log"))
     final = need(f"{database}/{config['final']}.odb")
@@ -302,7 +310,8 @@ def census(level, options):
     inserted = {}
     area = {}
     master = {}
-    for stage in config["stages"]:
+    stages = present(config, raw, ".tsv")
+    for stage in stages:
         for fields in read_rows(f"{raw}/{stage}.tsv", (3,)):
             inserted.setdefault(fields[0], stage)
             master[fields[0]] = fields[1]
@@ -408,6 +417,8 @@ def census(level, options):
     # Slack delivered by each repair at the endpoints that its buffers serve
     delivered = []
     for stage, margin in config["margins"].items():
+        if stage not in stages:
+            continue
         ends = set()
         for name, entry in buffers.items():
             if entry["stage"] == stage:
@@ -450,7 +461,7 @@ def census(level, options):
                         sum(entry["area"] for entry in buffers.values() if entry["room"] >= threshold))
             for threshold in THRESHOLDS}
     return {"level": level, "totals": totals, "groups": group_rows, "correlation": correlation,
-            "delivered": delivered, "agreement": agreement, "free": free, "stages": config["stages"]}
+            "delivered": delivered, "agreement": agreement, "free": free, "stages": stages}
 
 
 # ----------------------------------------------------------------------------

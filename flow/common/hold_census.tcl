@@ -22,7 +22,7 @@ proc write_endpoints {file args} {
 proc hold_buffers {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        if {[regexp {^hold(_mend)?[0-9]+$} [$inst getName]]} {
             lappend found [$inst getName]
         }
     }
