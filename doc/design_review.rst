@@ -13,7 +13,8 @@ The plan of Tineola-VRF was reviewed before design work by working concrete
 cases through it: area and pin counts against the floorplan, budgets across
 the levels and corners, the clock and power plans, and the hazards of the
 design. Findings 1 to 10 come from the review of the architecture plan and
-findings 11 to 15 from a second review of the implementation plan. Each
+findings 11 to 15 from a second review of the implementation plan.
+Finding 16 comes from the hold buffer census of release 1.2 (run 031). Each
 finding is listed below with its failing case, its fix and the test or run
 that covers it. Section numbers refer to the Tineola-VRF Interface
 Specification. Results are entered as the covering runs complete. Covers on
@@ -116,7 +117,7 @@ the final layout come in the first full pass.
      - Shares of 0.7% in the lane bank and 1.8% at the top, feed points on
        M9 at most 30 um apart on each rail, wide straps over the macro band.
      - ir check at both levels with those feed points (first full pass).
-     - pass: top 1.402 % VDD and 1.492 % VSS against 1.8 % by the sign-off command with each lane bank at 60 mW; lane bank 0.6411 % and 0.6313 % against 0.7 % by the sign-off command with each macro at the model's 4.7 mW, after the band grid of run 028; summed with the lane bank's own drop at 1.5 mW a macro, 1.747 % and 1.914 % against 2.5 % (make check-ir, run 030), and 2.043 % and 2.123 % with the lane bank's sign-off figure
+     - pass: top 1.416 % VDD and 1.516 % VSS against 1.8 % by the sign-off command with each lane bank at 60 mW; lane bank 0.6414 % and 0.6316 % against 0.7 % by the sign-off command with each macro at the model's 4.7 mW, after the band grid of run 028; summed with the lane bank's own drop at 1.5 mW a macro, 1.754 % and 1.834 % against 2.5 % (make check-ir, run 034), and 2.057 % and 2.147 % with the lane bank's sign-off figure
    * - 9
      - The outline was sized from first-synthesis cells, without scan flops,
        taps, the clock tree and repair, and from a low cell estimate. The
@@ -156,7 +157,7 @@ the final layout come in the first full pass.
      - The lane bank is analysed with sources only at the landing points of
        the via stacks, one pattern for all four orientations.
      - ir check of the lane bank with those sources (first full pass).
-     - pass: sources equal the top's vias point by point, 300 VDD and 280 VSS a lane bank (make check-landing); the sign-off command's ir check with those sources reads 0.6411 % VDD and 0.6313 % VSS against 0.7 % with each macro at the model's 4.7 mW, and the own check 0.345 % and 0.422 % at 1.5 mW a macro (run 030); the drop along the M6 straps between the landing columns held about half of the lane bank's drop before the band grid (run 027)
+     - pass: sources equal the top's vias point by point, 300 VDD and 280 VSS a lane bank (make check-landing); the sign-off command's ir check with those sources reads 0.6414 % VDD and 0.6316 % VSS against 0.7 % with each macro at the model's 4.7 mW, and the own check 0.339 % and 0.318 % at 1.5 mW a macro (run 034); the drop along the M6 straps between the landing columns held about half of the lane bank's drop before the band grid (run 027)
    * - 13
      - A 3-bit wait count that rises in every lost cycle saturates under
        shuffle traffic. The oldest head then no longer wins, and a requestor
@@ -185,3 +186,18 @@ the final layout come in the first full pass.
        applies each record once, when it raises the acknowledge (5.5, 6.3).
      - ``+test=reset_core``.
      - pass: reset_core and reset_min runs
+   * - 16
+     - The lane bank promises its outputs ``perm_out_``, ``nfull``, ``err_``
+       and ``inj_`` only 0 ps of hold after its mean register arrival, while
+       its own side holds them 16 to 48 ps longer. The top repairs its side
+       against the promise, and in release 1.2 1,946 top hold buffers (half
+       of its hold area) served these paths, which sign-off's own timing
+       holds by 17.3 ps without them.
+     - low
+     - None in this release: the budgets stay as handed over, and the top's
+       side keeps its 10 ps against them. A hold budget closer to the lane
+       bank's real output hold would let the top drop most of these
+       buffers.
+     - Hold census (``make hold-census``, run 031); flat timing with the
+       budget split (``make check-flat``).
+     - open, kept by the release: in release 1.3 611 top hold buffers serve the ``perm_out_`` crossings, whose lane bank side holds 47.1 ps past the budget at SS and 16.4 ps at FF in flat timing; the top's side keeps 13.6 ps (run 034)

@@ -384,6 +384,48 @@ setup budgets of 710, 810 and 680 ps were derived while those buffers
 stood, so they now leave the top 105 to 135 ps against its 20 ps margin
 and the lane bank 90 to 253 ps; they stay as handed over.
 
+5.3 Hold repair and power
+-------------------------
+
+Both levels repair hold with the kit's hold buffers (HB1xp67 to HB4xp67,
+LVT), which the dont-use lists free for hold repair alone. Input port
+buffers that drive one load on a path needing more hold delay become
+HB4xp67 (lane bank 516, top 489). Behind the lane bank's clock tree its
+scan chains are ordered by clock gate and leaf, so that shift paths stay
+within one branch of the tree. On the routed database a trim stage at each
+level removes every hold buffer whose worst path keeps its margin at SS and
+FF without it, routes the change and mends endpoints below the floor. The
+floors are the lane bank's 6 ps and the top's 10 ps on the flow's
+extraction, with 8 ps (lane bank) and 10 ps (top) more on paths from input
+ports (Tineola-VRF Implementation Plan, section 4.5). At the top the lane
+bank output budgets and the positive input budgets (``rst_n``, ``sched_``,
+``cfg_``) are held on its side of the crossings, as flat timing measures
+them.
+
+The table compares release 1.3 with release 1.2.
+
+.. table:: Hold buffers and power, release 1.2 (run 030) and 1.3 (run 034)
+
+   =========================================  =============  =============
+   Figure                                     Release 1.2    Release 1.3
+   =========================================  =============  =============
+   hold buffers, lane bank                    3,730          610
+   hold buffers, top                          4,043          1,273
+   hold buffer area, lane bank / top (um2)    301.2 / 344.8  44.3 / 95.3
+   lane bank cells after layout               26,633         23,563
+   lane bank cell area (um2)                  3,658.2        3,425.1
+   top cell area (um2)                        2,632.4        2,397.3
+   lane bank utilization                      53.4 %         51.4 %
+   hold buffer power, lane bank / top (mW)    1.31 / 1.52    0.12 / 0.21
+   leakage, lane bank / top's own cells (mW)  3.130 / 0.023  3.126 / 0.020
+   workload power, lane bank (TT)             135.80 mW      134.71 mW
+   workload power, top with lane banks (TT)   258.41 mW      257.11 mW
+   =========================================  =============  =============
+
+The remaining top buffers serve mostly the ``perm_out_`` crossings, whose
+0 ps hold budget the top's side must keep (Tineola-VRF Design Review,
+finding 16), and the ``fill_in`` and ``sched_`` inputs.
+
 6 Hand-off views
 ================
 
@@ -429,24 +471,25 @@ in place, and the clocks are propagated.
 7 Sign-off status
 =================
 
-Release 1.2 is the design of commit 99cb564, checked by run 030. Both
+Release 1.3 is the design of commit 1857e5e, checked by run 034. Both
 levels are signed off: the sign-off command gives SIGNOFF PASS at the lane
 bank and at the top, and ``signoff/pending`` is empty.
 
 Function, timing at SS and FF in both modes, clocks, electrical rules,
 routing, DRC, LVS, equivalence, structure, crossings, power and static drop
-pass at both levels. The lane bank drops 0.6411% on VDD and 0.6313% on VSS
+pass at both levels. The lane bank drops 0.6414% on VDD and 0.6316% on VSS
 against its 0.7% share with each macro at the model's own 4.73 to 4.77 mW,
-which the sign-off command counts, and the top 1.402% and 1.492% against
+which the sign-off command counts, and the top 1.416% and 1.516% against
 1.8% with each lane bank at 60 mW. Flat timing across both levels, with
 both sides of every crossing within its budget share, the scan shift of
-every chain, the port register clock spread (21.4 ps at SS, 22.2 ps at FF),
+every chain, the port register clock spread (15.2 ps at SS, 19.4 ps at FF),
 the landing points, the project's own static drop and the summed drop pass
 as well.
 
 The summed drop adds the top's drop from its sign-off report to the lane
 bank's drop from the own check with each macro at the specification's
-1.5 mW (``make check-ir``): 1.747% on VDD and 1.914% on VSS against 2.5%.
+1.5 mW (``make check-ir``): 1.754% on VDD and 1.834% on VSS against 2.5%.
 With the lane bank's figure from its sign-off report instead, which counts
-the macro model's power, the sum is 2.043% and 2.123%, printed beside it as
-a bound.
+the macro model's power, the sum is 2.057% and 2.147%, printed beside it as
+a bound. The project's own analysis of the top, with each lane bank drawing
+through its own network, reads 1.568% and 1.340%.

@@ -143,7 +143,10 @@ estimate, so the count stays at 8.
 
 Lane bank utilization is the area of standard cells (taps included, fill and
 decap excluded) plus the macro area, over the core area, measured on the
-final routed lane bank. The target is 53%.
+final routed lane bank. The target is 53%. Once the outline is fixed at RTL
+freeze the routed lane bank may fill it to 53% and no further, so the
+checks bound utilization from above (a floor of 40% only catches a layout
+that lost its cells).
 
 Scan, taps, the clock tree and repair add about a quarter to the synthesized
 cell area. The first outline is therefore sized from the scanned netlist,
@@ -740,6 +743,32 @@ many hold buffers repair adds. Macro inputs are covered by the early branch
 (section 3.3). The read data of a macro reaches its read register at least
 218 x 0.9 - 60 = 136 ps after the register clock.
 
+Hold repair uses the kit's hold buffers (HB1xp67 to HB4xp67, LVT), which give
+two to three times the delay of a BUFx2 in the same area. The dont-use lists
+bar them with the tiny cells, and each hold repair frees them for its own
+run only. An input port buffer that drives one load, on a path that needs
+more hold delay than the swap gives, becomes HB4xp67, which saves a hold
+buffer behind it. Each level repairs hold behind the tree on estimates, and
+a trim stage on the routed database then removes every hold buffer whose
+worst path keeps the trim margin at SS and FF without it, routes the change
+and mends endpoints left below the floor. The floors come from the gap
+between the flow's timer and sign-off's on routed builds (runs 031 and
+032), by kind of path.
+
+.. table:: Hold trim floors (ps, the flow's extraction)
+
+   ===========  ==============  =====  ===================  ===================================
+   Level        Trim margin     Floor  Input port paths     Gap to sign-off covered
+   ===========  ==============  =====  ===================  ===================================
+   lane bank    7               6      floor + 8            registers 5.4; flat reads the lane
+                                                            bank's side of an input 8.3 lower
+   top          11              10     floor + 10           registers 9.4; input ports 18.9
+   ===========  ==============  =====  ===================  ===================================
+
+The top's timer takes the port budgets' reference pin otherwise than
+sign-off, whose sessions hold one corner each, and reads paths from input
+ports about 12.6 ps high.
+
 4.6 Lane bank port budgets
 --------------------------
 
@@ -957,6 +986,17 @@ top's side keeps 10 ps. ``nfull``, ``err_`` and ``inj_``, which also end
 at top registers, are repaired the same way. The budget stays 0 ps, and
 the lane bank keeps its own room.
 
+The inputs with a positive hold budget (``rst_n`` 75 ps, ``sched_`` 40 ps,
+``cfg_`` 25 ps) need the mirror image. The lane bank's view asks only the
+hold that its own side needs, which is far less where the lane bank has room
+inside, so a top repaired against the view alone left its side of
+``u_lane2`` ``rst_n`` 11.0 ps short of its share in flat timing (run 032).
+In the clock tree, ECO and trim stages each hold check of the view from
+``clk`` to these pins is set to the budget after the lane bank's mean
+register arrival, less the 8 ps hold uncertainty that the SDC adds, and
+hold repair closes the top's side against it. Three ``cfg_`` pins a lane
+bank have no hold check in the view and are left.
+
 5 Power
 =======
 
@@ -1068,7 +1108,12 @@ check of the first full pass replaces this estimate.
 Scan is muxed-D with SDFH flops. They are swapped in after the floorplan and
 stitched by location after the first global placement. A chain holds at
 most 600 flops and one clock domain. The flops of ``reset_sync`` need an
-asynchronous reset and stay out of the chains.
+asynchronous reset and stay out of the chains. Behind the lane bank's clock
+tree each chain keeps its flops, ports and last flop and is ordered again by
+clock gate and leaf, so that neighbours share their tree as far as the
+placement allows. Only scan inputs move, so the function is unchanged, and
+the shift paths between leaves fell from about 1,160 hold buffers to under
+30 (run 032).
 
 .. table:: Scan chains
 

@@ -4,33 +4,33 @@ lane_bank,bench_reads_per_cycle,8
 lane_bank,bench_window_end_ns,2009.8
 lane_bank,bench_window_start_ns,245.8
 lane_bank,bench_writes_per_cycle,4
-lane_bank,cell_area_um2,3658.21
+lane_bank,cell_area_um2,3425.1
 lane_bank,core_area_um2,11496.1
 lane_bank,die_area_um2,11746.5
 lane_bank,excepted_endpoints,0
 lane_bank,exceptions,2
-lane_bank,hold_slack_ns,0.007338
+lane_bank,hold_slack_ns,0.007027
 lane_bank,period_ns,1.176
-lane_bank,power_mw,135.798
-lane_bank,setup_slack_ns,0.030107
+lane_bank,power_mw,134.711
+lane_bank,setup_slack_ns,0.044016
 lane_bank,synth_cells,17007
 lane_bank,timed_endpoints,19970
-lane_bank,wire_length_um,315315
+lane_bank,wire_length_um,322248
 vrf,bench_permutes_per_cycle,1
 vrf,bench_reads_per_cycle,8
 vrf,bench_window_end_ns,2009.8
 vrf,bench_window_start_ns,245.8
 vrf,bench_writes_per_cycle,4
-vrf,cell_area_um2,2632.39
+vrf,cell_area_um2,2397.26
 vrf,core_area_um2,58684.5
 vrf,die_area_um2,58868.8
 vrf,excepted_endpoints,736
 vrf,exceptions,10
-vrf,hold_slack_ns,0.004617
+vrf,hold_slack_ns,0.008129
 vrf,max_delays_ns,1.176
 vrf,period_ns,1.176
-vrf,power_mw,258.41
-vrf,setup_slack_ns,0.106399
-vrf,synth_cells,9221
+vrf,power_mw,257.114
+vrf,setup_slack_ns,0.118885
+vrf,synth_cells,9200
 vrf,timed_endpoints,22918
-vrf,wire_length_um,264970
+vrf,wire_length_um,260285

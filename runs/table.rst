@@ -41,6 +41,10 @@ standard cells with taps, and utilization adds the macros, over the core.
    027  027-ir-drop-analysis         own IR     n/a     n/a     n/a      n/a       n/a  n/a       n/a
    028  028-band-grid                sign-off   0       0       7.3      22        0    3658.2    53.4 %
    030  030-release-1.2              sign-off   0       0       7.3      22        0    3658.2    53.4 %
+   031  031-hold-census              census     n/a     n/a     n/a      n/a       n/a  n/a       n/a
+   032  032-hold-repair              sign-off   0       0       7.0      18        0    3425.1    51.5 %
+   033  033-own-drop-analysis        own IR     n/a     n/a     n/a      n/a       n/a  n/a       n/a
+   034  034-release-1.3              sign-off   0       0       7.0      19        0    3425.1    51.4 %
    ===  ===========================  =========  ======  ======  =======  ========  ===  ========  ===========
 
 Up to run 011 the hold figures are from ideal clocks, before the clock tree
@@ -87,4 +91,8 @@ placeholder lane bank views, run 015 the views of the placed lane bank.
    028  028-band-grid                sign-off      0        0        4.5      n/a       0    2632.4    n/a
    029  029-port-side-accounting     flat timing   0        0        n/a      n/a       n/a  n/a       n/a
    030  030-release-1.2              sign-off      0        0        4.6      n/a       0    2632.4    n/a
+   031  031-hold-census              census        n/a      n/a      n/a      n/a       n/a  n/a       n/a
+   032  032-hold-repair              sign-off      0        0        7.9      n/a       0    2397.8    n/a
+   033  033-own-drop-analysis        own IR check  n/a      n/a      n/a      n/a       n/a  n/a       n/a
+   034  034-release-1.3              sign-off      0        0        8.1      n/a       0    2397.3    n/a
    ===  ===========================  ============  =======  =======  =======  ========  ===  ========  ===========

@@ -17,60 +17,64 @@ in `tools/README.rst`.
 ## Targets and measured results
 
 The table gives each target of the specification with the measured figure
-of run 030, release 1.2, built from a clean checkout of commit 99cb564.
+of run 034, release 1.3, built from a clean checkout of commit 1857e5e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, setup uncertainty 35 ps | 850 MHz (1.176 ns) | setup slack: lane bank +30.1 ps, top +106.4 ps, flat met | 030 |
-| Hold at FF, uncertainty 8 ps | met | lane bank +7.3 ps, top +4.6 ps, flat met (+5.5 ps) | 030 |
-| Modes | func and scan shift at 100 MHz | both timed at both levels and flat | 030 |
-| Lane bank port budgets | each side of every crossing within its share | least room of the top's side 10.1 ps, of the lane bank's side 6.6 ps, in all four placements, both corners and modes | 030 |
-| Throughput | 8 reads, 4 writes, 1 permute a cycle | 8, 4, 1 | 030 |
-| Lane bank utilization | 53 % | 53.4 % | 030 |
-| Channels between lane banks | at most 12 um | 11.592 um | 030 |
-| Port register clock spread | at most 30 ps | 21.4 ps at SS, 22.2 ps at FF | 030 |
-| Static IR drop, lane bank | 0.7 % | sign-off command, macros at the model's 4.7 mW: 0.6411 % VDD, 0.6313 % VSS; own check, macros at 1.5 mW: 0.345 %, 0.422 % | 030 |
-| Static IR drop, top | 1.8 %, each lane bank at 60 mW | 1.402 % VDD, 1.492 % VSS (sign-off command) | 030 |
-| Static IR drop, summed | 2.5 %, macros at 1.5 mW | 1.747 % VDD, 1.914 % VSS (top from sign-off, lane bank from the own check); with the lane bank's sign-off figure, as a bound, 2.043 % and 2.123 % | 030 |
-| Lane bank size | about 27,000 cells, 24 macros | 17,007 synthesized cells, 26,633 after layout, 24 macros | 030 |
-| Whole block | about 125,000 cells, 96 macros | 77,249 synthesized cells over both levels, 96 macros | 030 |
+| Core clock at SS, 5% OCV, setup uncertainty 35 ps | 850 MHz (1.176 ns) | setup slack: lane bank +44.0 ps, top +118.9 ps, flat met (+118.8 ps) | 034 |
+| Hold at FF, uncertainty 8 ps | met | lane bank +7.0 ps, top +8.1 ps, flat met (+7.0 ps) | 034 |
+| Modes | func and scan shift at 100 MHz | both timed at both levels and flat | 034 |
+| Lane bank port budgets | each side of every crossing within its share | least room of the top's side 6.2 ps, of the lane bank's side 11.7 ps, in all four placements, both corners and modes | 034 |
+| Throughput | 8 reads, 4 writes, 1 permute a cycle | 8, 4, 1 | 034 |
+| Lane bank utilization | 53 % (outline fixed at RTL freeze) | 51.4 % | 034 |
+| Channels between lane banks | at most 12 um | 11.592 um | 034 |
+| Port register spread | at most 30 ps | 15.2 ps at SS, 19.4 ps at FF | 034 |
+| Static IR drop, lane bank | 0.7 % | sign-off command, macros at the model's 4.7 mW: 0.6414 % VDD, 0.6316 % VSS; own check, macros at 1.5 mW: 0.339 %, 0.318 % | 034 |
+| Static IR drop, top | 1.8 %, each lane bank at 60 mW | 1.416 % VDD, 1.516 % VSS (sign-off command) | 034 |
+| Static IR drop, summed | 2.5 %, macros at 1.5 mW | 1.754 % VDD, 1.834 % VSS (top from sign-off, lane bank from the own check); with the lane bank's sign-off figure, as a bound, 2.057 % and 2.147 % | 034 |
+| Lane bank size | about 27,000 cells, 24 macros | 17,007 synthesized cells, 23,563 after layout, 24 macros | 034 |
+| Whole block | about 125,000 cells, 96 macros | 77,228 synthesized cells over both levels, 96 macros | 034 |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the design of commit 99cb564, built and checked by run 030:
-`make signoff-timed` from a clean checkout (34.0 minutes at 8 threads),
+Release 1.3 is the design of commit 1857e5e, built and checked by run 034:
+`make signoff-timed` from a clean checkout (35.0 minutes at 8 threads),
 then `signoff run signoff/NAME.toml --release` at both levels and `make
-handoff` (`runs/030-release-1.2.rst`). Every figure above comes from that
-run. RTL freeze stands at commit 973697c (Implementation Plan, section 8),
-and the lane bank outline is fixed at 152.616 x 76.968 um.
+handoff` (`runs/034-release-1.3.rst`). Every figure above comes from that
+run. It changes the layout flow, not the RTL, the constraints or any port
+budget. RTL freeze stands at commit 973697c (Implementation Plan, section 8),
+the lane bank outline is fixed at 152.616 x 76.968 um, and the testbench
+and reference model equal the locked copies, which the sign-off command's
+lock check compares. Release 1.2 (run 030) is rebuilt from its commit,
+99cb564.
 
 Both levels are signed off: the sign-off command gives SIGNOFF PASS at the
 lane bank and at the top, and `signoff/pending` is empty.
 
 ![Lane bank supply grid](runs/lane_bank_grid.png)
 
-Changes from release 1.1:
+Changes from release 1.2 (runs 031 to 033):
 
-- the lane bank's grid has six more M6 pairs over its macro band, half way
-  between the others, and a second set of M5 straps over each register file
-  macro up to 3 um above the band; its M5 straps over the pin channels end
-  at the band. At the macro model's power its drop fell from 1.2254 % and
-  1.3151 % to 0.6411 % and 0.6313 % (runs 027 and 028), so the sign-off
-  command's ir check passes and both pending rows are gone;
-- the top lands on the new M6 straps (300 VDD and 280 VSS points a lane
-  bank) and places its M8 straps beside the pairs of the 5.4 um lattice;
-- the top's ECO clock balance can also delay the clock leaf of the earliest
-  port register, which the new lane bank's clock tree needed to keep the
-  port register spread within 30 ps at FF;
-- `make check-ir` prints beside its verdict the summed drop with the lane
-  bank's sign-off figure, as a bound;
-- `runs/lane_bank_grid.png` shows the lane bank's supply grid alone.
-
-The top's side of the port-fed groups (`wb_`, `ld_`, `scan_`) read about
-114 ps more setup room in release 1.1 than in 1.0 on the same budget. Run
-029 traces it to hold buffers that the top of release 1.0 put on its side of
-175 lane bank inputs, placed in the spine, which the -10 ps hold budgets of
-release 1.1 made needless; the flat accounting was right in both builds.
+- a census of the hold buffers of release 1.2 by group, stage and timing
+  against sign-off (`make hold-census`, run 031);
+- hold repair with the kit's hold buffers (HB1xp67 to HB4xp67), freed for
+  hold repair alone; input port buffers with one load become HB4xp67 where
+  their path needs the delay; the lane bank's scan chains are ordered by
+  clock gate and leaf behind its tree; a trim stage at each level takes out
+  every hold buffer that its path does not need on the routed database,
+  with floors from the measured correlation with sign-off, and mends what
+  the new routes leave short; the top holds the lane bank inputs with a
+  positive hold budget to it; the top's first register delay stage takes
+  the trunk cell (run 032). Hold buffers fell from 3,730 to 610 in the lane
+  bank and from 4,043 to 1,273 at the top, their power from 1.31 to
+  0.12 mW and from 1.52 to 0.21 mW, and the lane bank's utilization from
+  53.4 % to 51.4 %;
+- the utilization checks bound the routed lane bank from above (at most
+  53.0 %), since the outline is frozen;
+- the top's own drop analysis solves each lane bank through its own
+  network, joined to the top's pins in the circuit simulator, where it
+  spread each lane bank's current evenly over its pins (run 033). On
+  release 1.2 the top's own figure falls from 1.703 % to 1.528 % on VDD.
 
 Closed:
 
@@ -88,23 +92,20 @@ Closed:
 - power and static drop at both levels from the sign-off command, and the
   summed drop;
 - `make check-faults`: each of the eleven project check cases fails on its
-  damaged input and passes on the good one, on this build.
+  damaged input and passes on the good one, on this build; the new case of
+  the own drop analysis was run by hand once (run 033).
 
 Open: nothing fails. Noted, not failing:
 
-- the lane bank's drop keeps 0.059 and 0.069 points to its 0.7 % share with
-  the model's power; its worst point is the macro `g_bank[6].g_slice[1]`,
-  and the M6 straps between the landing columns still hold about 70 % of
-  that drop (run 028);
-- the lane bank's global route leaves 22 gcell edges over their capacity
-  less the layer reserve (12 in release 1.1), none over its tracks, and
-  routes clean;
-- the top's own drop analysis with each lane bank at 57.75 mW reads 1.703 %
-  on VDD against 1.8 % (1.476 % in release 1.1), while the sign-off command
-  reads 1.402 %; the cause of the rise in the own analysis was not traced
-  (run 030);
-- the port register spread depends on the ECO stage's estimate of the lane
-  banks' clock arrival (run 026, section 5).
+- the top's side of the `err_`/`inj_` hold crossings keeps 6.2 ps at SS in
+  flat timing, under the 10 ps that the Implementation Plan (section 4.7)
+  keeps there, and the check asks 0 ps (run 034);
+- 611 of the top's hold buffers serve the `perm_out_` crossings against their
+  0 ps hold budget, which the lane bank's side exceeds by about 47 ps; the
+  budget stays as handed over (Design Review, finding 16);
+- the lane bank's drop keeps 0.059 and 0.068 points to its 0.7 % share with
+  the model's power (run 028);
+- the trim's port allowances rest on the correlation of one build (run 032).
 
 ## Building
 
@@ -123,6 +124,7 @@ outside the checkout (for example under `/var/cache`) before the first run.
 | `make checks` | flat timing with the budget split, scan shift, target, own IR, summed IR and landing checks |
 | `make check-ir-standin` | the own static drop check of both levels and their sum, each macro at 1.5 mW |
 | `make check-faults` | each project check run on a damaged input from `tests/cases/`, which it must fail |
+| `make hold-census` | the hold buffers of a finished build by group and stage, against its sign-off timing (build/census) |
 | `make budget-split` | the least room of each side of every lane bank crossing and the budgets that give the top its margin, from flat timing |
 | `make spread-compare` | flat timing on the flow's own extraction, and the port register spread against sign-off's |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC, pin budgets and pin orders) from a finished build and its sign-off, into build/handoff |
