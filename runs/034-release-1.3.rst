@@ -191,4 +191,8 @@ pictures of this build.
 7 CI
 ====
 
-CI_HERE
+``.ci/run`` on a clean checkout of commit a63c67b, with ``HOME`` unset and
+8 threads, passed in 925 s (15.4 minutes): testbench, documents, sign-off of
+the function at both levels, the lane bank flow through placement with its
+equivalence and early sign-off, and the top's through placement. Later
+commits change only this record.
