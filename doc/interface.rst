@@ -17,6 +17,12 @@ level ``vrf``. This document gives every port and register of both levels
 and the behaviour seen at them, cycle by cycle. The floorplan, clocking and
 budgets are in the Tineola-VRF Implementation Plan.
 
+This revision describes release 1.4, which differs from release 1.3 only
+in the clearing of ``ERR_COUNT`` by an APB write. Section 5.6.1 gives the
+rule and both releases' behaviour, and sections 5.5, 5.6, 6.3 and 7 refer
+to it. Every other rule, the resets of section 6.2 included, is the same
+in both releases.
+
 All widths below are for ``NUM_SUB_BANKS`` = 8, the built size. The
 parameter may be 4 or 8. ``ROWS`` is 256 / ``NUM_SUB_BANKS``.
 
@@ -321,12 +327,19 @@ first cycle with an error), a write-conflict flag and an injection flag
 with its ``SEQ``. When the record channel is idle and any of these is
 present, the core side loads them into the crossing data register, raises
 the request and starts counting afresh. The APB side applies each record
-once, in the ``pclk`` cycle in which it raises the acknowledge:
+once, on the ``pclk`` edge that loads the acknowledge high (the record's
+edge). The request passes a two-stage synchronizer, so the record's edge
+is the second or third ``pclk`` edge after the request rises. With
+``ERR_STATUS.PE`` clear and ``IRQ_ENABLE.PE`` set, a record with a count
+above zero makes ``apb_err_irq`` rise on the edge after its record's edge.
+A record has these effects:
 
-* ``ERR_COUNT`` adds the record's count, saturating at 0xFFFFFFFF.
-* With a count above zero, if ``ERR_STATUS.PE`` is clear, ``PE`` is set
-  and ``ERR_INFO`` takes the record's first error. If ``PE`` was already
-  set or the count is above one, ``ERR_STATUS.MULTI`` is set.
+* ``ERR_COUNT`` adds the record's count, saturating at 0xFFFFFFFF
+  (release 1.4: see 5.6.1 for a clearing write on the same edge).
+* With a record's count above zero, if ``ERR_STATUS.PE`` is clear, ``PE``
+  is set and ``ERR_INFO`` takes the record's first error. If ``PE`` was
+  already set or the record's count is above one, ``ERR_STATUS.MULTI`` is
+  set. ``ERR_COUNT`` plays no part in either rule.
 * A write-conflict flag sets ``ERR_STATUS.WC``.
 * A record takes the counts and flags from before the cycle in which its
   request rises. That cycle's lane reports start the next record. Where
@@ -348,29 +361,84 @@ Fields not listed read zero.
 
 .. table:: Register map
 
-   ======  ============  ======  ==========  ===================================================
+   ======  ============  ======  ==========  ======================================================
    Offset  Register      Access  Reset       Fields
-   ======  ============  ======  ==========  ===================================================
+   ======  ============  ======  ==========  ======================================================
    0x00    ARB_PRIO      RW      0x00000000  ``[3r+2:3r]`` rank of requestor ``r`` (0 best)
    0x04    ERR_STATUS    RW1C    0x00000000  ``[0]`` PE, ``[1]`` MULTI, ``[2]`` WC
    0x08    ERR_INFO      RO      0x00000000  ``[7:0]`` register, ``[11:8]`` element mask, ``[13:12]`` lane
-   0x0C    ERR_COUNT     RO      0x00000000  ``[31:0]`` parity errors, saturating
+   0x0C    ERR_COUNT     R/WC    0x00000000  ``[31:0]`` parity errors, saturating
    0x10    PAR_INJECT    RW      0x00000000  ``[0]`` ARM, ``[2:1]`` writer, ``[7:4]`` element mask, ``[8]`` SEQ (RO)
    0x14    IRQ_ENABLE    RW      0x00000000  ``[0]`` PE, ``[1]`` MULTI, ``[2]`` WC
-   ======  ============  ======  ==========  ===================================================
+   ======  ============  ======  ==========  ======================================================
+
+Access R/WC means that a read returns the count and a write of any value
+clears it (release 1.4, section 5.6.1). In release 1.3 ``ERR_COUNT`` is
+read-only (RO).
 
 ``apb_err_irq`` is a register loaded on every ``pclk`` edge with the OR of
 ``ERR_STATUS[2:0] & IRQ_ENABLE[2:0]``.
 
 When an APB write and a record update one register in one ``pclk`` cycle,
 a bit that the record sets stays set (a write of one to clear it is lost),
-``ERR_INFO`` and ``ERR_COUNT`` take the record, and a ``PAR_INJECT`` write
-takes precedence over the record's clear of ``ARM``. "Already set" means the
+``ERR_INFO`` takes the record, ``ERR_COUNT`` follows section 5.6.1, and a
+``PAR_INJECT`` write takes precedence over the record's clear of ``ARM``. "Already set" means the
 value before that edge, so a record that finds ``PE`` set sets only
 ``MULTI``, and a write of one to ``PE`` in the same cycle still clears it.
 A ``PAR_INJECT`` write with ``ARM`` = 0 changes the writer and mask and
 leaves ``SEQ`` alone. ``apb_prdata`` returns the values from before the edge
 that completes the read.
+
+5.6.1 Clearing ERR_COUNT
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+In release 1.4 a write transfer to offset 0x0C clears ``ERR_COUNT``,
+whatever its write data, on the edge ``E`` that completes the transfer.
+The transfer completes with ``apb_pslverr`` low. ``ERR_STATUS``,
+``ERR_INFO``, ``apb_err_irq`` and every other register are not changed by
+the clear, so ``PE`` and ``MULTI`` may remain set while the count reads
+zero. In release 1.3 the same transfer completes with ``apb_pslverr`` low
+and changes nothing.
+
+The table below gives ``ERR_COUNT`` after an edge outside reset, where
+``N`` is its value before the edge and ``C`` the count of a record
+applied on that edge (the record's edge, 5.5).
+
+.. table:: ERR_COUNT after a pclk edge
+
+   ==========================================  =================================  ==================
+   Events on the edge                          Release 1.4                        Release 1.3
+   ==========================================  =================================  ==================
+   none                                        ``N``                              ``N``
+   record                                      ``min(N + C, 0xFFFFFFFF)``         as release 1.4
+   clearing write                              0                                  ``N``
+   clearing write and record                   ``C``                              ``min(N + C,
+                                                                                  0xFFFFFFFF)``
+   ==========================================  =================================  ==================
+
+The clear applies before the record, so no error that the record carries
+is lost. ``C`` is at most 0xFFFF, so the count never saturates on that
+edge. A record on edge ``E-1`` is cleared with the rest of the count, and
+a record on edge ``E+1`` adds to zero. Errors that the lanes find before
+the clear but that reach the APB side in a later record are counted
+after the clear. A saturated count is cleared like any other and counts
+up again from zero.
+
+A read returns the value from before the edge that completes it. Each
+APB transfer takes a setup and an access cycle, so a read cannot complete
+on the edge of a clear. The last read before the clear completes on edge
+``E-2`` at the latest. The first read after it completes on edge ``E+2``
+at the earliest and returns the count after edge ``E+1``: zero plus the
+counts of the records on edges ``E`` and ``E+1``.
+
+The APB domain's reset edges are those from the first ``pclk`` edge after
+``presetn`` falls to edge ``P+1`` (6.2). On these edges the count is
+reset to zero whatever else happens. A transfer that completes on the
+first of them completes with ``apb_pslverr`` low and the read data from
+before the edge, as any transfer to 0x0C, and has no other effect. The
+next transfer waits for ``apb_pready``, so the first clear can complete
+on edge ``P+3``. The record synchronizer is reset with the domain, so the
+first record's edge is ``P+4`` or later.
 
 6 Clocks and resets
 ===================
@@ -438,14 +506,18 @@ to zero. Errors that the APB side has not yet taken are lost. The APB
 registers keep their values. The core handshake registers return to idle,
 so a configuration round in progress completes after the reset, and the
 next round brings the APB values. A record whose request was raised before
-the reset is taken at most once.
+the reset is taken at most once: a record whose acknowledge rose before
+``rst_n`` fell has been applied, and one whose request was raised but not
+yet acknowledged is either applied once or lost. An APB transfer during or
+after a core reset alone completes normally, so in release 1.4 a clear
+follows section 5.6.1 there too.
 
 An APB reset alone returns the APB registers to their reset values and
 the APB handshake registers to idle. The core side completes any round in
 progress, and the next round sends the default configuration to the
 lanes. Register contents and core traffic are not affected. A record in
 flight is taken by the APB side after its reset, so it adds to the reset
-``ERR_COUNT``.
+``ERR_COUNT``. Section 5.6.1 gives the reset edges of ``ERR_COUNT``.
 
 After both resets released in any order, both sides converge within two
 rounds.
@@ -462,13 +534,18 @@ rounds.
    Several heads name different registers of one   one winner by shuffle, wait count, rank, index; the others wait (3.3)
    sub-bank
    Shuffle and other heads in one sub-bank         the shuffle wins; heads naming its register share its read
-   Queue at three or more entries                  the group's stall rises on the next edge; the queue never passes six
+   Queue at three or more entries                  the group's stall rises on the next edge; the queue never holds more
+                                                   than five (3.2)
    Read and write of one register on one edge      the read returns the old value (2)
    Two writers in one sub-bank                     lowest writer index writes; WC is reported (4.2)
    Parity errors in several sub-banks or lanes     all counted; the first is the lowest lane, then lowest sub-bank (5.5)
-   Parity error records and APB clear of PE        the record's set wins (5.6)
+   Parity error records and APB clear of PE        a record that finds PE clear sets it; one that finds it set sets
+                                                   MULTI, and the write clears PE (5.6)
+   Parity error record and APB write to ERR_COUNT  release 1.4: the count becomes the record's; release 1.3: the
+                                                   write is ignored (5.6.1)
    APB access to an unmapped address               ``apb_pslverr`` high, read data zero, no effect (5.6)
-   APB access during ``presetn``                   ``apb_pready`` low, so the transfer waits (6.2)
+   APB access during ``presetn``                   one that completes on the edge that clears ``apb_pready`` has no
+                                                   effect, later ones wait (6.2)
    APB access during ``rst_n`` alone               completes normally on the APB registers (6.3)
    ARB_PRIO change in mid-traffic                  the old ranks decide until the new ones reach all lanes together (5.4)
    Shuffle destination read in cycle 7 or earlier  returns the old value; cycle 8 or later returns the result (5.2)
