@@ -8,6 +8,7 @@ include scripts/checks.mk
 include scripts/project.mk
 include scripts/handoff.mk
 include scripts/census.mk
+include scripts/eco.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

@@ -1,0 +1,1 @@
+0001-rtl-err-count-clear.patch
