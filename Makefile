@@ -126,7 +126,7 @@ $(eval $(call lb_stage,4_1_cts,flow/lane_bank/clock_tree.tcl,$(LB)/3_3_place.odb
 $(eval $(call lb_stage,4_2_repair,flow/lane_bank/repair.tcl,$(LB)/4_1_cts.odb,$(LB_MARGINS),LB_ENV_BUILT,$(PNR_HOOKS) flow/common/hold_trim.tcl flow/common/scan_order.tcl))
 $(eval $(call lb_stage,5_1_global_route,flow/lane_bank/global_route.tcl,$(LB)/4_2_repair.odb,$(LB_MARGINS),LB_ENV_BUILT,$(PNR_HOOKS)))
 $(eval $(call lb_stage,5_2_route,flow/lane_bank/detail_route.tcl,$(LB)/5_1_global_route.odb,,LB_ENV_BUILT,$(PNR_HOOKS)))
-$(eval $(call lb_stage,5_3_trim,flow/lane_bank/trim.tcl,$(LB)/5_2_route.odb,$(LB_TRIM),LB_ENV_BUILT,$(PNR_HOOKS) flow/common/hold_trim.tcl $(PLATFORM_DIR)/rcx_patterns.rules))
+$(eval $(call lb_stage,5_3_trim,flow/lane_bank/trim.tcl,$(LB)/5_2_route.odb,$(LB_TRIM),LB_ENV_BUILT,$(PNR_HOOKS) flow/common/hold_trim.tcl flow/common/trim_wires.tcl $(PLATFORM_DIR)/rcx_patterns.rules))
 $(eval $(call lb_stage,5_4_fill,flow/lane_bank/fill.tcl,$(LB)/5_3_trim.odb,,LB_ENV_BUILT,))
 $(eval $(call lb_stage,6_final,flow/lane_bank/final.tcl,$(LB)/5_4_fill.odb,$(LB_FINAL_OUT),LB_ENV_BUILT,$(PLATFORM_DIR)/rcx_patterns.rules))
 

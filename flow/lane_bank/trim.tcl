@@ -6,6 +6,7 @@ source flow/common/open.tcl
 source flow/lane_bank/settings.tcl
 source flow/common/cut_resistance.tcl
 source flow/common/hold_trim.tcl
+source flow/common/trim_wires.tcl
 source flow/common/port_buffers.tcl
 
 set block  [ord::get_db_block]
@@ -15,16 +16,6 @@ set report [open $out/trim.txt w]
 # Extracted wires, handed to the timer and the repair
 proc extract {} {
     extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-}
-
-proc hold_buffers {} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^hold} [$inst getName]]} {
-            incr count
-        }
-    }
-    return $count
 }
 
 # Setup is read in the functional mode, hold in both
@@ -43,33 +34,9 @@ proc summary {channel label} {
     flush $channel
 }
 
-# Nets whose pins changed lose their wires
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-}
-
-proc pin_lists {} {
-    set lists {}
-    foreach net [[ord::get_db_block] getNets] {
-        dict set lists [$net getName] [net_pins $net]
-    }
-    return $lists
-}
-
+# Changed nets routed again
 proc route_changes {before} {
-    set touched 0
-    foreach net [[ord::get_db_block] getNets] {
-        set name [$net getName]
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            incr touched
-        }
-    }
+    set touched [unroute_changes $before]
     global_route -end_incremental
     detailed_route -output_drc $::env(OUT_DIR)/trim_drc.rpt -verbose 1
     return $touched

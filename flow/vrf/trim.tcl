@@ -8,20 +8,11 @@ source flow/vrf/summary.tcl
 source flow/vrf/clock_balance.tcl
 source flow/common/cut_resistance.tcl
 source flow/common/hold_trim.tcl
+source flow/common/trim_wires.tcl
 
 set block   [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set report  [open $reports/trim.rpt w]
-
-proc hold_buffers {} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^hold} [$inst getName]]} {
-            incr count
-        }
-    }
-    return $count
-}
 
 # Setup is read in the functional mode, hold in both
 proc summary {channel label} {
@@ -34,34 +25,10 @@ proc summary {channel label} {
     flush $channel
 }
 
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-}
-
-proc pin_lists {} {
-    set lists {}
-    foreach net [[ord::get_db_block] getNets] {
-        dict set lists [$net getName] [net_pins $net]
-    }
-    return $lists
-}
-
-# Nets whose pins changed lose their wires and are routed again. The router
-# is called until it closes, as in the ECO stage.
+# Changed nets routed again. The router is called until it closes, as in
+# the ECO stage.
 proc route_changes {before} {
-    set touched 0
-    foreach net [[ord::get_db_block] getNets] {
-        set name [$net getName]
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            incr touched
-        }
-    }
+    set touched [unroute_changes $before]
     global_route -end_incremental
     for {set call 0} {$call < 4} {incr call} {
         detailed_route -output_drc $::env(REPORTS_DIR)/trim_drc.rpt -verbose 1

@@ -116,7 +116,7 @@ $(eval $(call vrf_stage,clocked,flow/vrf/clock.tcl,$(VRF)/placed.odb,,$(VRF_SESS
 $(eval $(call vrf_stage,groute,flow/vrf/groute.tcl,$(VRF)/clocked.odb,$(VRF_ROUTED_ENV),$(VRF_SESSION)))
 $(eval $(call vrf_stage,routed,flow/vrf/droute.tcl,$(VRF)/groute.odb,$(VRF_ROUTED_ENV),$(VRF_SESSION)))
 $(eval $(call vrf_stage,eco,flow/vrf/eco.tcl,$(VRF)/routed.odb,$(VRF_ROUTED_ENV),$(VRF_SESSION)))
-$(eval $(call vrf_stage,trim,flow/vrf/trim.tcl,$(VRF)/eco.odb,$(VRF_ROUTED_ENV),$(VRF_SESSION)))
+$(eval $(call vrf_stage,trim,flow/vrf/trim.tcl,$(VRF)/eco.odb,$(VRF_ROUTED_ENV),$(VRF_SESSION) flow/common/trim_wires.tcl))
 $(eval $(call vrf_stage,final,flow/vrf/finish.tcl,$(VRF)/trim.odb,$(VRF_ROUTED_ENV) \
     OUT_DEF=$(VRF)/final.def OUT_NETLIST=$(VRF)/final.v OUT_SPEF=$(VRF)/final.spef LANE_BANK_POWER_W=$(VRF_LANE_POWER_W) \
     SUPPLY_VOLTS=$(VRF_SUPPLY_VOLTS) FEED_PITCH=30,$(VRF_SESSION) flow/vrf/feed_points.tcl))
