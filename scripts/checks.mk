@@ -56,7 +56,9 @@ check-faults:
 	    --lane-bank-netlist $(CHECK_LB_NETLIST) --top-netlist $(CHECK_VRF_NETLIST) \
 	    --lane-bank-parasitics $(CHECK_LB_SPEF) --top-parasitics $(CHECK_VRF_SPEF) \
 	    --lane-bank-def $(CHECK_LB_DEF) --top-def $(CHECK_VRF_DEF) --lef '$(CHECK_LEFS)' --libs '$(LIBS_SS)' \
-	    --cells $(PLATFORM_DIR)/verilog/stdcell --macro-models rtl/macro_models --out $(CHECKS)/faults
+	    --cells $(PLATFORM_DIR)/verilog/stdcell --macro-models rtl/macro_models \
+	    --platform $(PLATFORM_DIR) --typical-libs '$(LIBS_TT)' --lane-bank-db $(IR_LB_DB) --top-db $(IR_VRF_DB) \
+	    --lane-bank-instances $(IR_LB_INSTANCES) --top-instances $(IR_VRF_INSTANCES) --out $(CHECKS)/faults
 
 # Netlists and estimated parasitics of the layouts that sign-off has not seen
 check-standin:

@@ -6,12 +6,14 @@
 passes a case only when its check fails with the expected message."""
 
 import argparse
+import json
 import os
 import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "..", "cases")
+ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
 SCRIPTS = os.path.join(HERE, "..", "..", "scripts")
 RECLOCKED_FLOP = r"u_permute.g_input\[2\].data_q\[9\]$_DFF_P_"
 
@@ -37,6 +39,12 @@ def main():
     parser.add_argument("--cells", required=True)
     parser.add_argument("--macro-models", required=True)
     parser.add_argument("--clocks", choices=("propagated", "ideal"), default="propagated")
+    parser.add_argument("--platform", required=True, help="platform folder with setRC.tcl")
+    parser.add_argument("--typical-libs", required=True, help="Liberty files of the typical corner")
+    parser.add_argument("--lane-bank-db", required=True, help="final database of the lane bank")
+    parser.add_argument("--top-db", required=True, help="final database of the top")
+    parser.add_argument("--lane-bank-instances", required=True, help="instance powers of the lane bank")
+    parser.add_argument("--top-instances", required=True, help="instance powers of the top")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -72,6 +80,26 @@ def main():
     with open(damaged("lane_bank_layout_missing_source.toml"), "w", encoding="utf-8") as stream:
         stream.write(layout.replace(first, "", 1))
 
+    # The lane bank's own drop analysis, whose networks the top joins on the
+    # good input
+    drop = [python, os.path.join(SCRIPTS, "ir_drop.py"), "level", "--tool", args.sta, "--platform", args.platform,
+            "--libs", args.typical_libs, "--macro-mw", "fakeregfile_32x46=1.5"]
+    lane_drop = damaged("drop_lane_bank")
+    run(drop + ["--level", "lane_bank", "--db", args.lane_bank_db, "--instances", args.lane_bank_instances,
+                "--limits", os.path.join(ROOT, "signoff", "lane_bank.limits.toml"),
+                "--layout", os.path.join(ROOT, "signoff", "lane_bank_layout.toml"), "--out", lane_drop],
+        damaged("drop_lane_bank.log"))
+    if not os.path.isfile(os.path.join(lane_drop, "result.json")):
+        sys.exit(f"show_faults.py: the lane bank's own drop analysis wrote no result, see {damaged('drop_lane_bank.log')}")
+
+    # A copy of the lane bank result whose deck ends in a resistor without a
+    # value. Its instance powers are this run's, so the deck is the only fault.
+    cut = json.load(open(os.path.join(CASES, "ir_lane_bank_result_cut_deck.json"), encoding="utf-8"))
+    cut["instances"] = args.lane_bank_instances
+    cut["decks"] = {rail: os.path.join(ROOT, deck) for rail, deck in cut["decks"].items()}
+    with open(damaged("ir_lane_bank_result_cut_deck.json"), "w", encoding="utf-8") as stream:
+        json.dump(cut, stream, indent=1)
+
     flat = [python, os.path.join(SCRIPTS, "flat_timing.py"), "--top-netlist", args.top_netlist,
             "--lane-bank-netlist", args.lane_bank_netlist, "--libs", f"SS={args.libs}",
             "--sdc", "func=constraints/vrf_func.sdc", "--clocks", args.clocks]
@@ -85,6 +113,11 @@ def main():
                "--lane-bank-report", os.path.join(CASES, "ir_lane_bank_report.json")]
     landing = [python, os.path.join(SCRIPTS, "landing.py"), "check", "--top-def", args.top_def,
                "--lef", args.lef.split()[-1]]
+    top_drop = drop + ["--level", "vrf", "--db", args.top_db, "--instances", args.top_instances,
+                       "--limits", os.path.join(ROOT, "signoff", "vrf.limits.toml"),
+                       "--layout", os.path.join(ROOT, "signoff", "vrf_layout.toml"), "--block-cell", "lane_bank",
+                       "--block-instances", args.lane_bank_instances,
+                       "--block-limits", os.path.join(ROOT, "signoff", "lane_bank.limits.toml")]
 
     # Name, command on the damaged input, command on the good input, phrases
     cases = [
@@ -141,6 +174,10 @@ def main():
          landing + ["--layout", damaged("lane_bank_layout_missing_source.toml")],
          landing + ["--layout", os.path.join(HERE, "..", "..", "signoff", "lane_bank_layout.toml")],
          ["via at (0.732, 1.437) as drawn is no source"]),
+        ("own drop, top joined to a lane bank deck cut short",
+         top_drop + ["--block-result", damaged("ir_lane_bank_result_cut_deck.json"), "--out", damaged("drop_cut_deck")],
+         top_drop + ["--block-result", os.path.join(lane_drop, "result.json"), "--out", damaged("drop_vrf")],
+         ["ir_lane_bank_cut.sp line 7 unparsed"]),
     ]
 
     # A case passes when its check fails on the damaged input with every
