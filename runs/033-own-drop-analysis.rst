@@ -157,7 +157,10 @@ on it too.
 * ``make check-ir-standin`` was not run in the working tree, whose build was
   being rebuilt at the time. Both levels were run by hand with the
   make target's relative paths, in a folder whose build led to each release.
-  ``make check-faults`` does not run the new case. It was run by hand once.
+  The new fault case was run by hand once. Commit 1bd006c adds it to
+  ``make check-faults`` as case 12, which has so far run only on a build
+  without sign-off outputs. The flow's netlists, DEF and extraction and the
+  timer's own instance powers at TT stood in for them (12 passed, 0 failed).
 * The top level now takes about 80 s instead of 10 s, for two ngspice solves
   of about 1.75 million elements. Every machine that runs the check must have
   ngspice.
