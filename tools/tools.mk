@@ -46,3 +46,7 @@ CHECK_SIM        = $(SIM_TOOL) sim -nospecify --threads $(CHECK_THREADS) --build
 # Testbench runs
 BENCH_SCRIPT    := tools/bench.sh
 BENCH            = $(BENCH_SCRIPT)
+
+# Registers of the ECO: the release's netlist against the patched one
+ECO_REGISTERS_SCRIPT := tools/eco_registers.sh
+ECO_REGISTERS    = env LIBS='$(VRF_LIBS)' THREADS=$(THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) $(ECO_REGISTERS_SCRIPT)
