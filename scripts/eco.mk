@@ -8,7 +8,7 @@ ECO_SERIES      := eco/series
 ECO_PATCHES     := $(addprefix eco/,$(shell cat $(ECO_SERIES)))
 ECO_COPIED      := $(sort $(shell find rtl tb model -type f))
 
-.PHONY: eco-src eco-test
+.PHONY: eco eco-src eco-test eco-synth eco-registers eco-cones eco-final eco-gds eco-frozen
 
 # Patched sources
 # A copy of the frozen RTL, testbench and model with the series applied in
@@ -32,3 +32,74 @@ eco-src: $(ECO_SRC)/applied
 eco-test: eco-src
 	THREADS=$(THREADS) $(BENCH) designs/vrf_eco.json $(ECO)/bench
 	THREADS=$(THREADS) $(BENCH) designs/vrf_eco_bounds.json $(ECO)/bench_bounds
+
+# Synthesis of the patched RTL, with the release's script and settings
+ECO_NETLIST     := $(ECO)/synth/vrf.v
+ECO_RTL         := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(VRF_RTL))
+
+$(ECO_NETLIST): private THREADS = $(VRF_THREADS)
+$(ECO_NETLIST): private SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
+$(ECO_NETLIST): $(ECO_SRC)/applied $(VRF_SDC_ALL) $(LANE_BANK_SS) tools/synth.tcl
+	@mkdir -p $(ECO)/synth
+	@echo "eco: synthesis"
+	@env SYNTH_TOP=vrf SYNTH_FILES='$(ECO_RTL)' SYNTH_BLACKBOX=lane_bank \
+	    SYNTH_LIBS='$(VRF_LIBS)' SYNTH_SDC=$(VRF_SDC) SYNTH_OUT=$(ECO)/synth \
+	    $(SYNTH) > $(ECO)/synth/synth.log 2>&1 || (tail -20 $(ECO)/synth/synth.log; exit 1)
+
+eco-synth: $(ECO_NETLIST)
+
+# Registers whose next state differs from the release's
+$(ECO)/registers.txt: $(VRF_NETLIST) $(ECO_NETLIST) $(ECO_REGISTERS_SCRIPT)
+	@echo "eco: changed registers"
+	@$(ECO_REGISTERS) $(ECO)/registers $(VRF_NETLIST) $(ECO_NETLIST) vrf $@
+
+eco-registers: $(ECO)/registers.txt
+
+# Cones of those registers in the patched netlist, as layout edits
+$(ECO)/cones.tcl: $(ECO_NETLIST) $(ECO)/registers.txt scripts/eco_cones.py $(VRF_LEFS)
+	@python3 scripts/eco_cones.py --netlist $(ECO_NETLIST) --registers $(ECO)/registers.txt \
+	    --lef $(filter %.lef,$(VRF_LEFS)) --out $@
+
+# Layout stages on the routed top of the release
+ECO_REPORTS     := $(ECO)/reports
+ECO_ENV          = $(VRF_ENV) REPORTS_DIR=$(ECO_REPORTS) CLOCK_TREE_BUILT=1
+
+$(ECO)/%: private THREADS = $(VRF_THREADS)
+
+$(ECO)/cones.odb: $(VRF)/trim.odb $(ECO)/cones.tcl flow/vrf_eco/cones.tcl flow/common/trim_wires.tcl \
+                  $(VRF_SESSION) flow/common/open.tcl $(VRF_SDC_ALL)
+	@mkdir -p $(ECO_REPORTS)
+	@echo "eco: cones"
+	@env $(ECO_ENV) IN_DB=$< OUT_DB=$@ ECO_CONES=$(ECO)/cones.tcl \
+	    $(PNR) flow/vrf_eco/cones.tcl > $(ECO)/cones.log 2>&1 || (tail -20 $(ECO)/cones.log; exit 1)
+
+# Fill, supplies, views, extraction and drop, as for the release
+$(ECO)/final.odb: $(ECO)/cones.odb flow/vrf/finish.tcl flow/vrf/feed_points.tcl $(VRF_SESSION) $(VRF_SDC_ALL)
+	@echo "eco: final"
+	@env $(ECO_ENV) IN_DB=$< OUT_DB=$@ OUT_DEF=$(ECO)/final.def OUT_NETLIST=$(ECO)/final.v \
+	    OUT_SPEF=$(ECO)/final.spef LANE_BANK_POWER_W=$(VRF_LANE_POWER_W) SUPPLY_VOLTS=$(VRF_SUPPLY_VOLTS) \
+	    FEED_PITCH=30 $(PNR) flow/vrf/finish.tcl > $(ECO)/final.log 2>&1 || (tail -20 $(ECO)/final.log; exit 1)
+
+$(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef: $(ECO)/final.odb ;
+
+# GDS, with the lane banks merged as in the release
+$(ECO)/final.gds: $(ECO)/final.def flow/vrf/gds.py $(LANE_BANK_GDS)
+	@echo "eco: gds"
+	@env LEF_FILES='$(VRF_LEFS)' GDS_FILES='$(VRF_CELL_GDS) $(LANE_BANK_GDS)' \
+	    TECH_FILE=$(VRF_PLATFORM)/KLayout/asap7.lyt IN_DEF=$< OUT_GDS=$@ \
+	    $(STREAM) flow/vrf/gds.py > $(ECO)/gds.log 2>&1 || (tail -20 $(ECO)/gds.log; exit 1)
+
+$(ECO)/final.png: $(ECO)/final.def flow/vrf/picture.tcl
+	@echo "eco: picture"
+	@env LEF_FILES='$(VRF_LEFS)' IN_DEF=$< OUT_PNG=$@ SHOW_LAYERS='M2 M3 M4 M5 M6 M7' \
+	    $(PICTURE) flow/vrf/picture.tcl > $(ECO)/picture.log 2>&1 || (tail -20 $(ECO)/picture.log; exit 1)
+
+eco-cones: $(ECO)/cones.odb
+eco-final: $(ECO)/final.odb
+eco-gds:   $(ECO)/final.gds
+eco:       eco-gds $(ECO)/final.png
+
+# Frozen table of the sign-off configuration, committed with its generator
+eco-frozen: $(ECO)/cones.odb
+	python3 scripts/eco_frozen.py --removed $(ECO_REPORTS)/eco_removed.txt --start $(VRF)/final.def \
+	    --out signoff/vrf_eco_frozen.toml

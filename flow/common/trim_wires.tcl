@@ -12,9 +12,13 @@ proc hold_buffers {} {
     return $count
 }
 
-# Pins of each net, to find the nets that a trim changed
+# Pins of each net with their cells and places, to find the nets that an
+# edit changed, a cell moved or a cell sized
 proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    lsort [lmap iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        string cat [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
+    }]
 }
 
 proc pin_lists {} {
@@ -27,7 +31,7 @@ proc pin_lists {} {
 
 # Nets whose pins changed lose their wires
 proc unroute_changes {before} {
-    set touched 0
+    set touched {}
     foreach net [[ord::get_db_block] getNets] {
         set name [$net getName]
         if {[$net getSigType] in {POWER GROUND}} {
@@ -37,7 +41,7 @@ proc unroute_changes {before} {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
-            incr touched
+            lappend touched $name
         }
     }
     return $touched

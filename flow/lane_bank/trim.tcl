@@ -36,7 +36,7 @@ proc summary {channel label} {
 
 # Changed nets routed again
 proc route_changes {before} {
-    set touched [unroute_changes $before]
+    set touched [llength [unroute_changes $before]]
     global_route -end_incremental
     detailed_route -output_drc $::env(OUT_DIR)/trim_drc.rpt -verbose 1
     return $touched

@@ -28,7 +28,7 @@ proc summary {channel label} {
 # Changed nets routed again. The router is called until it closes, as in
 # the ECO stage.
 proc route_changes {before} {
-    set touched [unroute_changes $before]
+    set touched [llength [unroute_changes $before]]
     global_route -end_incremental
     for {set call 0} {$call < 4} {incr call} {
         detailed_route -output_drc $::env(REPORTS_DIR)/trim_drc.rpt -verbose 1
