@@ -1,10 +1,10 @@
 Model and testbench for the ERR_COUNT clear (release 1.4)
 
 The reference model clears ERR_COUNT on a write to offset 0x0C and applies
-the clear ahead of a record on the same edge. The testbench's APB master
-can run transfers back to back, and the apb run checks a clear between two
-reads, clears by every byte address and any data, and writes elsewhere
-that leave the count.
+the clear ahead of a record on the same edge. The testbench checks the
+clear alone, between two reads back to back, by every byte address, and
+swept against a record whose edge the interrupt shows. The bounds build
+also loads a near-saturated count and clears it at saturation.
 
 --- a/model/vrf_ref_model.sv
 +++ b/model/vrf_ref_model.sv
@@ -114,7 +114,7 @@ that leave the count.
    function automatic logic records_quiet();
 --- a/tb/vrf_tb.sv
 +++ b/tb/vrf_tb.sv
-@@ -1094,6 +1094,16 @@
+@@ -1094,10 +1094,54 @@
    logic        apb_relaxed;
    logic        pchecking;
  
@@ -128,19 +128,86 @@ that leave the count.
 +  logic [31:0] chain_rdata [CHAIN_MAX];
 +  longint      chain_edge  [CHAIN_MAX];
 +
++  // transfers kept from the model until the edge of a record is known
++  localparam int HELD_MAX = 8;
++  logic        a_held;
++  int          held_len;
++  longint      held_edge       [HELD_MAX];
++  logic        held_write      [HELD_MAX];
++  logic [7:0]  held_addr       [HELD_MAX];
++  logic [31:0] held_wdata      [HELD_MAX];
++  logic [31:0] held_rdata      [HELD_MAX];
++  logic        held_err        [HELD_MAX];
++
++  // record edge seen at the ports
++  logic        witness_armed;
++  longint      witness_edge;
++
++  // ERR_COUNT deposit, served only by the bounds build
++  logic        count_deposit_present = 1'b0;
++  int          count_deposit_request = 0;
++  logic [31:0] count_deposit_value   = '0;
++
    function automatic logic record_register(input logic [7:0] addr);
      return addr[7:2] inside {6'd1, 6'd2, 6'd3, 6'd4};
    endfunction
-@@ -1144,6 +1154,8 @@
+ 
++  function automatic void hold_transfer();
++    if (held_len == HELD_MAX) begin
++      fail("more APB transfers held than the log keeps");
++      return;
++    end
++    held_edge[held_len] = pcyc;
++    held_write[held_len] = a_write;
++    held_addr[held_len] = a_addr;
++    held_wdata[held_len] = a_wdata;
++    held_rdata[held_len] = apb_prdata;
++    held_err[held_len] = apb_pslverr;
++    held_len++;
++  endfunction
++
+   task automatic apb_edge();
+     logic [31:0] exp_rdata;
+     logic exp_err;
+@@ -1117,6 +1161,13 @@
+     if (pchecking && presetn && p_skip == 0 && quiet_edges >= 3 && apb_err_irq !== irq_level_d2)
+       fail($sformatf("apb_err_irq %b, expected %b", apb_err_irq, irq_level_d2));
+ 
++    // The interrupt, seen high now, rose on the last edge, which follows
++    // the record's edge.
++    if (witness_armed && apb_err_irq === 1'b1) begin
++      witness_edge = pcyc - 2;
++      witness_armed = 1'b0;
++    end
++
+     case (a_state)
+       A_IDLE: begin
+         if (a_go) begin
+@@ -1144,21 +1195,43 @@
            a_done_pcyc = pcyc;
            a_done++;
          end else if (apb_pready === 1'b1) begin
-+          if (a_write && a_addr[7:2] == 6'd3 && !model.records_quiet())
-+            fail("ERR_COUNT cleared with records in flight that the model cannot place");
-           model.apb_access(a_write, a_addr, a_wdata, exp_rdata, exp_err);
-           if (apb_pslverr !== exp_err)
-             fail($sformatf("APB %s 0x%02h: pslverr %b, expected %b", a_write ? "write" : "read",
-@@ -1155,10 +1167,26 @@
+-          model.apb_access(a_write, a_addr, a_wdata, exp_rdata, exp_err);
+-          if (apb_pslverr !== exp_err)
+-            fail($sformatf("APB %s 0x%02h: pslverr %b, expected %b", a_write ? "write" : "read",
+-                           a_addr, apb_pslverr, exp_err));
+-          a_exact = !record_register(a_addr) || quiet;
+-          if (!a_write && a_exact && apb_prdata !== exp_rdata)
+-            fail($sformatf("APB read 0x%02h: %h, expected %h", a_addr, apb_prdata, exp_rdata));
++          if (a_held) begin
++            hold_transfer();
++          end else begin
++            if (a_write && a_addr[7:2] == 6'd3 && !model.records_quiet())
++              fail("ERR_COUNT cleared with records in flight that the model cannot place");
++            model.apb_access(a_write, a_addr, a_wdata, exp_rdata, exp_err);
++            if (apb_pslverr !== exp_err)
++              fail($sformatf("APB %s 0x%02h: pslverr %b, expected %b", a_write ? "write" : "read",
++                             a_addr, apb_pslverr, exp_err));
++            a_exact = !record_register(a_addr) || quiet;
++            if (!a_write && a_exact && apb_prdata !== exp_rdata)
++              fail($sformatf("APB read 0x%02h: %h, expected %h", a_addr, apb_prdata, exp_rdata));
++          end
+           if (!a_write && $isunknown(apb_prdata))
              fail($sformatf("APB read 0x%02h: unknown bits %h", a_addr, apb_prdata));
            a_rdata = apb_prdata;
            a_err = apb_pslverr;
@@ -170,16 +237,20 @@ that leave the count.
            a_done++;
          end
        end
-@@ -1216,6 +1244,8 @@
+@@ -1216,6 +1289,12 @@
      quiet_edges = 0;
      apb_relaxed = 1'b0;
      pchecking = 1'b0;
 +    chain_len = 0;
 +    chain_pos = 0;
++    a_held = 1'b0;
++    held_len = 0;
++    witness_armed = 1'b0;
++    witness_edge = -1;
    end
  
    // The simulator copies a task that waits into every place that calls it,
-@@ -1242,6 +1272,27 @@
+@@ -1242,6 +1321,78 @@
      apb_xfer(1'b0, addr, 32'h0, d);
    endtask
  
@@ -204,12 +275,86 @@ that leave the count.
 +    chain_len = 0;
 +  endtask
 +
++  // The interrupt must be low when the watch starts, so that its first
++  // rise marks the record.
++  task automatic arm_witness();
++    repeat (3) @(negedge pclk);
++    if (apb_err_irq !== 1'b0) fail("apb_err_irq high where a record's interrupt is to be watched");
++    witness_edge = -1;
++    witness_armed = 1'b1;
++  endtask
++
++  // The held transfers and what is pending, applied to the model in edge
++  // order with the record on record_edge (none if negative), and the
++  // design's read data and errors compared.
++  function automatic void replay_held(input longint record_edge, input string what);
++    logic placed;
++    placed = (record_edge < 0);
++    for (int i = 0; i < held_len; i++) begin
++      logic [31:0] exp_rdata;
++      logic        exp_err;
++      if (!placed && record_edge < held_edge[i]) begin
++        model.absorb();
++        placed = 1'b1;
++      end
++      if (!placed && record_edge == held_edge[i]) begin
++        model.absorb_with_access(held_write[i], held_addr[i], held_wdata[i], exp_rdata, exp_err);
++        placed = 1'b1;
++      end else begin
++        model.apb_access(held_write[i], held_addr[i], held_wdata[i], exp_rdata, exp_err);
++      end
++      if (held_err[i] !== exp_err)
++        fail($sformatf("%s: APB %s 0x%02h on pclk edge %0d: pslverr %b, expected %b", what,
++                       held_write[i] ? "write" : "read", held_addr[i], held_edge[i], held_err[i], exp_err));
++      if (!held_write[i] && held_rdata[i] !== exp_rdata)
++        fail($sformatf("%s: APB read 0x%02h on pclk edge %0d (record on %0d): %h, expected %h", what,
++                       held_addr[i], held_edge[i], record_edge, held_rdata[i], exp_rdata));
++    end
++    if (!placed) model.absorb();
++    held_len = 0;
++  endfunction
++
++  // Bounds build only: ERR_COUNT loaded alike in the design and the model,
++  // between pclk edges and with no record in flight.
++  task automatic deposit_count(input logic [31:0] value);
++    if (!count_deposit_present) fail("ERR_COUNT deposit asked of a build without it");
++    if (!model.records_quiet()) fail("ERR_COUNT deposit with records in flight");
++    @(negedge pclk);
++    count_deposit_value = value;
++    count_deposit_request++;
++    model.reg_count = value;
++    @(negedge pclk);
++  endtask
++
    function automatic void compare_value(input logic [7:0] addr, input logic [31:0] d, input logic [31:0] value,
                                          input string what);
      if (d !== value) fail($sformatf("%s: register 0x%02h reads %h, expected %h", what, addr, d, value));
+@@ -1434,6 +1585,22 @@
+     while (!records_settled()) @(negedge clk);
+   endtask
+ 
++  // As settle_records, with the records left pending for the testbench to
++  // place.
++  function automatic logic records_crossed();
++    if (model.cycle - model.pend_cycle >= SETTLE) return 1'b1;
++    if (cyc > wait_limit) begin
++      fail("error events never stop");
++      return 1'b1;
++    end
++    return 1'b0;
++  endfunction
++
++  task automatic cross_records();
++    wait_limit = cyc + 20000;
++    while (!records_crossed()) @(negedge clk);
++  endtask
++
+   task automatic preload_all();
+     sc.queue_preload();
+     run_script();
 --- a/tb/vrf_tb_runs.svh
 +++ b/tb/vrf_tb_runs.svh
-@@ -560,6 +560,83 @@
+@@ -560,6 +560,165 @@
      sc.item_write(i, 2, 4'hF, r1, rand512());
    endfunction
  
@@ -290,10 +435,92 @@ that leave the count.
 +    apb_check_all("writes beside ERR_COUNT");
 +  endtask
 +
++  // One record of a poisoned read against a clear between two reads. The
++  // read is presented delay cycles after the transfers start (before them
++  // if negative), and the interrupt gives the record's edge, which the
++  // model then takes on that edge. Returns the record's edge less the
++  // clear's.
++  task automatic clear_meets_record(input logic [7:0] poisoned, input int delay, output logic seen,
++                                    output int offset);
++    // PE clear and enabled alone, so the interrupt marks the record
++    apb_write(A_ERR_STATUS, 32'h7);
++    apb_write(A_IRQ_ENABLE, 32'h1);
++    if (count_deposit_present) deposit_count(32'hFFFFFFFE);
++    arm_witness();
++
++    // transfers and the poisoned read
++    queue_clear_between_reads(A_ERR_COUNT, $urandom);
++    held_len = 0;
++    a_held = 1'b1;
++    @(negedge pclk);
++    fork
++      begin
++        if (delay < 0) cycles(-delay);
++        apb_chain(3);
++      end
++      begin
++        if (delay > 0) cycles(delay);
++        read_once(poisoned);
++      end
++    join
++    a_held = 1'b0;
++    cross_records();
++    check_back_to_back("clear meets a record");
++
++    // model in edge order
++    seen = (witness_edge >= 0);
++    offset = int'(witness_edge - held_edge[1]);
++    if (!seen) begin
++      fail("no interrupt from the record of a poisoned read");
++      witness_armed = 1'b0;
++    end
++    replay_held(witness_edge, "clear meets a record");
++    apb_check_all("after a clear that meets a record");
++  endtask
++
++  // The clear swept over the record, from several edges before it to
++  // several after. The edge before, the same edge and the edge after must
++  // each be met at least once.
++  task automatic clear_meets_record_sweep(input logic [7:0] poisoned);
++    int   hits [5];
++    logic seen;
++    int   offset;
++    for (int k = 0; k < 5; k++) hits[k] = 0;
++    for (int delay = -12; delay <= 24; delay += 3) begin
++      clear_meets_record(poisoned, delay, seen, offset);
++      if (verbose) $display("read %0d cycles into the transfers: record edge %0d from the clear", delay, offset);
++      if (seen && offset >= -2 && offset <= 2) hits[offset + 2]++;
++    end
++    $display("clear against a record on E-2, E-1, E, E+1, E+2: %0d %0d %0d %0d %0d", hits[0], hits[1], hits[2],
++             hits[3], hits[4]);
++    if (hits[1] == 0 || hits[2] == 0 || hits[3] == 0)
++      fail("clear sweep missed the record on E-1, E or E+1");
++  endtask
++
++  // Bounds build only: a count deposited near saturation, records that
++  // saturate it, and a clear of the saturated count.
++  task automatic clear_at_saturation(input logic [7:0] poisoned);
++    deposit_count(32'hFFFFFFFE);
++    apb_expect(A_ERR_COUNT, 32'hFFFFFFFE, "ERR_COUNT deposited");
++    read_once(poisoned);
++    settle_records();
++    apb_expect(A_ERR_COUNT, 32'hFFFFFFFF, "ERR_COUNT saturated by a record");
++    read_once(poisoned);
++    settle_records();
++    apb_expect(A_ERR_COUNT, 32'hFFFFFFFF, "ERR_COUNT held at saturation");
++    apb_write(A_ERR_COUNT, 32'h0);
++    apb_expect(A_ERR_COUNT, 32'h0, "saturated ERR_COUNT cleared");
++    read_once(poisoned);
++    settle_records();
++    apb_expect(A_ERR_COUNT, 32'h2, "ERR_COUNT counts from zero after the clear");
++    apb_check_all("clear at saturation");
++    $display("clear at saturation: deposited 0xFFFFFFFE, saturated, cleared, counted 2");
++  endtask
++
    task automatic run_apb();
      logic [31:0] d;
      logic [7:0] unmapped [8] = '{8'h18, 8'h1C, 8'h20, 8'h40, 8'h7C, 8'h80, 8'hC4, 8'hFC};
-@@ -606,11 +683,11 @@
+@@ -606,11 +765,11 @@
      apb_write(A_PAR_INJECT, 32'h0);
      apb_expect(A_PAR_INJECT, 32'h0, "PAR_INJECT cleared");
  
@@ -307,7 +534,7 @@ that leave the count.
      cycles(CFG_WAIT);
      set_model_cfg_from_apb();
  
-@@ -626,7 +703,7 @@
+@@ -626,7 +785,7 @@
      apb_expect(A_ERR_INFO, {18'd0, 2'd0, 4'h3, make_reg(6, 6)}, "ERR_INFO");
      apb_write(A_ERR_INFO, 32'h0);
      apb_write(A_ERR_COUNT, 32'h0);
@@ -316,7 +543,7 @@ that leave the count.
      for (int b = 0; b < 3; b++) begin
        apb_write(A_IRQ_ENABLE, 32'h1 << b);
        repeat (3) @(negedge pclk);
-@@ -637,6 +714,11 @@
+@@ -637,6 +796,14 @@
        check_irq(1'b0, $sformatf("status bit %0d cleared", b));
      end
  
@@ -324,7 +551,44 @@ that leave the count.
 +    clear_without_record(make_reg(6, 6));
 +    clear_by_any_write(make_reg(6, 6));
 +    writes_beside_count(make_reg(6, 6));
++    clear_meets_record_sweep(make_reg(6, 6));
++    if (count_deposit_present) clear_at_saturation(make_reg(6, 6));
++    else $display("clear at saturation: bounds build only");
 +
      // ARB_PRIO changes in mid-traffic: data and order hold whatever ranks
      // decide while the change crosses
      wr_pct = 50;
+--- a/tb/vrf_tb_bounds.sv
++++ b/tb/vrf_tb_bounds.sv
+@@ -2,8 +2,8 @@
+ // vrf_tb_bounds.sv  Bounds on lane state that no port shows
+ // ============================================================================
+ 
+-// Bound to lane modules by type. The sign-off testbench may not reach inside
+-// the design, so these build only with designs/vrf_bounds.json.
++// Bound to design modules by type. The sign-off testbench may not reach
++// inside the design, so these build only with designs/vrf_bounds.json.
+ 
+ // ============================================================================
+ // Request queue
+@@ -228,3 +228,20 @@
+   .clk         (clk),
+   .test_enable (test_enable)
+ );
++
++// ============================================================================
++// ERR_COUNT deposit
++// ============================================================================
++
++// Real errors cannot bring ERR_COUNT near saturation within a run, so the
++// apb run of this build loads the count here. The testbench asks between
++// pclk edges by raising its request count, and sets its model alike.
++module vrf_tb_count_deposit;
++
++  initial vrf_tb.count_deposit_present = 1'b1;
++
++  always @(vrf_tb.count_deposit_request) vrf_apb_regs.err_count = vrf_tb.count_deposit_value;
++
++endmodule
++
++bind vrf_apb_regs vrf_tb_count_deposit u_count_deposit ();
