@@ -4,7 +4,9 @@ The reference model clears ERR_COUNT on a write to offset 0x0C and applies
 the clear ahead of a record on the same edge. The testbench checks the
 clear alone, between two reads back to back, by every byte address, and
 swept against a record whose edge the interrupt shows. The bounds build
-also loads a near-saturated count and clears it at saturation.
+also loads a near-saturated count and clears it at saturation. The
+reset_core run clears the count during and just after rst_n alone, with a
+record in flight that is taken once or lost.
 
 --- a/model/vrf_ref_model.sv
 +++ b/model/vrf_ref_model.sv
@@ -114,7 +116,7 @@ also loads a near-saturated count and clears it at saturation.
    function automatic logic records_quiet();
 --- a/tb/vrf_tb.sv
 +++ b/tb/vrf_tb.sv
-@@ -1094,10 +1094,54 @@
+@@ -1094,10 +1094,58 @@
    logic        apb_relaxed;
    logic        pchecking;
  
@@ -133,11 +135,13 @@ also loads a near-saturated count and clears it at saturation.
 +  logic        a_held;
 +  int          held_len;
 +  longint      held_edge       [HELD_MAX];
++  longint      held_cycle      [HELD_MAX];
 +  logic        held_write      [HELD_MAX];
 +  logic [7:0]  held_addr       [HELD_MAX];
 +  logic [31:0] held_wdata      [HELD_MAX];
 +  logic [31:0] held_rdata      [HELD_MAX];
 +  logic        held_err        [HELD_MAX];
++  logic        held_core_reset [HELD_MAX];
 +
 +  // record edge seen at the ports
 +  logic        witness_armed;
@@ -158,18 +162,20 @@ also loads a near-saturated count and clears it at saturation.
 +      return;
 +    end
 +    held_edge[held_len] = pcyc;
++    held_cycle[held_len] = cyc;
 +    held_write[held_len] = a_write;
 +    held_addr[held_len] = a_addr;
 +    held_wdata[held_len] = a_wdata;
 +    held_rdata[held_len] = apb_prdata;
 +    held_err[held_len] = apb_pslverr;
++    held_core_reset[held_len] = !rst_n;
 +    held_len++;
 +  endfunction
 +
    task automatic apb_edge();
      logic [31:0] exp_rdata;
      logic exp_err;
-@@ -1117,6 +1161,13 @@
+@@ -1117,6 +1165,13 @@
      if (pchecking && presetn && p_skip == 0 && quiet_edges >= 3 && apb_err_irq !== irq_level_d2)
        fail($sformatf("apb_err_irq %b, expected %b", apb_err_irq, irq_level_d2));
  
@@ -183,7 +189,7 @@ also loads a near-saturated count and clears it at saturation.
      case (a_state)
        A_IDLE: begin
          if (a_go) begin
-@@ -1144,21 +1195,43 @@
+@@ -1144,21 +1199,43 @@
            a_done_pcyc = pcyc;
            a_done++;
          end else if (apb_pready === 1'b1) begin
@@ -237,7 +243,7 @@ also loads a near-saturated count and clears it at saturation.
            a_done++;
          end
        end
-@@ -1216,6 +1289,12 @@
+@@ -1216,6 +1293,12 @@
      quiet_edges = 0;
      apb_relaxed = 1'b0;
      pchecking = 1'b0;
@@ -250,7 +256,7 @@ also loads a near-saturated count and clears it at saturation.
    end
  
    // The simulator copies a task that waits into every place that calls it,
-@@ -1242,6 +1321,78 @@
+@@ -1242,6 +1325,78 @@
      apb_xfer(1'b0, addr, 32'h0, d);
    endtask
  
@@ -329,7 +335,7 @@ also loads a near-saturated count and clears it at saturation.
    function automatic void compare_value(input logic [7:0] addr, input logic [31:0] d, input logic [31:0] value,
                                          input string what);
      if (d !== value) fail($sformatf("%s: register 0x%02h reads %h, expected %h", what, addr, d, value));
-@@ -1434,6 +1585,22 @@
+@@ -1434,6 +1589,22 @@
      while (!records_settled()) @(negedge clk);
    endtask
  
@@ -558,6 +564,106 @@ also loads a near-saturated count and clears it at saturation.
      // ARB_PRIO changes in mid-traffic: data and order hold whatever ranks
      // decide while the change crosses
      wr_pct = 50;
+@@ -806,6 +973,89 @@
+     apb_check_all("injection after a core reset");
+   endtask
+ 
++  // A clear between two reads while rst_n is low (long_reset) or just
++  // after it rose, with the record of a poisoned read in flight when rst_n
++  // falls. The record is applied once, on the edge that its interrupt
++  // shows, or lost. Returns 0 when it was lost, and 1, 2 or 3 when it was
++  // applied before, on or after the clear's edge.
++  task automatic clear_near_core_reset(input logic [7:0] poisoned, input int delay, input int lead,
++                                       input logic long_reset, output int outcome);
++    longint rise_cycle;
++
++    // a count to clear, and the interrupt ready to mark the record
++    traffic_off();
++    drain();
++    poison_register(0, 4'hF, poisoned, 4'hA);
++    read_once(poisoned);
++    settle_records();
++    apb_write(A_ERR_STATUS, 32'h7);
++    apb_write(A_IRQ_ENABLE, 32'h1);
++    arm_witness();
++
++    // A long reset holds rst_n low past the clear's edge, and a short one
++    // lets it rise well before.
++    queue_clear_between_reads(A_ERR_COUNT, $urandom);
++    held_len = 0;
++    a_held = 1'b1;
++    @(negedge pclk);
++    fork
++      apb_chain(3);
++      begin
++        cycles(delay);
++        sc.read_item(7, poisoned);
++        profile = P_DIRECTED;
++        wait_limit = cyc + 100;
++        while (!error_seen()) @(negedge clk);
++        cycles(lead);
++        core_reset(long_reset ? 80 : 4);
++        rise_cycle = cyc;
++      end
++    join
++    a_held = 1'b0;
++    wait_release();
++    cross_records();
++    check_back_to_back("clear around rst_n");
++    if (long_reset && !held_core_reset[1])
++      fail($sformatf("clear completed in cycle %0d, outside rst_n", held_cycle[1]));
++    if (!long_reset && (held_core_reset[1] || held_cycle[1] < rise_cycle || held_cycle[1] > release_cycle))
++      fail($sformatf("clear completed in cycle %0d, not between the rise of rst_n (%0d) and the release (%0d)",
++                     held_cycle[1], rise_cycle, release_cycle));
++
++    // taken once on the witnessed edge, or lost
++    if (witness_edge >= 0) begin
++      model.maybe_to_pending();
++      outcome = (witness_edge < held_edge[1]) ? 1 : (witness_edge == held_edge[1]) ? 2 : 3;
++      replay_held(witness_edge, "clear around rst_n");
++    end else begin
++      witness_armed = 1'b0;
++      model.resolve_maybe(1'b0);
++      outcome = 0;
++      replay_held(-1, "clear around rst_n");
++    end
++    apb_check_all("after a clear around rst_n");
++  endtask
++
++  // The poisoned read presented delay cycles after the transfers start,
++  // and rst_n falling lead cycles after the error is counted. With seed 1
++  // the four pairs give a lost record and records taken before, on and
++  // after the clear's edge.
++  task automatic clear_near_core_reset_sweep();
++    int delays [4];
++    int leads  [4];
++    int outcomes [4];
++    int outcome;
++    delays = '{0, 4, 12, 20};
++    leads  = '{0, 6, 6, 6};
++    for (int k = 0; k < 4; k++) outcomes[k] = 0;
++    for (int k = 0; k < 8; k++) begin
++      clear_near_core_reset(make_reg(7, 25), delays[k / 2], leads[k / 2], k % 2 == 0, outcome);
++      if (verbose) $display("clear %s rst_n: outcome %0d", (k % 2 == 0) ? "during" : "after", outcome);
++      outcomes[outcome]++;
++    end
++    $display("clear around rst_n, record lost, then taken before, on and after the clear: %0d %0d %0d %0d",
++             outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
++  endtask
++
+   task automatic run_reset_core();
+     power_up(6, 5);
+     apb_write(A_PAR_INJECT, 32'h000000A4);
+@@ -820,6 +1070,9 @@
+     // queues backed up by eight-way conflicts when the reset hits
+     core_reset_in_traffic(60, 100);
+     arm_across_core_reset();
++
++    // ERR_COUNT clear during and after rst_n
++    clear_near_core_reset_sweep();
+   endtask
+ 
+   // ==========================================================================
 --- a/tb/vrf_tb_bounds.sv
 +++ b/tb/vrf_tb_bounds.sv
 @@ -2,8 +2,8 @@
