@@ -5,6 +5,11 @@
 include = ["signoff/vrf.limits.toml", "signoff/vrf_layout.toml"]
 design  = "designs/vrf.json"
 
+[files]
+synth = "build/vrf/synth/vrf.v"
+def   = "build/vrf/final.def"
+gds   = "build/vrf/final.gds"
+
 # -----------------------------------------------------------------------------
 # Function
 # -----------------------------------------------------------------------------

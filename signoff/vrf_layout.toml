@@ -6,11 +6,6 @@
 lane_views = "build/lane_bank/views"
 lane_gds   = "build/lane_bank/6_final.gds"
 
-[files]
-synth = "build/vrf/synth/vrf.v"
-def   = "build/vrf/final.def"
-gds   = "build/vrf/final.gds"
-
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
