@@ -1332,3 +1332,69 @@ review finding or a failing test, given in the commit message.
    Top outline                                     337.512 x 174.420 um
    Lane bank utilization on the routed layout      53.5% (run 018)
    ==============================================  ==============================================
+
+9 Release 1.4 ECO
+=================
+
+9.1 Method
+----------
+
+Release 1.4 makes ``ERR_COUNT`` clearable by an APB write (Tineola-VRF
+Interface Specification, section 5.6.1) as a functional ECO on the routed
+top of release 1.3. The frozen RTL, testbench and scripts stay as they are,
+so that the build of release 1.3 is unchanged. The RTL, model and testbench
+changes are a patch series in ``eco/``, applied to a copy under
+``build/eco/src``. The lane bank does not change.
+
+The patched RTL is synthesized with the release's script and settings. An
+equivalence run of the release's netlist against the patched one, with
+registers paired by name, lists the registers whose next state differs:
+the 32 bits of ``u_apb_regs.err_count``, and nothing else. Their fan-in
+cones are taken from the patched netlist back to registers, blocks and
+ports, and copied into the release's routed database. Boundary nets are
+found by register and port name, behind the port buffers. Gates of the old
+cones that then drive nothing are swept. The new cells join the west
+region beside the APB block and are legalized with every release cell
+locked. Repair may size and buffer only the new cells. Endpoints that the
+new routes leave below the trim stage's hold floor (section 4.5) are mended
+as in the trim stage, and only nets whose pins, cells or places changed are
+routed again. Fill, supplies, extraction and the GDS merge then run as for
+the release.
+
+9.2 Targets
+-----------
+
+The ECO's targets are bounds on the figures of the frozen check, derived
+from the sizes of the changed cones. The patched netlist's cones of the 32
+registers hold 201 cells with 63 boundary nets, and the release netlist's
+cones of the same registers 197 cells. The table below gives each bound.
+
+.. table:: ECO targets (goals of the ECO's sign-off configuration)
+
+   ==============  =====  ======================================================================
+   Figure          Bound  Derivation
+   ==============  =====  ======================================================================
+   cells_added     260    201 cells of the new cones, and a quarter more for repair buffers,
+                          hold buffers and buffers on far boundary nets (251), rounded up
+   cells_removed   246    the 197 cells of the old cones, of which only those that no other
+                          register reads go, and a quarter more for the release's repair and
+                          hold buffers on their nets
+   cells_moved     0      every release cell is locked while the new cells are legalized
+   cells_resized   0      repair may size only new cells
+   nets_rerouted   600    about 300 nets of the new cones (201 cell outputs, 63 boundary nets,
+                          32 register inputs), and as many again for neighbours that the router
+                          rips up in the west region
+   ==============  =====  ======================================================================
+
+The bounds were written after the ECO stage's development runs, whose
+figures (212 cells added, 157 removed, none moved or resized, 505 nets
+rerouted) are within them. Release 1.3's ``[frozen]`` start is its
+signed-off final DEF. The ports, pins, pin order, outline, clock tree and
+placement are kept, with each swept cell listed under ``except``
+(``signoff/vrf_eco_frozen.toml``, written by ``make eco-frozen``).
+
+The top's timing and budget split must hold as in release 1.3. The
+changed cones carry the error record's crossing path (``u_err_send.rec_count``
+to ``ERR_COUNT``, bounded at 1,176 ps), which had 112 ps of setup room in
+release 1.3 and is the top's tightest path; repair of the new cells keeps
+the top's 20 ps setup margin there.

@@ -2,20 +2,24 @@
 # handoff.mk  Hand-off views of both levels
 # ============================================================================
 
-.PHONY: handoff pin-orders
+.PHONY: handoff handoff-1.3 pin-orders
 
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
 # The views are taken from a finished build: both levels routed to GDS and
 # both levels through sign-off. Nothing here starts the flow.
+# The top's views are those of the release 1.4 ECO top; make handoff-1.3
+# packages release 1.3's top instead.
 HANDOFF_BUILD       ?= build
-HANDOFF             := build/handoff
+HANDOFF_TOP_LAYOUT  ?= eco
+HANDOFF_TOP_RUN     ?= vrf_eco
+HANDOFF             ?= build/handoff
 HANDOFF_WORK        := build/handoff_work
 HANDOFF_STAGE       := $(HANDOFF_WORK)/stage
 HANDOFF_SIGNOFF      = $(HANDOFF_BUILD)/signoff
 HANDOFF_LB_VIEWS     = $(HANDOFF_BUILD)/lane_bank/views
-HANDOFF_TOP_DEF      = $(HANDOFF_BUILD)/vrf/final.def
+HANDOFF_TOP_DEF      = $(HANDOFF_BUILD)/$(HANDOFF_TOP_LAYOUT)/final.def
 HANDOFF_PIN_BUDGETS ?= doc/generated/lane_bank_pin_budgets.csv
 HANDOFF_EDGES       := north south west
 HANDOFF_LEVELS      := lane_bank vrf
@@ -24,17 +28,17 @@ HANDOFF_CORNERS     := SS TT FF
 
 # Copied views, as name=source
 HANDOFF_COPIES = \
-    vrf.gds=$(HANDOFF_BUILD)/vrf/final.gds \
+    vrf.gds=$(HANDOFF_BUILD)/$(HANDOFF_TOP_LAYOUT)/final.gds \
     lane_bank.lef=$(HANDOFF_LB_VIEWS)/lane_bank.lef \
     lane_bank_SS.lib=$(HANDOFF_LB_VIEWS)/lane_bank_SS.lib \
     lane_bank_TT.lib=$(HANDOFF_LB_VIEWS)/lane_bank_TT.lib \
     lane_bank_FF.lib=$(HANDOFF_LB_VIEWS)/lane_bank_FF.lib \
     lane_bank.v=$(HANDOFF_SIGNOFF)/lane_bank/layout/final.v \
-    vrf.v=$(HANDOFF_SIGNOFF)/vrf/layout/final.v \
+    vrf.v=$(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/layout/final.v \
     lane_bank_SS.spef=$(HANDOFF_SIGNOFF)/lane_bank/parasitics/SS.spef \
     lane_bank_FF.spef=$(HANDOFF_SIGNOFF)/lane_bank/parasitics/FF.spef \
-    vrf_SS.spef=$(HANDOFF_SIGNOFF)/vrf/parasitics/SS.spef \
-    vrf_FF.spef=$(HANDOFF_SIGNOFF)/vrf/parasitics/FF.spef \
+    vrf_SS.spef=$(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/parasitics/SS.spef \
+    vrf_FF.spef=$(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/parasitics/FF.spef \
     lane_bank_pin_budgets.csv=$(HANDOFF_PIN_BUDGETS) \
     $(foreach edge,$(HANDOFF_EDGES),vrf_pins_$(edge).csv=doc/generated/vrf_pins_$(edge).csv)
 
@@ -43,8 +47,12 @@ HANDOFF_COPIES = \
 # sign-off is caught.
 HANDOFF_SIGNED = \
     lane_bank:lane_bank/6_final.def lane_bank:lane_bank/6_final.gds \
-    vrf:vrf/final.def vrf:vrf/final.gds vrf:lane_bank/6_final.gds vrf:lane_bank/views/lane_bank.lef \
-    vrf:lane_bank/views/lane_bank_SS.lib vrf:lane_bank/views/lane_bank_TT.lib vrf:lane_bank/views/lane_bank_FF.lib
+    $(foreach file,$(HANDOFF_TOP_LAYOUT)/final.def $(HANDOFF_TOP_LAYOUT)/final.gds lane_bank/6_final.gds \
+        lane_bank/views/lane_bank.lef lane_bank/views/lane_bank_SS.lib lane_bank/views/lane_bank_TT.lib \
+        lane_bank/views/lane_bank_FF.lib,$(HANDOFF_TOP_RUN):$(file))
+
+# Sign-off run of each level
+handoff_run = $(if $(filter vrf,$(1)),$(HANDOFF_TOP_RUN),$(1))
 
 # ----------------------------------------------------------------------------
 # Self-contained constraints
@@ -145,7 +153,9 @@ Tineola-VRF hand-off views
 ==========================
 
 Packaged by make handoff (scripts/handoff.mk) from the build in
-$(HANDOFF_BUILD). The constraints and CSV lists come from the checkout.
+$(HANDOFF_BUILD), with the top's views from $(HANDOFF_TOP_LAYOUT) and its
+sign-off run $(HANDOFF_TOP_RUN) (vrf_eco: release 1.4; vrf: release 1.3).
+The constraints and CSV lists come from the checkout.
 Integration rules are in the Tineola-VRF Integration Notes.
 
 File                         Contents
@@ -200,9 +210,9 @@ handoff:
 	@echo "hand-off: views of $(HANDOFF_BUILD)"
 	@missing=0; \
 	for pair in $(HANDOFF_COPIES) $(HANDOFF_TOP_DEF) \
-	        $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SIGNOFF)/$(level)/report.json \
+	        $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SIGNOFF)/$(call handoff_run,$(level))/report.json \
 	            $(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc \
-	                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(level)/timing/$(mode)/$(corner)/sta.tsv))); do \
+	                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(call handoff_run,$(level))/timing/$(mode)/$(corner)/sta.tsv))); do \
 	    source=$${pair#*=}; \
 	    if [ ! -s "$$source" ]; then echo "hand-off: missing or empty: $$source"; missing=1; fi; \
 	done; \
@@ -234,11 +244,12 @@ handoff:
 
 	@# Constraints
 	@for level in $(HANDOFF_LEVELS); do \
+	    run=$$([ $$level = vrf ] && echo $(HANDOFF_TOP_RUN) || echo $$level); \
 	    for mode in $(HANDOFF_MODES); do \
 	        for corner in $(HANDOFF_CORNERS); do \
 	            awk -F'\t' -v corner=$$corner '$$1 == "nearest" { split($$2, part, ","); \
 	                print corner "\t" part[1] "\t" substr($$2, length(part[1]) + 2) }' \
-	                $(HANDOFF_SIGNOFF)/$$level/timing/$$mode/$$corner/sta.tsv || exit 1; \
+	                $(HANDOFF_SIGNOFF)/$$run/timing/$$mode/$$corner/sta.tsv || exit 1; \
 	        done | sort -s -t$$'\t' -k2,2 > $(HANDOFF_WORK)/$${level}_$$mode.references || exit 1; \
 	        title=$$([ $$level = vrf ] && echo "Top level" || echo "Lane bank"); \
 	        title="$$title, $$([ $$mode = func ] && echo functional || echo scan shift) mode"; \
@@ -256,10 +267,10 @@ handoff:
 	@{ echo "$$HANDOFF_README"; \
 	   echo; \
 	   echo "Sign-off verdicts of this build (report.json of each level):"; \
-	   for level in $(HANDOFF_LEVELS); do \
+	   for run in $(foreach level,$(HANDOFF_LEVELS),$(call handoff_run,$(level))); do \
 	       verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
-	           $(HANDOFF_SIGNOFF)/$$level/report.json) || exit 1; \
-	       printf '  %-10s %s\n' $$level "$$verdict"; \
+	           $(HANDOFF_SIGNOFF)/$$run/report.json) || exit 1; \
+	       printf '  %-10s %s\n' $$run "$$verdict"; \
 	   done; \
 	   echo "The design is signed off only when both read PASS."; \
 	} > $(HANDOFF_STAGE)/README.txt
@@ -274,6 +285,10 @@ handoff:
 	exit $$empty
 	@mv $(HANDOFF_STAGE) $(HANDOFF)
 	@echo "hand-off: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
+
+# Release 1.3's top, from the same build
+handoff-1.3:
+	$(MAKE) --no-print-directory handoff HANDOFF_TOP_LAYOUT=vrf HANDOFF_TOP_RUN=vrf HANDOFF=build/handoff_1.3
 
 # Pin order lists in doc/generated, from the top's layout
 pin-orders:
