@@ -6,7 +6,9 @@ clear alone, between two reads back to back, by every byte address, and
 swept against a record whose edge the interrupt shows. The bounds build
 also loads a near-saturated count and clears it at saturation. The
 reset_core run clears the count during and just after rst_n alone, with a
-record in flight that is taken once or lost.
+record in flight that is taken once or lost. The reset_apb run writes and
+reads ERR_COUNT on the edge that clears apb_pready, and clears the count
+on P+3 and P+5 against the first record after presetn.
 
 --- a/model/vrf_ref_model.sv
 +++ b/model/vrf_ref_model.sv
@@ -116,7 +118,15 @@ record in flight that is taken once or lost.
    function automatic logic records_quiet();
 --- a/tb/vrf_tb.sv
 +++ b/tb/vrf_tb.sv
-@@ -1094,10 +1094,58 @@
+@@ -1082,6 +1082,7 @@
+   int          a_done;
+   longint      a_done_pcyc;
+   longint      pcyc;
++  longint      p_fall;
+   longint      p_release;
+   logic        p_sync1;
+   logic        p_sync2;
+@@ -1094,10 +1095,58 @@
    logic        apb_relaxed;
    logic        pchecking;
  
@@ -175,7 +185,7 @@ record in flight that is taken once or lost.
    task automatic apb_edge();
      logic [31:0] exp_rdata;
      logic exp_err;
-@@ -1117,6 +1165,13 @@
+@@ -1117,6 +1166,13 @@
      if (pchecking && presetn && p_skip == 0 && quiet_edges >= 3 && apb_err_irq !== irq_level_d2)
        fail($sformatf("apb_err_irq %b, expected %b", apb_err_irq, irq_level_d2));
  
@@ -189,7 +199,7 @@ record in flight that is taken once or lost.
      case (a_state)
        A_IDLE: begin
          if (a_go) begin
-@@ -1144,21 +1199,43 @@
+@@ -1144,21 +1200,43 @@
            a_done_pcyc = pcyc;
            a_done++;
          end else if (apb_pready === 1'b1) begin
@@ -243,7 +253,23 @@ record in flight that is taken once or lost.
            a_done++;
          end
        end
-@@ -1216,6 +1293,12 @@
+@@ -1184,6 +1262,7 @@
+   always @(posedge pclk) apb_edge();
+ 
+   always @(negedge presetn) begin
++    p_fall = pcyc;
+     p_sync1 = 1'b0;
+     p_sync2 = 1'b0;
+     p_sync3 = 1'b0;
+@@ -1205,6 +1284,7 @@
+     a_done = 0;
+     a_done_pcyc = 0;
+     pcyc = 0;
++    p_fall = 0;
+     p_release = 0;
+     p_sync1 = 1'b0;
+     p_sync2 = 1'b0;
+@@ -1216,6 +1296,12 @@
      quiet_edges = 0;
      apb_relaxed = 1'b0;
      pchecking = 1'b0;
@@ -256,7 +282,7 @@ record in flight that is taken once or lost.
    end
  
    // The simulator copies a task that waits into every place that calls it,
-@@ -1242,6 +1325,78 @@
+@@ -1242,6 +1328,78 @@
      apb_xfer(1'b0, addr, 32'h0, d);
    endtask
  
@@ -335,7 +361,7 @@ record in flight that is taken once or lost.
    function automatic void compare_value(input logic [7:0] addr, input logic [31:0] d, input logic [31:0] value,
                                          input string what);
      if (d !== value) fail($sformatf("%s: register 0x%02h reads %h, expected %h", what, addr, d, value));
-@@ -1434,6 +1589,22 @@
+@@ -1434,6 +1592,22 @@
      while (!records_settled()) @(negedge clk);
    endtask
  
@@ -654,13 +680,137 @@ record in flight that is taken once or lost.
    task automatic run_reset_core();
      power_up(6, 5);
      apb_write(A_PAR_INJECT, 32'h000000A4);
-@@ -820,6 +1070,9 @@
+@@ -820,12 +1070,123 @@
      // queues backed up by eight-way conflicts when the reset hits
      core_reset_in_traffic(60, 100);
      arm_across_core_reset();
 +
 +    // ERR_COUNT clear during and after rst_n
 +    clear_near_core_reset_sweep();
+   endtask
+ 
+   // ==========================================================================
+   // reset_apb: presetn alone in mid-traffic
+   // ==========================================================================
+ 
++  // A transfer to ERR_COUNT on the first edge after presetn falls, then the
++  // chain set up by chain_item, started while presetn is low so that it
++  // waits for apb_pready. The chain is held for the testbench to place the
++  // record of the poisoned read, which is counted while presetn is low.
++  task automatic apb_reset_with_transfers(input logic edge_write, input int len, input logic record,
++                                          input logic [7:0] poisoned, output logic [31:0] edge_rdata,
++                                          output logic edge_err);
++    longint edge_done;
++    held_len = 0;
++    @(negedge pclk);
++    fork
++      begin
++        apb_xfer(edge_write, A_ERR_COUNT, $urandom, edge_rdata);
++        edge_err = a_err;
++        edge_done = a_done_pcyc;
++        a_held = 1'b1;
++        fork
++          begin
++            arm_witness();
++            apb_chain(len);
++          end
++          if (record) begin
++            sc.read_item(7, poisoned);
++            profile = P_DIRECTED;
++            wait_limit = cyc + 100;
++            while (!error_seen()) @(negedge clk);
++            if (presetn) fail("poisoned read counted after presetn rose");
++          end
++        join
++        a_held = 1'b0;
++      end
++      begin
++        @(negedge pclk);
++        apb_reset(12);
++      end
++    join
++    check_reset_transfers(edge_done, len);
++  endtask
++
++  function automatic void check_reset_transfers(input longint edge_done, input int len);
++    if (edge_done != p_fall)
++      fail($sformatf("transfer to ERR_COUNT completed on pclk edge %0d, not on the first edge after presetn fell (%0d)",
++                     edge_done, p_fall));
++    if (held_len != len) fail($sformatf("%0d transfers completed after presetn, expected %0d", held_len, len));
++    for (int i = 0; i < held_len; i++)
++      if (held_edge[i] != p_release + 3 + 2 * i)
++        fail($sformatf("transfer %0d after presetn completed on edge P+%0d, expected P+%0d", i,
++                       held_edge[i] - p_release, 3 + 2 * i));
++  endfunction
++
++  // IRQ_ENABLE is zero after presetn, so the interrupt can show the first
++  // record's edge only where IRQ_ENABLE is written on P+3. The reset with
++  // the clear on P+3 places its record on that same edge after the release,
++  // because both records are raised while presetn is low.
++  task automatic clear_across_apb_reset(input logic [7:0] poisoned);
++    logic [31:0] count;
++    logic [31:0] d;
++    logic        err;
++    longint      offset;
++
++    // clear on the reset edge, count read on P+3
++    read_once(poisoned);
++    settle_records();
++    if (model.reg_count == 0) fail("model: ERR_COUNT zero before the APB reset");
++    chain_item(0, 1'b0, A_ERR_COUNT, '0);
++    apb_reset_with_transfers(1'b1, 1, 1'b0, poisoned, d, err);
++    witness_armed = 1'b0;
++    if (err !== 1'b0) fail("clearing write on the edge that clears apb_pready: pslverr high");
++    replay_held(-1, "clear on the reset edge");
++    apb_check_all("after a clear on the reset edge");
++
++    // read on the reset edge, then a clear on P+5 against the first record
++    read_once(poisoned);
++    settle_records();
++    count = model.reg_count;
++    if (count == 0) fail("model: ERR_COUNT zero before the APB reset");
++    apb_expect(A_ERR_COUNT, count, "ERR_COUNT from a record after a clear on the reset edge");
++    chain_item(0, 1'b1, A_IRQ_ENABLE, 32'h1);
++    chain_item(1, 1'b1, A_ERR_COUNT, $urandom);
++    chain_item(2, 1'b0, A_ERR_COUNT, '0);
++    chain_item(3, 1'b0, A_ERR_STATUS, '0);
++    apb_reset_with_transfers(1'b0, 4, 1'b1, poisoned, d, err);
++    if (err !== 1'b0) fail("ERR_COUNT read on the edge that clears apb_pready: pslverr high");
++    if (d !== count)
++      fail($sformatf("ERR_COUNT read on the edge that clears apb_pready: %h, expected %h from before the edge", d,
++                     count));
++    cross_records();
++    witness_armed = 1'b0;
++    offset = witness_edge - p_release;
++    if (witness_edge < 0) fail("no interrupt from the first record after presetn");
++    else if (offset < 4) fail($sformatf("first record after presetn on edge P+%0d, before P+4", offset));
++    replay_held(witness_edge, "first record after presetn, clear on P+5");
++    apb_check_all("after a clear on P+5");
++
++    // clears on the reset edge and on P+3, the record after them
++    chain_item(0, 1'b1, A_ERR_COUNT, $urandom);
++    chain_item(1, 1'b0, A_ERR_COUNT, '0);
++    chain_item(2, 1'b0, A_ERR_COUNT, '0);
++    apb_reset_with_transfers(1'b1, 3, 1'b1, poisoned, d, err);
++    witness_armed = 1'b0;
++    if (err !== 1'b0) fail("clearing write on the edge that clears apb_pready: pslverr high");
++    cross_records();
++    $display("first record after presetn on edge P+%0d, ERR_COUNT on P+5 and P+7 after a clear on P+3: %0d %0d",
++             offset, held_rdata[1], held_rdata[2]);
++    replay_held(p_release + offset, "clear on P+3, first record after it");
++    apb_check_all("after a clear on P+3");
++  endtask
++
+   task automatic run_reset_apb();
+     logic [31:0] d;
+     int n;
+@@ -898,6 +1259,9 @@
+     apb_check_all("after the second APB reset");
+     drain();
+     traffic_off();
++
++    // ERR_COUNT clear around presetn
++    clear_across_apb_reset(make_reg(7, 3));
    endtask
  
    // ==========================================================================
