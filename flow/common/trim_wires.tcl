@@ -46,3 +46,22 @@ proc unroute_changes {before} {
     }
     return $touched
 }
+
+# Incremental routes closed by calling the router again, up to four times,
+# since each call leaves fewer violations
+proc route_to_close {drc_file} {
+    global_route -end_incremental
+    for {set call 0} {$call < 4} {incr call} {
+        detailed_route -output_drc $drc_file -verbose 1
+        set violations 0
+        if {[file exists $drc_file]} {
+            set channel [open $drc_file]
+            set violations [regexp -all {violation type} [read $channel]]
+            close $channel
+        }
+        if {!$violations} {
+            return
+        }
+    }
+    error "$violations router violations left, see $drc_file"
+}

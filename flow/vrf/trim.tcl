@@ -29,22 +29,7 @@ proc summary {channel label} {
 # the ECO stage.
 proc route_changes {before} {
     set touched [llength [unroute_changes $before]]
-    global_route -end_incremental
-    for {set call 0} {$call < 4} {incr call} {
-        detailed_route -output_drc $::env(REPORTS_DIR)/trim_drc.rpt -verbose 1
-        set violations 0
-        if {[file exists $::env(REPORTS_DIR)/trim_drc.rpt]} {
-            set channel [open $::env(REPORTS_DIR)/trim_drc.rpt]
-            set violations [regexp -all {violation type} [read $channel]]
-            close $channel
-        }
-        if {!$violations} {
-            break
-        }
-    }
-    if {$violations} {
-        error "trim.tcl: $violations router violations left, see $::env(REPORTS_DIR)/trim_drc.rpt"
-    }
+    route_to_close $::env(REPORTS_DIR)/trim_drc.rpt
     write_db $::env(OUT_DB)
     return $touched
 }

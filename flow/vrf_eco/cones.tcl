@@ -386,26 +386,10 @@ puts $report [format "largest move in legalization: %.1f um" [expr {$moved / 100
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-# Only nets whose pins changed lose their wires. The router is called until
-# it closes, as in the trim stage.
+# Only nets whose pins, cells or places changed lose their wires.
 proc route_changes {before report} {
     set touched [unroute_changes $before]
-    global_route -end_incremental
-    for {set call 0} {$call < 4} {incr call} {
-        detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
-        set violations 0
-        if {[file exists $::env(REPORTS_DIR)/eco_drc.rpt]} {
-            set channel [open $::env(REPORTS_DIR)/eco_drc.rpt]
-            set violations [regexp -all {violation type} [read $channel]]
-            close $channel
-        }
-        if {!$violations} {
-            break
-        }
-    }
-    if {$violations} {
-        error "cones.tcl: $violations router violations left, see $::env(REPORTS_DIR)/eco_drc.rpt"
-    }
+    route_to_close $::env(REPORTS_DIR)/eco_drc.rpt
     puts $report "nets routed: [llength $touched]"
     return $touched
 }
