@@ -291,6 +291,17 @@ an 8-bit byte address. It holds six registers from offset 0x00 to 0x14
 Tineola-VRF Interface Specification, section 5.6. ``apb_err_irq`` is a
 registered level in the ``pclk`` domain.
 
+Release 1.4 changes one register as software sees it. ``ERR_COUNT``
+(offset 0x0C) becomes R/WC: a write of any data to 0x0C to 0x0F clears the
+count on the edge that completes the transfer, with ``apb_pslverr`` low.
+A parity error record applied on the same edge is counted after the
+clear, so the count then equals that record's count and no error is lost.
+``ERR_STATUS``, ``ERR_INFO``, ``apb_err_irq`` and every other register
+behave as in release 1.3, so ``PE`` and ``MULTI`` must still be cleared by
+their own write. In release 1.3 the same write is ignored. Software that
+must work with both releases can read the count before and after a clear
+and use the difference.
+
 5 Lane bank
 ===========
 
@@ -430,7 +441,12 @@ finding 16), and the ``fill_in`` and ``sched_`` inputs.
 ================
 
 ``make handoff`` packs the views of a finished build (both levels routed and
-through sign-off) into ``build/handoff/``. It takes the netlists and
+through sign-off) into ``build/handoff/``. From release 1.4 the top's views
+(``vrf.gds``, ``vrf.v``, ``vrf_SS.spef`` and ``vrf_FF.spef``) are those of the
+ECO top and its sign-off run (``vrf_eco``); ``make handoff-1.3`` packs release
+1.3's top from the same build into ``build/handoff_1.3/``. The lane bank's
+views, the constraints, the pin order lists and the pin budgets are the same
+in both releases, since the ECO keeps the top's ports, pins and clock tree. It takes the netlists and
 parasitics that sign-off read, fails when a view is missing or empty or
 when a flow output differs from the file that sign-off read, prints each
 file with its size, and writes a ``README.txt`` that lists them.
