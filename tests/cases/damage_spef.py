@@ -19,8 +19,11 @@ def main():
     parser.add_argument("--drop", help="nets whose mapped name matches this pattern are left out")
     args = parser.parse_args()
 
+    sources = sorted(glob.glob(os.path.join(args.input, "*.spef")))
+    if not sources:
+        raise SystemExit(f"damage_spef.py: no SPEF file in {args.input}")
     os.makedirs(args.output, exist_ok=True)
-    for source in sorted(glob.glob(os.path.join(args.input, "*.spef"))):
+    for source in sources:
         names, section, dropped, kept = {}, None, 0, []
         skipping = False
         for line in open(source, encoding="utf-8"):

@@ -181,7 +181,7 @@ def main():
     ]
 
     # A case passes when its check fails on the damaged input with every
-    # phrase, and the good input gives none of them.
+    # phrase, and passes on the good input without any of them.
     baselines = {}
     passed = failed = 0
     for number, (name, command, good, expected) in enumerate(cases, 1):
@@ -192,13 +192,13 @@ def main():
         code, text = run(command, damaged(f"case_{number}.log"))
         missing = [phrase for phrase in expected if phrase not in text]
         shared = [phrase for phrase in expected if phrase in good_text]
-        if code != 0 and not missing and not shared:
+        if code != 0 and good_code == 0 and not missing and not shared:
             passed += 1
             print(f"case {number}: {name}: fails as it must (good input: exit {good_code})")
         else:
             failed += 1
             print(f"case {number}: {name}: exit {code}, phrases missing {missing}, also on the good input"
-                  f" {shared}, see {damaged(f'case_{number}.log')}")
+                  f" {shared}, good input exit {good_code}, see {damaged(f'case_{number}.log')}")
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
