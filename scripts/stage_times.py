@@ -6,8 +6,8 @@
 #
 # Passes make's output through, writes each line to LOG with the seconds
 # since the start, and at the end prints the time from each stage's first
-# line ("lane_bank: 2_1_floorplan", "vrf: gds", "sign-off: vrf", "checks:
-# flat" and so on) to the next stage's. Make runs the stages one after
+# line ("lane_bank: 2_1_floorplan", "vrf: gds", "eco: cones", "sign-off:
+# vrf", "checks: flat" and so on) to the next stage's. Make runs the stages one after
 # another, so that is the stage's time. It fails when no stage line was
 # seen, so an empty or foreign log is never read as a quick run.
 
@@ -15,7 +15,7 @@ import re
 import sys
 import time
 
-STAGE = re.compile(r"^(lane_bank|vrf|sign-off|checks): (.+)$")
+STAGE = re.compile(r"^(lane_bank|vrf|eco|sign-off|checks): (.+)$")
 
 
 def main():
