@@ -9,6 +9,9 @@ reset_core run clears the count during and just after rst_n alone, with a
 record in flight that is taken once or lost. The reset_apb run writes and
 reads ERR_COUNT on the edge that clears apb_pready, and clears the count
 on P+3 and P+5 against the first record after presetn.
+The apb run also lands a write of one to ERR_STATUS.PE on the edge of a
+record, once with PE clear and once with PE set before that edge, and
+checks ERR_STATUS, ERR_INFO and apb_err_irq afterwards.
 
 --- a/model/vrf_ref_model.sv
 +++ b/model/vrf_ref_model.sv
@@ -386,7 +389,7 @@ on P+3 and P+5 against the first record after presetn.
      run_script();
 --- a/tb/vrf_tb_runs.svh
 +++ b/tb/vrf_tb_runs.svh
-@@ -560,6 +560,165 @@
+@@ -560,9 +560,269 @@
      sc.item_write(i, 2, 4'hF, r1, rand512());
    endfunction
  
@@ -549,10 +552,114 @@ on P+3 and P+5 against the first record after presetn.
 +    $display("clear at saturation: deposited 0xFFFFFFFE, saturated, cleared, counted 2");
 +  endtask
 +
++  // armed interrupt, at most 40 pclk edges
++  task automatic await_witness();
++    for (int k = 0; k < 40 && witness_edge < 0; k++) @(negedge pclk);
++  endtask
++
++  // A write of one to ERR_STATUS.PE against the record of a poisoned read
++  // of two lanes (record_info), with PE clear or set before and ERR_INFO
++  // holding earlier_info from a one-lane record. Returns the record's edge
++  // less the write's.
++  task automatic pe_write_meets_record(input logic [13:0] record_info, input logic [13:0] earlier_info,
++                                       input logic pe_before, input int delay, output logic seen,
++                                       output int offset);
++    logic [31:0] status;
++    logic [31:0] info;
++    logic [31:0] count;
++
++    // PE and ERR_INFO from the one-lane record
++    apb_write(A_ERR_STATUS, 32'h7);
++    apb_write(A_IRQ_ENABLE, 32'h1);
++    arm_witness();
++    read_once(earlier_info[7:0]);
++    await_witness();
++    if (witness_edge < 0) begin
++      fail("no interrupt from the record of a one-lane poisoned read");
++      witness_armed = 1'b0;
++    end
++    model.absorb();
++    if (!pe_before) apb_write(A_ERR_STATUS, 32'h1);
++
++    // Only MULTI is enabled while the write meets the record. The record
++    // sets MULTI in both cases and the write leaves it alone, which makes
++    // the interrupt mark the record's edge whatever happens to PE.
++    apb_write(A_IRQ_ENABLE, 32'h2);
++    arm_witness();
++    held_len = 0;
++    a_held = 1'b1;
++    @(negedge pclk);
++    fork
++      begin
++        if (delay < 0) cycles(-delay);
++        apb_write(A_ERR_STATUS, 32'h1);
++      end
++      begin
++        if (delay > 0) cycles(delay);
++        read_once(record_info[7:0]);
++      end
++    join
++    await_witness();
++    a_held = 1'b0;
++
++    // model in edge order
++    seen = (witness_edge >= 0);
++    offset = int'(witness_edge - held_edge[0]);
++    if (!seen) begin
++      fail("no interrupt from the record of a two-lane poisoned read");
++      witness_armed = 1'b0;
++    end
++    replay_held(witness_edge, "write of one to PE meets a record");
++    if (!seen) model.absorb();
++
++    // read back, and the outcome on the record's edge
++    apb_read(A_ERR_STATUS, status);
++    apb_read(A_ERR_INFO, info);
++    apb_read(A_ERR_COUNT, count);
++    apb_write(A_IRQ_ENABLE, 32'h1);
++    repeat (3) @(negedge pclk);
++    check_irq(model.irq_level(), "PE enabled after a write of one to PE met a record");
++    if (seen && offset == 0) begin
++      compare_value(A_ERR_STATUS, status, pe_before ? 32'h2 : 32'h3, "write of one to PE on the record's edge");
++      compare_value(A_ERR_INFO, info, {18'd0, pe_before ? earlier_info : record_info},
++                    "write of one to PE on the record's edge");
++      check_irq(!pe_before, "PE enabled after a write of one to PE on the record's edge");
++    end
++  endtask
++
++  // The read is moved until its record lands on the write's edge. It moves
++  // by half a pclk period when the record is one edge off and by whole
++  // periods when it is further.
++  task automatic pe_write_on_record_edge(input logic [13:0] record_info, input logic [13:0] earlier_info,
++                                         input logic pe_before, inout int delay);
++    logic  seen;
++    int    offset;
++    int    tries;
++    string state;
++    state = pe_before ? "set" : "clear";
++    seen = 1'b0;
++    offset = 0;
++    tries = 0;
++    while (tries < 6 && !(seen && offset == 0)) begin
++      pe_write_meets_record(record_info, earlier_info, pe_before, delay, seen, offset);
++      tries++;
++      if (verbose) $display("read %0d cycles into the write: record edge %0d from the write", delay, offset);
++      if (seen && offset != 0) delay -= (offset == 1 || offset == -1) ? 4 * offset : 8 * offset;
++    end
++    $display("write of one to PE with PE %s before: tries %0d, last record %0d edges from the write", state, tries,
++             offset);
++    if (!(seen && offset == 0))
++      fail($sformatf("write of one to PE with PE %s before never met a record on its edge", state));
++  endtask
++
    task automatic run_apb();
      logic [31:0] d;
      logic [7:0] unmapped [8] = '{8'h18, 8'h1C, 8'h20, 8'h40, 8'h7C, 8'h80, 8'hC4, 8'hFC};
-@@ -606,11 +765,11 @@
++    int         pe_delay;
+     power_up(6, 5);
+ 
+     // reset values
+@@ -606,11 +866,11 @@
      apb_write(A_PAR_INJECT, 32'h0);
      apb_expect(A_PAR_INJECT, 32'h0, "PAR_INJECT cleared");
  
@@ -566,7 +673,24 @@ on P+3 and P+5 against the first record after presetn.
      cycles(CFG_WAIT);
      set_model_cfg_from_apb();
  
-@@ -626,7 +785,7 @@
+@@ -618,7 +878,15 @@
+     preload_all();
+     queue_pair_conflict(make_reg(2, 1), make_reg(2, 2));
+     run_script();
+-    poison_register(1, 4'b0011, make_reg(6, 6), 4'h3);
++    // The second write poisons lane 2 of another register, whose one-lane
++    // record gives ERR_INFO a second value later in the run.
++    arm_injection(1, 4'h3);
++    sc.write_item(1, 4'b0011, make_reg(6, 6), rand512());
++    sc.write_item(1, 4'b0100, make_reg(5, 6), rand512());
++    run_script();
++    avoid_mask[make_reg(6, 6)] = 1'b1;
++    avoid_mask[make_reg(5, 6)] = 1'b1;
++    disarm_settled();
+     read_once(make_reg(6, 6));
+     settle_records();
+     apb_expect(A_ERR_STATUS, 32'h7, "PE, MULTI and WC from events");
+@@ -626,7 +894,7 @@
      apb_expect(A_ERR_INFO, {18'd0, 2'd0, 4'h3, make_reg(6, 6)}, "ERR_INFO");
      apb_write(A_ERR_INFO, 32'h0);
      apb_write(A_ERR_COUNT, 32'h0);
@@ -575,7 +699,7 @@ on P+3 and P+5 against the first record after presetn.
      for (int b = 0; b < 3; b++) begin
        apb_write(A_IRQ_ENABLE, 32'h1 << b);
        repeat (3) @(negedge pclk);
-@@ -637,6 +796,14 @@
+@@ -637,6 +905,19 @@
        check_irq(1'b0, $sformatf("status bit %0d cleared", b));
      end
  
@@ -587,10 +711,15 @@ on P+3 and P+5 against the first record after presetn.
 +    if (count_deposit_present) clear_at_saturation(make_reg(6, 6));
 +    else $display("clear at saturation: bounds build only");
 +
++    // write of one to PE on a record's edge, first guess 10 cycles late
++    pe_delay = -10;
++    pe_write_on_record_edge({2'd0, 4'h3, make_reg(6, 6)}, {2'd2, 4'h3, make_reg(5, 6)}, 1'b0, pe_delay);
++    pe_write_on_record_edge({2'd0, 4'h3, make_reg(6, 6)}, {2'd2, 4'h3, make_reg(5, 6)}, 1'b1, pe_delay);
++
      // ARB_PRIO changes in mid-traffic: data and order hold whatever ranks
      // decide while the change crosses
      wr_pct = 50;
-@@ -806,6 +973,89 @@
+@@ -806,6 +1087,89 @@
      apb_check_all("injection after a core reset");
    endtask
  
@@ -680,7 +809,7 @@ on P+3 and P+5 against the first record after presetn.
    task automatic run_reset_core();
      power_up(6, 5);
      apb_write(A_PAR_INJECT, 32'h000000A4);
-@@ -820,12 +1070,123 @@
+@@ -820,12 +1184,123 @@
      // queues backed up by eight-way conflicts when the reset hits
      core_reset_in_traffic(60, 100);
      arm_across_core_reset();
@@ -804,7 +933,7 @@ on P+3 and P+5 against the first record after presetn.
    task automatic run_reset_apb();
      logic [31:0] d;
      int n;
-@@ -898,6 +1259,9 @@
+@@ -898,6 +1373,9 @@
      apb_check_all("after the second APB reset");
      drain();
      traffic_off();
