@@ -14,7 +14,11 @@ cases through it: area and pin counts against the floorplan, budgets across
 the levels and corners, the clock and power plans, and the hazards of the
 design. Findings 1 to 10 come from the review of the architecture plan and
 findings 11 to 15 from a second review of the implementation plan.
-Finding 16 comes from the hold buffer census of release 1.2 (run 031). Each
+Finding 16 comes from the hold buffer census of release 1.2 (run 031).
+Findings 17 to 25 come from a review of the specification's revision for
+release 1.4 (the clear of ``ERR_COUNT``), made before its RTL was written
+by a reader given only the requirements, the change and the revised text.
+Their tests are in the patched testbench (``make eco-test``). Each
 finding is listed below with its failing case, its fix and the test or run
 that covers it. Section numbers refer to the Tineola-VRF Interface
 Specification. Results are entered as the covering runs complete. Covers on
@@ -201,3 +205,98 @@ the final layout come in the first full pass.
      - Hold census (``make hold-census``, run 031); flat timing with the
        budget split (``make check-flat``).
      - open, kept by the release: in release 1.3 611 top hold buffers serve the ``perm_out_`` crossings, whose lane bank side holds 47.1 ps past the budget at SS and 16.4 ps at FF in flat timing; the top's side keeps 13.6 ps (run 034)
+   * - 17
+     - A read completing on the first edge after a clear's edge ``E`` was
+       said to return zero, but an APB read cannot complete before ``E+2``,
+       so with a record on ``E+1`` the earliest read returns that record's
+       count.
+     - medium
+     - Section 5.6.1 gives the earliest read after a clear (``E+2``, the
+       count after ``E+1``) and the latest before it (``E-2``).
+     - ``+test=apb``: read, clear and read back to back on ``E-2``, ``E`` and
+       ``E+2``, with and without records.
+     - pass (make eco-test)
+   * - 18
+     - No rule tied a record to a ``pclk`` edge seen at the ports, so a
+       design that applies the record before the clear could not be told
+       from one whose record came an edge earlier.
+     - high
+     - Section 5.5 defines the record's edge (the edge that loads the
+       acknowledge), its synchronizer latency, and the port witness:
+       ``apb_err_irq`` rises on the next edge with ``PE`` clear and
+       ``IRQ_ENABLE.PE`` set.
+     - ``+test=apb``: a clear swept over 13 offsets against a record whose
+       edge the interrupt shows; the run fails unless the record falls on
+       ``E-1``, ``E`` and ``E+1`` at least once each.
+     - pass (make eco-test)
+   * - 19
+     - The text said a clear during ``presetn`` waits, but a transfer can
+       complete on the edge that clears ``apb_pready``; the reset edges and
+       the first record after the reset were not given.
+     - medium
+     - Section 5.6.1 lists the reset edges (to ``P+1``), the transfer on the
+       first of them (``apb_pslverr`` low, no effect), the first clear
+       (``P+3``) and the first record (``P+4`` or later).
+     - ``+test=reset_apb``: a clear and a read of 0x0C on the edge that
+       clears ``apb_pready`` (``apb_pslverr`` low, no effect, the read
+       returns the count from before the edge), the first transfers on
+       ``P+3``, and clears on ``P+3`` and ``P+5`` against the first record,
+       whose edge (``P+4``) the interrupt shows.
+     - pass (make eco-test)
+   * - 20
+     - After ``rst_n`` alone the text said both that untaken errors are
+       lost and that a record is taken at most once, so a clear during the
+       reset with a record in flight had no single outcome.
+     - medium
+     - Section 6.3 states that a record acknowledged before ``rst_n`` fell
+       has been applied, and one raised but not acknowledged is applied once
+       or lost.
+     - ``+test=reset_core``: eight clears during and just after ``rst_n``
+       with a record in flight; the count must follow section 5.6.1 for the
+       edge the interrupt shows, or the record is lost.
+     - pass (make eco-test)
+   * - 21
+     - The ``MULTI`` rule said "the count is above one", which could be read
+       as ``ERR_COUNT``; a clear would then change ``ERR_STATUS``.
+     - medium
+     - Section 5.5 names the record's count in both places and says that
+       ``ERR_COUNT`` plays no part.
+     - ``+test=apb`` and ``+test=parity`` compare ``ERR_STATUS`` with the model
+       after each record; the sweep checks ``PE`` and ``MULTI`` across each
+       clear.
+     - pass (make eco-test)
+   * - 22
+     - The release marking missed section 5.5 and did not say that the
+       resets of section 6.2 are unchanged.
+     - low
+     - Section 1 lists the sections that refer to 5.6.1 and states that every
+       other rule, section 6.2 included, is the same in both releases.
+     - None: editorial. Only ``make docs-check`` read the text.
+     - fixed in the text
+   * - 23
+     - "RW" for ``ERR_COUNT`` suggested that a write stores its data.
+     - low
+     - Access code R/WC, defined under the register map.
+     - ``+test=apb``: writes of 0, 0xFFFFFFFF, 1 and random data to 0x0C to
+       0x0F each read back zero with ``apb_pslverr`` low.
+     - pass (make eco-test)
+   * - 24
+     - The order of a clear and a record was stated in six places.
+     - low
+     - Section 5.6.1 holds the rule; sections 5.5, 5.6, 6.3 and 7 refer to
+       it.
+     - None: editorial. Only ``make docs-check`` read the text.
+     - fixed in the text
+   * - 25
+     - Two rows of the collision table disagreed with the body: "the
+       record's set wins" for a write of one to ``PE`` (a record that finds
+       ``PE`` set sets only ``MULTI`` and the write clears ``PE``), and "the
+       queue never passes six" against at most five entries (3.2).
+     - low
+     - Both rows now follow the body.
+     - ``+test=apb``: a write of one to ``PE`` landed on a record's edge
+       with ``PE`` clear and with ``PE`` set before it (``ERR_STATUS``,
+       ``ERR_INFO`` and ``apb_err_irq`` against the rule and the model);
+       the queue bound by the ``never_six`` checker of the bounds build in
+       every run.
+     - pass (make eco-test, make test)

@@ -381,10 +381,11 @@ read-only (RO).
 
 When an APB write and a record update one register in one ``pclk`` cycle,
 a bit that the record sets stays set (a write of one to clear it is lost),
-``ERR_INFO`` takes the record, ``ERR_COUNT`` follows section 5.6.1, and a
-``PAR_INJECT`` write takes precedence over the record's clear of ``ARM``. "Already set" means the
-value before that edge, so a record that finds ``PE`` set sets only
-``MULTI``, and a write of one to ``PE`` in the same cycle still clears it.
+``ERR_INFO`` takes a record that sets ``PE`` (5.5), ``ERR_COUNT`` follows
+section 5.6.1, and a ``PAR_INJECT`` write takes precedence over the
+record's clear of ``ARM``. "Already set" means the value before that edge,
+so a record that finds ``PE`` set sets only ``MULTI``, and a write of one
+to ``PE`` in the same cycle still clears it.
 A ``PAR_INJECT`` write with ``ARM`` = 0 changes the writer and mask and
 leaves ``SEQ`` alone. ``apb_prdata`` returns the values from before the edge
 that completes the read.
