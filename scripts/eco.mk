@@ -94,10 +94,20 @@ $(ECO)/final.png: $(ECO)/final.def flow/vrf/picture.tcl
 	@env LEF_FILES='$(VRF_LEFS)' IN_DEF=$< OUT_PNG=$@ SHOW_LAYERS='M2 M3 M4 M5 M6 M7' \
 	    $(PICTURE) flow/vrf/picture.tcl > $(ECO)/picture.log 2>&1 || (tail -20 $(ECO)/picture.log; exit 1)
 
+# New cells beside the APB block, drawn from the DEF by the layout viewer's
+# Python module
+ECO_PYTHON      ?= $(or $(PYTHON_EXE),python3)
+
+$(ECO)/eco_cells.png: $(ECO)/final.def flow/vrf_eco/picture.py
+	@echo "eco: picture of the new cells"
+	@env LEF_FILES='$(filter-out %tech_1x_201209.lef,$(VRF_LEFS))' IN_DEF=$< \
+	    ADDED=$(ECO_REPORTS)/eco_added.txt REGISTERS=$(ECO)/registers.txt OUT_PNG=$@ \
+	    $(ECO_PYTHON) flow/vrf_eco/picture.py > $(ECO)/picture_cells.log 2>&1 || (tail -20 $(ECO)/picture_cells.log; exit 1)
+
 eco-cones: $(ECO)/cones.odb
 eco-final: $(ECO)/final.odb
 eco-gds:   $(ECO)/final.gds
-eco:       eco-gds $(ECO)/final.png
+eco:       eco-gds $(ECO)/final.png $(ECO)/eco_cells.png
 
 # Frozen table of the sign-off configuration, committed with its generator
 eco-frozen: $(ECO)/cones.odb
