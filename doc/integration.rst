@@ -487,20 +487,26 @@ in place, and the clocks are propagated.
 7 Sign-off status
 =================
 
-Release 1.3 is the design of commit 1857e5e, checked by run 034. Both
-levels are signed off: the sign-off command gives SIGNOFF PASS at the lane
-bank and at the top, and ``signoff/pending`` is empty.
+Release 1.4 is release 1.3 (the design of commit 1857e5e) with the
+functional ECO of section 4.5 on its routed top, checked by run 035. The
+sign-off command gives SIGNOFF PASS for the lane bank, for release 1.3's
+top (``vrf``) and for the ECO top (``vrf_eco``), and ``signoff/pending`` is
+empty. The lane bank and its views are those of release 1.3.
 
 Function, timing at SS and FF in both modes, clocks, electrical rules,
 routing, DRC, LVS, equivalence, structure, crossings, power and static drop
-pass at both levels. The lane bank drops 0.6414% on VDD and 0.6316% on VSS
-against its 0.7% share with each macro at the model's own 4.73 to 4.77 mW,
-which the sign-off command counts, and the top 1.416% and 1.516% against
-1.8% with each lane bank at 60 mW. Flat timing across both levels, with
-both sides of every crossing within its budget share, the scan shift of
-every chain, the port register clock spread (15.2 ps at SS, 19.4 ps at FF),
-the landing points, the project's own static drop and the summed drop pass
-as well.
+pass at both levels and on both tops, and the ECO top keeps release 1.3's
+ports, pins, pin order, outline, clock tree and placement but for the cells
+of the changed cones (the frozen check). The lane bank drops 0.6414% on VDD
+and 0.6316% on VSS against its 0.7% share with each macro at the model's
+own 4.73 to 4.77 mW, which the sign-off command counts, and the ECO top
+1.416% and 1.516% against 1.8% with each lane bank at 60 mW. Flat timing
+across both levels, with both sides of every crossing within its budget
+share, the scan shift of every chain, the port register clock spread
+(15.2 ps at SS, 19.3 ps at FF), the landing points, the project's own
+static drop and the summed drop pass on the ECO top as well. Its worst
+setup path is the error record crossing into ``ERR_COUNT`` (+37.4 ps at SS,
++118.9 ps in release 1.3).
 
 The summed drop adds the top's drop from its sign-off report to the lane
 bank's drop from the own check with each macro at the specification's

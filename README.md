@@ -17,95 +17,111 @@ in `tools/README.rst`.
 ## Targets and measured results
 
 The table gives each target of the specification with the measured figure
-of run 034, release 1.3, built from a clean checkout of commit 1857e5e.
+of run 035, release 1.4, built from a clean checkout of commit 4d8e0a2.
+Release 1.4 is release 1.3 with a functional ECO on its routed top, so the
+lane bank's figures and most of the top's equal release 1.3's (run 034).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, setup uncertainty 35 ps | 850 MHz (1.176 ns) | setup slack: lane bank +44.0 ps, top +118.9 ps, flat met (+118.8 ps) | 034 |
-| Hold at FF, uncertainty 8 ps | met | lane bank +7.0 ps, top +8.1 ps, flat met (+7.0 ps) | 034 |
-| Modes | func and scan shift at 100 MHz | both timed at both levels and flat | 034 |
-| Lane bank port budgets | each side of every crossing within its share | least room of the top's side 6.2 ps, of the lane bank's side 11.7 ps, in all four placements, both corners and modes | 034 |
-| Throughput | 8 reads, 4 writes, 1 permute a cycle | 8, 4, 1 | 034 |
-| Lane bank utilization | 53 % (outline fixed at RTL freeze) | 51.4 % | 034 |
-| Channels between lane banks | at most 12 um | 11.592 um | 034 |
-| Port register spread | at most 30 ps | 15.2 ps at SS, 19.4 ps at FF | 034 |
-| Static IR drop, lane bank | 0.7 % | sign-off command, macros at the model's 4.7 mW: 0.6414 % VDD, 0.6316 % VSS; own check, macros at 1.5 mW: 0.339 %, 0.318 % | 034 |
-| Static IR drop, top | 1.8 %, each lane bank at 60 mW | 1.416 % VDD, 1.516 % VSS (sign-off command) | 034 |
-| Static IR drop, summed | 2.5 %, macros at 1.5 mW | 1.754 % VDD, 1.834 % VSS (top from sign-off, lane bank from the own check); with the lane bank's sign-off figure, as a bound, 2.057 % and 2.147 % | 034 |
-| Lane bank size | about 27,000 cells, 24 macros | 17,007 synthesized cells, 23,563 after layout, 24 macros | 034 |
-| Whole block | about 125,000 cells, 96 macros | 77,228 synthesized cells over both levels, 96 macros | 034 |
+| Core clock at SS, 5% OCV, setup uncertainty 35 ps | 850 MHz (1.176 ns) | setup slack: lane bank +44.0 ps, ECO top +37.4 ps (release 1.3 top +118.9 ps), flat met (+37.2 ps) | 035 |
+| Hold at FF, uncertainty 8 ps | met | lane bank +7.0 ps, ECO top +8.1 ps, flat met (+7.0 ps) | 035 |
+| Modes | func and scan shift at 100 MHz | both timed at both levels and flat | 035 |
+| Lane bank port budgets | each side of every crossing within its share | least room of the top's side 6.2 ps, of the lane bank's side 11.7 ps, in all four placements, both corners and modes | 035 |
+| Throughput | 8 reads, 4 writes, 1 permute a cycle | 8, 4, 1 (patched testbench) | 035 |
+| Lane bank utilization | 53 % (outline fixed at RTL freeze) | 51.4 % | 035 |
+| Channels between lane banks | at most 12 um | 11.592 um | 035 |
+| Port register spread | at most 30 ps | 15.2 ps at SS, 19.3 ps at FF | 035 |
+| Static IR drop, lane bank | 0.7 % | sign-off command, macros at the model's 4.7 mW: 0.6414 % VDD, 0.6316 % VSS; own check, macros at 1.5 mW: 0.339 %, 0.318 % | 035 |
+| Static IR drop, top | 1.8 %, each lane bank at 60 mW | ECO top 1.416 % VDD, 1.516 % VSS (sign-off command) | 035 |
+| Static IR drop, summed | 2.5 %, macros at 1.5 mW | 1.754 % VDD, 1.834 % VSS (top from sign-off, lane bank from the own check); with the lane bank's sign-off figure, as a bound, 2.057 % and 2.147 % | 035 |
+| Lane bank size | about 27,000 cells, 24 macros | 17,007 synthesized cells, 23,563 after layout, 24 macros | 035 |
+| Whole block | about 125,000 cells, 96 macros | 77,230 synthesized cells over both levels, 96 macros | 035 |
 
-## Release 1.3
+The ECO's own targets (Implementation Plan, section 9.2) are met.
 
-Release 1.3 is the design of commit 1857e5e, built and checked by run 034:
-`make signoff-timed` from a clean checkout (35.0 minutes at 8 threads),
-then `signoff run signoff/NAME.toml --release` at both levels and `make
-handoff` (`runs/034-release-1.3.rst`). Every figure above comes from that
-run. It changes the layout flow, not the RTL, the constraints or any port
-budget. RTL freeze stands at commit 973697c (Implementation Plan, section 8),
-the lane bank outline is fixed at 152.616 x 76.968 um, and the testbench
-and reference model equal the locked copies, which the sign-off command's
-lock check compares. Release 1.2 (run 030) is rebuilt from its commit,
-99cb564.
+| ECO figure | Target | Measured | Run |
+|---|---|---|---|
+| registers with a new next state | the 32 bits of `ERR_COUNT` | 32 | 035 |
+| cells added | at most 260 | 212 | 035 |
+| cells removed | at most 246 | 157 | 035 |
+| cells moved | 0 | 0 | 035 |
+| cells resized | 0 | 0 | 035 |
+| nets rerouted | at most 600 | 505 | 035 |
 
-Both levels are signed off: the sign-off command gives SIGNOFF PASS at the
-lane bank and at the top, and `signoff/pending` is empty.
+## Release 1.4
 
-![Lane bank supply grid](runs/lane_bank_grid.png)
+Release 1.4 is release 1.3 with one functional ECO: `ERR_COUNT` (APB offset
+0x0C) is cleared by an APB write, and a clear that meets an error record on
+one edge applies first (Interface Specification, section 5.6.1). It was
+built and checked by run 035: `make signoff-timed` from a clean checkout of
+commit 4d8e0a2, which builds release 1.3 unchanged, then the ECO on its
+routed top, and signs off `lane_bank`, `vrf` (release 1.3) and `vrf_eco`
+(release 1.4); then `signoff run signoff/NAME.toml --release` for all three
+and `make handoff`, whose top views are now the ECO top's
+(`runs/035-release-1.4.rst`). Every figure above comes from that run.
 
-Changes from release 1.2 (runs 031 to 033):
+The frozen design's RTL, testbench and scripts are those of release 1.3, so
+`make` rebuilds release 1.3's database unchanged (same checksums), and
+release 1.3 is also rebuilt from its own commit, 1857e5e. The change is
+a patch series in `eco/` (RTL, reference model and testbench), which
+`make eco-src` applies to a copy under `build/eco/src`; `tb/` and the model
+equal the locked copies. `make eco` synthesizes the patched RTL with the
+release's script, lists the registers whose next state changed by an
+equivalence run, copies their fan-in cones into release 1.3's routed top,
+sweeps the dead gates, places the new cells beside the APB block with every
+other cell locked, routes only the changed nets, and fills, extracts and
+merges the GDS as for the release (Implementation Plan, section 9). The
+lane bank does not change. `make handoff-1.3` packs release 1.3's top.
 
-- a census of the hold buffers of release 1.2 by group, stage and timing
-  against sign-off (`make hold-census`, run 031);
-- hold repair with the kit's hold buffers (HB1xp67 to HB4xp67), freed for
-  hold repair alone; input port buffers with one load become HB4xp67 where
-  their path needs the delay; the lane bank's scan chains are ordered by
-  clock gate and leaf behind its tree; a trim stage at each level takes out
-  every hold buffer that its path does not need on the routed database,
-  with floors from the measured correlation with sign-off, and mends what
-  the new routes leave short; the top holds the lane bank inputs with a
-  positive hold budget to it; the top's first register delay stage takes
-  the trunk cell (run 032). Hold buffers fell from 3,730 to 610 in the lane
-  bank and from 4,043 to 1,273 at the top, their power from 1.31 to
-  0.12 mW and from 1.52 to 0.21 mW, and the lane bank's utilization from
-  53.4 % to 51.4 %;
-- the utilization checks bound the routed lane bank from above (at most
-  53.0 %), since the outline is frozen;
-- the top's own drop analysis solves each lane bank through its own
-  network, joined to the top's pins in the circuit simulator, where it
-  spread each lane bank's current evenly over its pins (run 033). On
-  release 1.2 the top's own figure falls from 1.703 % to 1.528 % on VDD.
+All three sign-offs give SIGNOFF PASS, and `signoff/pending` is empty.
+
+![New cells of the ECO (red) beside the changed registers (blue)](runs/vrf_eco_cells.png)
+
+Changes from release 1.3:
+
+- `ERR_COUNT` becomes R/WC (Interface Specification, sections 5.5, 5.6.1,
+  6.3 and 7; integration notes, section 4.5), with nine findings of a
+  review of the revised text (Design Review, findings 17 to 25), each
+  covered by a check of the patched testbench;
+- the ECO top and its sign-off configuration `signoff/vrf_eco.toml`, with
+  the top's limits, a `[frozen]` table from release 1.3's final DEF and
+  its own targets;
+- the two trim stages share their helpers in `flow/common`; `make
+  check-faults` runs the own drop analysis's cut deck case (case 12), and
+  a case now also needs its check to pass on the good input.
 
 Closed:
 
-- function at both levels: testbench, coverage, gate-level runs and the
-  mutants of the sign-off command, and the throughput goals. One surviving
-  mutant is killed by a reset run from a random start; the six others are
-  shown unreachable or unobservable with checkers (Implementation Plan,
-  section 7.4);
-- timing of both levels at SS and FF in both modes, flat timing across both
-  levels with both sides of every crossing within its share, and the port
-  register clock spread;
-- clocks, electrical rules, routing, DRC, LVS, equivalence, structure and
-  crossings at both levels; the scan shift of every chain; the lane bank
-  landing points and the top's feed points against the flow's;
+- function at both levels and on the patched RTL: testbench, coverage,
+  gate-level runs and the mutants of the sign-off command, and the
+  throughput goals; the patched testbench tests the clear alone, against a
+  record on the same edge and one edge either side, at saturation, during
+  and after `rst_n` alone and `presetn`, and reads around a clear;
+- timing of both tops and the lane bank at SS and FF in both modes, flat
+  timing across both levels with both sides of every crossing within its
+  share, and the port register clock spread, on both tops;
+- clocks, electrical rules, routing, DRC, LVS, equivalence (the ECO top
+  against the patched netlist), structure, crossings and the frozen table;
+  the scan shift of every chain; the landing and feed points;
 - power and static drop at both levels from the sign-off command, and the
-  summed drop;
-- `make check-faults`: each of the eleven project check cases fails on its
-  damaged input and passes on the good one, on this build; the new case of
-  the own drop analysis was run by hand once (run 033).
+  summed drop, on both tops;
+- `make check-faults`: each of the twelve project check cases fails on its
+  damaged input and passes on the good one, on this build.
 
 Open: nothing fails. Noted, not failing:
 
+- the ECO top's worst setup path is the error record crossing into the new
+  `ERR_COUNT` cones, +37.4 ps at SS against +118.9 ps in release 1.3; the
+  new cones carry the clear ahead of the adder (run 035);
 - the top's side of the `err_`/`inj_` hold crossings keeps 6.2 ps at SS in
   flat timing, under the 10 ps that the Implementation Plan (section 4.7)
-  keeps there, and the check asks 0 ps (run 034);
+  keeps there, and the check asks 0 ps (run 035);
 - 611 of the top's hold buffers serve the `perm_out_` crossings against their
-  0 ps hold budget, which the lane bank's side exceeds by about 47 ps; the
-  budget stays as handed over (Design Review, finding 16);
+  0 ps hold budget (Design Review, finding 16);
 - the lane bank's drop keeps 0.059 and 0.068 points to its 0.7 % share with
   the model's power (run 028);
-- the trim's port allowances rest on the correlation of one build (run 032).
+- the ECO's targets were written after the ECO stage's development runs
+  (Implementation Plan, section 9.2).
 
 ## Building
 
@@ -127,9 +143,11 @@ outside the checkout (for example under `/var/cache`) before the first run.
 | `make hold-census` | the hold buffers of a finished build by group and stage, against its sign-off timing (build/census) |
 | `make budget-split` | the least room of each side of every lane bank crossing and the budgets that give the top its margin, from flat timing |
 | `make spread-compare` | flat timing on the flow's own extraction, and the port register spread against sign-off's |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC, pin budgets and pin orders) from a finished build and its sign-off, into build/handoff |
+| `make eco-src`, `make eco-test` | the patch series of `eco/` applied to a copy of the RTL, testbench and model, and every testbench run on it |
+| `make eco` | the release 1.4 ECO on release 1.3's routed top, to GDS (build/eco) |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC, pin budgets and pin orders) of release 1.4 from a finished build and its sign-off, into build/handoff; `make handoff-1.3` those of release 1.3 |
 | `make pin-orders`, `make pin-budgets` | the top's pin order lists and the lane bank's per-pin budget table in doc/generated |
-| `make signoff` | every level from a clean checkout to GDS, sign-off at each level (recorded), then the checks, with every verdict |
+| `make signoff` | every level from a clean checkout to GDS, then the ECO top, sign-off of `lane_bank`, `vrf` and `vrf_eco` (recorded), then the checks on both tops, with every verdict |
 | `make signoff-timed` | the same, with the time of each stage |
 | `bash .ci/run` | what CI runs on every landing |
 
