@@ -58,8 +58,22 @@ development build.
 2.1 Release runs
 ----------------
 
-The ``--release`` runs were under way when this record was first
-committed, and their verdicts are added here when they end.
+``signoff run signoff/NAME.toml --release`` then gave:
+
+::
+
+   SIGNOFF PASS lane_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vrf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS vrf_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+in 22.5, 30.6 and 29.0 minutes (the first two beside CI). ``make handoff``
+wrote 20 views of the ECO top into ``build/handoff/`` and ``make
+handoff-1.3`` 20 views of release 1.3's top into ``build/handoff_1.3/``
+(7 and 5 s). From the start of ``make signoff-timed`` to the end of the
+hand-off the run took 187.7 minutes. ``make check-faults`` on this build,
+run beside the release runs, gave ``12 passed, 0 failed``: each project
+check fails on its damaged input and passes on the good one, case 12 (the
+own drop analysis on a cut lane bank deck) included.
 
 3 The ECO
 =========
@@ -251,4 +265,13 @@ registers (blue) in the west region. The lane bank's pictures are release
 9 CI
 ====
 
-CI on the commit of this record is added here when it ends.
+``.ci/run`` on a clean checkout of commit b0ea74b, with ``HOME`` unset and
+8 threads, passed in 1,802 s (30.0 minutes). It ran beside the
+``--release`` sign-offs of this run, so the machine was loaded. The steps
+took: testbench 47 s, testbench with the release 1.4 patch applied 57 s,
+documents 25 s, sign-off function of ``vrf`` 393 s and of ``lane_bank``
+443 s, the bench of ``vrf_eco`` 143 s, the lane bank flow 312 s and the
+top's 382 s. The release 1.3 CI took 925 s on an idle machine for the same
+steps less the two new ones (200 s here), so an idle run is expected near
+19 minutes; that was not measured. Later commits change only this record
+and the README.

@@ -73,7 +73,9 @@ other cell locked, routes only the changed nets, and fills, extracts and
 merges the GDS as for the release (Implementation Plan, section 9). The
 lane bank does not change. `make handoff-1.3` packs release 1.3's top.
 
-All three sign-offs give SIGNOFF PASS, and `signoff/pending` is empty.
+All three sign-offs give SIGNOFF PASS, also under `--release`, and
+`signoff/pending` is empty. CI passed on a clean checkout of b0ea74b in
+1,802 s, beside the release sign-offs (run 035, section 9).
 
 ![New cells of the ECO (red) beside the changed registers (blue)](runs/vrf_eco_cells.png)
 
