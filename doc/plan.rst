@@ -1398,3 +1398,202 @@ changed cones carry the error record's crossing path (``u_err_send.rec_count``
 to ``ERR_COUNT``, bounded at 1,176 ps), which had 112 ps of setup room in
 release 1.3 and is the top's tightest path; repair of the new cells keeps
 the top's 20 ps setup margin there.
+
+10 Spare cells
+==============
+
+10.1 Use
+--------
+
+From release 1.5 both levels carry spare cells, so that a later functional
+fix can be made in the metal and via layers alone. Such a fix keeps the base
+layers, the clock tree, the placement, the ports, the pins, the pin order
+and the outline of the base. It disconnects spare inputs from their tie
+cells, connects them to the design's nets and routes the changed nets. The
+spares must therefore be placed, clocked, powered and tied in the base, and
+every check must accept them there.
+
+The table below gives the changes that the spares are sized for, by unit,
+and the cells that a typical one-register or one-term fix takes.
+
+.. list-table:: Fixes served by the spares
+   :header-rows: 1
+   :widths: 10 22 40 28
+
+   * - Level
+     - Unit
+     - Typical fix
+     - Cells
+   * - vrf
+     - APB block, error log
+     - a new clear, set or enable term on a register; one more status bit
+     - 1 flop, 2 to 4 gates (select, term, inverter)
+   * - vrf
+     - scheduler port, stall
+     - one more term in a stall or grant condition; a late signal retimed
+     - 1 or 2 gates; 1 flop and a buffer
+   * - vrf
+     - permute control
+     - a select decode corrected
+     - 1 to 3 gates (XOR, AND-OR, inverter)
+   * - vrf
+     - fill pipeline control
+     - a valid or enable qualified by one more term
+     - 1 flop and 2 gates
+   * - lane_bank
+     - read arbiters
+     - a priority term, a state bit of the arbiter
+     - 2 or 3 gates (AOI or OAI, inverter); 1 flop and a hold select
+   * - lane_bank
+     - write steering
+     - an enable term
+     - 1 to 3 gates (NAND, NOR, inverter)
+   * - lane_bank
+     - request queues
+     - a pointer or valid bit
+     - 1 flop, an XOR and a hold select
+   * - lane_bank
+     - parity check and inject
+     - one more bit in a parity term, an inject condition
+     - 1 or 2 gates (XOR, AND-OR)
+
+A typical fix takes at most one flop and four gates, so one group below
+serves two fixes.
+
+10.2 Group
+----------
+
+A spare group is a row of abutting LVT cells, with every input tied low.
+A full group holds the cells below. A logic group holds the same cells
+without the flops, and stands where the level has no registers.
+
+.. table:: Spare group
+
+   ====================  =====  =====  ==============================================
+   Cell                  Full   Logic  Use
+   ====================  =====  =====  ==============================================
+   SDFHx1_ASAP7_75t_L    2      0      register (QN output, out of the scan chains)
+   NAND2xp5_ASAP7_75t_L  2      2      term
+   NOR2xp33_ASAP7_75t_L  2      2      term
+   INVx1_ASAP7_75t_L     2      2      polarity, the flop's QN
+   AOI22xp5_ASAP7_75t_L  1      1      two-term condition
+   OAI22xp5_ASAP7_75t_L  1      1      two-term condition
+   XOR2xp5_ASAP7_75t_L   1      1      parity, compare, counter bit
+   AO22x1_ASAP7_75t_L    1      1      2:1 select, with an inverter on the select
+   BUFx2_ASAP7_75t_L     1      1      drive, hold delay
+   TIELOx1_ASAP7_75t_L   3      3      input ties
+   TIEHIx1_ASAP7_75t_L   1      1      a constant one for the fix
+   Cells                 17     15
+   Width (um)            6.426  3.726
+   Area (um2)            1.735  1.006
+   ====================  =====  =====  ==============================================
+
+A full group has 31 tied inputs and a logic group 25. Each tie cell drives
+at most 12 inputs of its own group, no further than the group's width. The
+TIEHI cell drives nothing in the base. Outputs are left open, with no net.
+The kit's 2:1 select is built from AO22 and the group's inverter, since the
+library has no two-input multiplexer.
+
+10.3 Placement and reach
+------------------------
+
+The spare script (``flow/common/spares.tcl``) finds the standard-cell area
+from the database. It takes each row, cuts it at the ends of every other
+row, and joins pieces with the same ends in neighbouring rows into
+rectangles. Rows stop at the lane bank's macros and at the top's lane
+banks, so the rectangles are the lane bank's north band and south-east
+corner and the top's west strip, spine, channel arms and edge strip arms.
+Each rectangle is cut into the fewest equal tiles for which the distance
+from a tile's corner to its centre, along x plus along y, is at most 18 um,
+and a group is placed at each tile's centre, in the nearest row with room
+between fixed cells. The bound is 20 um from every standard-cell site
+centre to the centre of the nearest group (any kind), along x plus along y,
+which leaves 2 um for rows and fixed cells. A site where the top has
+registers (its unit regions) must also lie within 20 um of a full group.
+
+In the lane bank every group is full. In the top a group whose centre lies
+in a unit region (west, centre, fill_south, fill_north) is full and joins
+that region's group, and the rest are logic groups: the channel arms and
+the edge strip arms hold only port and repeater buffers, and a flop there
+would stretch the clock tree to the die corners.
+
+.. table:: Spare groups by level (planned from the floorplan)
+
+   =========  ====================================  ======  ======  =====  ===========
+   Level      Rectangles                            Full    Logic   Cells  Area (um2)
+   =========  ====================================  ======  ======  =====  ===========
+   lane_bank  north band, south-east corner         about   0       about  about 47
+                                                    27              460
+   vrf        west strip, spine, channel arms,      about   about   about  about 72
+              edge strip arms                       22      34      880
+   =========  ====================================  ======  ======  =====  ===========
+
+The lane bank core is 11,496 um\ :sup:`2`, so its spares take about 0.4%
+of it, and release 1.3's 51.4% utilization becomes about 51.8%, under the
+53% bound. The spare check of ``make checks`` (section 10.5) counts the
+groups that the script placed and states the actual figures.
+
+10.4 Clocks, scan and ties
+--------------------------
+
+A spare flop is clocked in the base, so that a fix that uses it changes no
+clock net. Its clock pin joins the root clock net after global placement,
+and the tree builder hangs it on a leaf near it like any other register.
+Every lane bank spare flop is on ``clk``. In the top, a full group in the
+west region has one flop on ``clk`` and one on ``pclk``, since the APB
+block and the error record are in the ``pclk`` domain. The other full
+groups have both flops on ``clk`` and join the region of the registers
+beside them, so that the region balance of the tree (section 3.2) treats
+them as that region's registers.
+
+The kit's scan flops have no asynchronous reset. The registers of the
+design reset synchronously, except the reset synchronizers, so a fix
+builds a reset from the group's gates ahead of D. A fix to a reset
+synchronizer is out of reach of the spares.
+
+D, SI and SE are tied low, so a spare flop holds QN at one in both modes
+and never joins a chain. Chains are stitched before the spares exist (top)
+or ahead of the spare stage (lane bank), and the reorder behind the lane
+bank's tree walks only the chains, so chains keep at most 600 flops and an
+ECO changes no chain order. A flop used by a fix stays out of the chains,
+which costs the fix's register its scan coverage.
+
+Tied inputs are held low by the TIELO cells, whose nets are held against
+repair. A fix moves a pin from its tie net to a design net and leaves the
+tie cell with fewer loads.
+
+10.5 Keeping the spares through the flow
+----------------------------------------
+
+Spare cells are named ``spare_<group>_<cell>_<index>``, with groups
+numbered from zero at each level. They are created after global placement
+(lane bank stage ``3_2_spares``, top stage ``placed`` before its detailed
+placement), placed FIXED, and connected to the supplies at once. Gates, tie
+cells and the tie nets are marked dont_touch when made. The tree builder
+stops on a dont_touch flop, so the spare flops are marked just after the
+tree is built. Repair, resizing, the hold trim (which removes only buffers
+named ``hold*``), the hold mend (which only inserts buffers at endpoints
+with a timing path, and a tied D has none), the port buffer swap (only
+``port_buffer_*``) and buffer removal then leave them as placed.
+
+``make checks`` holds a spare check at each level. It reads the final DEF,
+counts the groups and the cells of each group against section 10.2,
+requires the tie fanout bound, checks that no spare flop is on a scan net
+and that each spare flop's clock pin is on a clock net, and computes the
+largest distance from a standard-cell site centre to the nearest group and,
+in the top's unit regions, to the nearest full group. It fails on any
+difference from this section. ``make check-faults`` holds a damaged DEF
+with one group removed, which the check must fail.
+
+10.6 Sign-off with the spares
+-----------------------------
+
+The spares are in the final netlist and not in the synthesized one or the
+RTL. They drive nothing, so equivalence, the RTL comparison and the
+gate-level runs see registers whose next state is a constant and which no
+output reads. The structure check sees open outputs without nets, and no
+net is driven by more than one cell. LVS sees each spare on the supplies
+and its tie nets. The flops' tied D pins carry no timing path, and their
+clock pins count among the registers of the clock checks. No sign-off
+setting is planned for the spares; one found necessary is entered with its
+documented key and a reason.
