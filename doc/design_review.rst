@@ -18,7 +18,11 @@ Finding 16 comes from the hold buffer census of release 1.2 (run 031).
 Findings 17 to 25 come from a review of the specification's revision for
 release 1.4 (the clear of ``ERR_COUNT``), made before its RTL was written
 by a reader given only the requirements, the change and the revised text.
-Their tests are in the patched testbench (``make eco-test``). Each
+Their tests were written with the ECO's patched testbench and are part of
+the testbench since release 1.5 (``make test``). Findings 26 to 41 come
+from a review of the spare cell plan (Tineola-VRF Implementation Plan,
+section 10), made before the flow changed by a reader given only the
+requirements and the revised plan. Each
 finding is listed below with its failing case, its fix and the test or run
 that covers it. Section numbers refer to the Tineola-VRF Interface
 Specification. Results are entered as the covering runs complete. Covers on
@@ -215,7 +219,7 @@ the final layout come in the first full pass.
        count after ``E+1``) and the latest before it (``E-2``).
      - ``+test=apb``: read, clear and read back to back on ``E-2``, ``E`` and
        ``E+2``, with and without records.
-     - pass (make eco-test)
+     - pass (make test)
    * - 18
      - No rule tied a record to a ``pclk`` edge seen at the ports, so a
        design that applies the record before the clear could not be told
@@ -228,7 +232,7 @@ the final layout come in the first full pass.
      - ``+test=apb``: a clear swept over 13 offsets against a record whose
        edge the interrupt shows; the run fails unless the record falls on
        ``E-1``, ``E`` and ``E+1`` at least once each.
-     - pass (make eco-test)
+     - pass (make test)
    * - 19
      - The text said a clear during ``presetn`` waits, but a transfer can
        complete on the edge that clears ``apb_pready``; the reset edges and
@@ -242,7 +246,7 @@ the final layout come in the first full pass.
        returns the count from before the edge), the first transfers on
        ``P+3``, and clears on ``P+3`` and ``P+5`` against the first record,
        whose edge (``P+4``) the interrupt shows.
-     - pass (make eco-test)
+     - pass (make test)
    * - 20
      - After ``rst_n`` alone the text said both that untaken errors are
        lost and that a record is taken at most once, so a clear during the
@@ -254,7 +258,7 @@ the final layout come in the first full pass.
      - ``+test=reset_core``: eight clears during and just after ``rst_n``
        with a record in flight; the count must follow section 5.6.1 for the
        edge the interrupt shows, or the record is lost.
-     - pass (make eco-test)
+     - pass (make test)
    * - 21
      - The ``MULTI`` rule said "the count is above one", which could be read
        as ``ERR_COUNT``; a clear would then change ``ERR_STATUS``.
@@ -264,7 +268,7 @@ the final layout come in the first full pass.
      - ``+test=apb`` and ``+test=parity`` compare ``ERR_STATUS`` with the model
        after each record; the sweep checks ``PE`` and ``MULTI`` across each
        clear.
-     - pass (make eco-test)
+     - pass (make test)
    * - 22
      - The release marking missed section 5.5 and did not say that the
        resets of section 6.2 are unchanged.
@@ -279,7 +283,7 @@ the final layout come in the first full pass.
      - Access code R/WC, defined under the register map.
      - ``+test=apb``: writes of 0, 0xFFFFFFFF, 1 and random data to 0x0C to
        0x0F each read back zero with ``apb_pslverr`` low.
-     - pass (make eco-test)
+     - pass (make test)
    * - 24
      - The order of a clear and a record was stated in six places.
      - low
@@ -300,3 +304,153 @@ the final layout come in the first full pass.
        the queue bound by the ``never_six`` checker of the bounds build in
        every run.
      - pass (make eco-test, make test)
+   * - 26
+     - The plan gave no method for a metal-only fix. The ECO method of
+       section 9.1 adds, legalizes, sizes and sweeps cells, which the later
+       fix's frozen check of base layers and placement would fail.
+     - high
+     - Plan section 10.7 gives the metal-only method: new cells bound to
+       named spares, nothing added, removed, sized, moved or refilled,
+       bypassed gates left with their outputs cut, targets of zero.
+     - None yet: the first metal-only fix (release 1.6) runs it. Only
+       ``make docs-check`` read the text.
+     - fixed in the text
+   * - 27
+     - A new short path from a spare flop on the free clock to a gated
+       register beside it could miss hold by a few ps, and a metal-only fix
+       cannot add a hold buffer.
+     - high
+     - Two HB4xp67 delay cells in every group (section 10.2). The claim
+       that region balance treats spare flops as the region's registers was
+       taken out.
+     - Spare check: the mix of every group at both levels, HB4xp67
+       included (run 036).
+     - pending (run 036)
+   * - 28
+     - Top spare flops joined to the root clock net might hang on the
+       trunk with no leaf, or have the trunk buffered again.
+     - high
+     - Section 10.4 states the path: the trunk takes every register of the
+       clock net to its last stage, the west strip's to the west tap, and
+       the tree builder grows leaves below both.
+     - Spare check: every spare flop's clock traced through the tree to
+       ``clk`` or ``pclk`` with no gate; sign-off clocks and electrical at
+       the top (run 036).
+     - pending (run 036)
+   * - 29
+     - One group could not build two typical fixes of one kind: two parity
+       fixes need two XOR2 and two AO22, two retimed signals two buffers.
+     - high
+     - Group now holds two XOR2, two AO22, two buffers, three inverters and
+       four TIELO cells (section 10.2).
+     - Spare check: the mix of every group against the plan's table
+       (run 036).
+     - pending (run 036)
+   * - 30
+     - The utilization headroom was stated without a run, while sections
+       2.1 and 8 give 53.4% and 53.5% for earlier passes.
+     - medium
+     - Section 10.3 cites release 1.3's 51.4% (run 034) and the routed
+       lane bank's figure with spares is checked against 53%.
+     - Lane bank routed targets (``floorplan and scan targets, routed``)
+       and sign-off placement (run 036).
+     - pending (run 036)
+   * - 31
+     - Adding spares to the main flow changes the release 1.3 database
+       that the release 1.4 ECO starts from, and the later fix's frozen
+       start was not named.
+     - high
+     - Section 10.1: release 1.5 is a new base with the clear in its RTL.
+       Releases 1.3 and 1.4 are rebuilt from their own commits. The later
+       fix's frozen start is release 1.5's signed-off final layout.
+     - None: a matter of lineage, stated in the plan and the README. Only
+       ``make docs-check`` read the text.
+     - fixed in the text
+   * - 32
+     - ``pclk`` spare flops spread over the whole west strip, and no check
+       looked at which clock a spare flop is on.
+     - low
+     - The west region holds the APB block over the strip's height, so a
+       ``pclk`` flop in each west group keeps every APB register within
+       reach. The spare check traces each flop's clock and requires ``pclk``
+       for the second flop of each west group.
+     - Spare check, clocks by group (run 036); sign-off clocks and slew at
+       the top.
+     - pending (run 036)
+   * - 33
+     - If the lane bank's unit areas were database fences, spares would
+       conflict with them.
+     - low
+     - Section 10.3 states that the lane bank has no region in the
+       database.
+     - Sign-off placement of the lane bank (run 036).
+     - pending (run 036)
+   * - 34
+     - Tie nets under dont_touch cannot be split, and the tie fanout bound
+       was not compared with the fanout limits.
+     - low
+     - Section 10.2: at most 12 loads a tie, no SDC fanout limit, none in
+       the kit's Liberty below it.
+     - Spare check, tie fanout; sign-off electrical at both levels
+       (run 036).
+     - pending (run 036)
+   * - 35
+     - A group placed in the wrong orientation for its row swaps its
+       rails.
+     - medium
+     - Each cell takes its row's orientation (section 10.3).
+     - Spare check, orientation; sign-off placement, grid and LVS at both
+       levels (run 036).
+     - pending (run 036)
+   * - 36
+     - Reach counted only the nearest group, not the usable cells once a
+       group is used up.
+     - low
+     - Section 10.3 gives the distance to the next group, and finding 29
+       doubles the cells a fix needs.
+     - None: a statement of reach. The spare check measures the nearest
+       group only.
+     - fixed in the text
+   * - 37
+     - A spare flop used as a port register is not balanced as one, and
+       the frozen tree cannot be corrected.
+     - medium
+     - Section 10.4: fixes to lane bank or top port registers are out of
+       reach of the spares.
+     - None: a limit of use, stated in the plan and the integration notes.
+     - fixed in the text
+   * - 38
+     - A spare flop storing an inverted value would pair with the RTL's
+       register inverted in equivalence.
+     - low
+     - Section 10.4: the flop keeps the true value and the group's inverter
+       follows QN.
+     - None until a fix uses a spare flop (release 1.6 equivalence).
+     - fixed in the text
+   * - 39
+     - A used spare loses scan coverage on every path it starts or ends;
+       and the spare flops reach the CI flow, whose equivalence run and
+       scan-chain check see them.
+     - low
+     - Section 10.4 states the coverage loss. The lane bank's scan target
+       counts spare flops apart from the chains.
+     - ``make lane_bank-ci``: the chain check prints the spare flops and
+       passes; the placed lane bank's equivalence run passes with them
+       (run 036).
+     - pending (run 036)
+   * - 40
+     - The ECO sweep of gates that drive nothing could take spares.
+     - low
+     - The sweep starts only from the released nets of the changed cones,
+       and now skips any cell named ``spare_*`` (``flow/vrf_eco/cones.tcl``).
+     - None: the ECO stage is out of the default build. Not run.
+     - fixed in the script
+   * - 41
+     - A fix on the error record crossing, the top's tightest path, would
+       use a weak spare gate that cannot be sized.
+     - low
+     - Section 10.7: such a fix uses the nearest group. The path's setup
+       room is reported with each release.
+     - Sign-off slack of the top (run 036), worst path reported in the run
+       record.
+     - pending (run 036)

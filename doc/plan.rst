@@ -1405,13 +1405,16 @@ the top's 20 ps setup margin there.
 10.1 Use
 --------
 
-From release 1.5 both levels carry spare cells, so that a later functional
-fix can be made in the metal and via layers alone. Such a fix keeps the base
-layers, the clock tree, the placement, the ports, the pins, the pin order
-and the outline of the base. It disconnects spare inputs from their tie
-cells, connects them to the design's nets and routes the changed nets. The
-spares must therefore be placed, clocked, powered and tied in the base, and
-every check must accept them there.
+Release 1.5 is a new base, built at both levels from RTL that holds release
+1.4's ``ERR_COUNT`` clear. Releases 1.3 and 1.4 are rebuilt from their own
+commits, so their databases do not change. From release 1.5 both levels
+carry spare cells, so that a later functional fix can be made in the metal
+and via layers alone. Such a fix keeps the base layers, the clock tree, the
+placement, the ports, the pins, the pin order and the outline of release
+1.5's signed-off layout, which is the fix's frozen start. It moves spare
+inputs from their tie nets to design nets and routes the changed nets
+(section 10.7). The spares must therefore be placed, clocked, powered and
+tied in the base, and every check must accept them there.
 
 The table below gives the changes that the spares are sized for, by unit,
 and the cells that a typical one-register or one-term fix takes.
@@ -1457,13 +1460,14 @@ and the cells that a typical one-register or one-term fix takes.
      - one more bit in a parity term, an inject condition
      - 1 or 2 gates (XOR, AND-OR)
 
-A typical fix takes at most one flop and four gates, so one group below
-serves two fixes.
+A typical fix takes at most one flop and four gates. The group below holds
+two of every cell that such a fix needs, so it serves two fixes of any one
+kind from the table.
 
 10.2 Group
 ----------
 
-A spare group is a row of abutting LVT cells, with every input tied low.
+A spare group is two abutting rows of LVT cells, with every input tied low.
 A full group holds the cells below. A logic group holds the same cells
 without the flops, and stands where the level has no registers.
 
@@ -1475,115 +1479,132 @@ without the flops, and stands where the level has no registers.
    SDFHx1_ASAP7_75t_L    2      0      register (QN output, out of the scan chains)
    NAND2xp5_ASAP7_75t_L  2      2      term
    NOR2xp33_ASAP7_75t_L  2      2      term
-   INVx1_ASAP7_75t_L     2      2      polarity, the flop's QN
+   INVx1_ASAP7_75t_L     3      3      polarity, the flop's QN, a select
    AOI22xp5_ASAP7_75t_L  1      1      two-term condition
    OAI22xp5_ASAP7_75t_L  1      1      two-term condition
-   XOR2xp5_ASAP7_75t_L   1      1      parity, compare, counter bit
-   AO22x1_ASAP7_75t_L    1      1      2:1 select, with an inverter on the select
-   BUFx2_ASAP7_75t_L     1      1      drive, hold delay
-   TIELOx1_ASAP7_75t_L   3      3      input ties
+   XOR2xp5_ASAP7_75t_L   2      2      parity, compare, counter bit
+   AO22x1_ASAP7_75t_L    2      2      2:1 select, with an inverter on the select
+   BUFx2_ASAP7_75t_L     2      2      drive
+   HB4xp67_ASAP7_75t_L   2      2      hold delay on a new short path
+   TIELOx1_ASAP7_75t_L   4      4      input ties
    TIEHIx1_ASAP7_75t_L   1      1      a constant one for the fix
-   Cells                 17     15
-   Width (um)            6.426  3.726
-   Area (um2)            1.735  1.006
    ====================  =====  =====  ==============================================
 
-A full group has 31 tied inputs and a logic group 25. Each tie cell drives
-at most 12 inputs of its own group, no further than the group's width. The
-TIEHI cell drives nothing in the base. Outputs are left open, with no net.
-The kit's 2:1 select is built from AO22 and the group's inverter, since the
-library has no two-input multiplexer.
+A full group has 26 cells, 8.748 um of cell width in two rows and
+2.362 um\ :sup:`2`, and a logic group 24 cells, 6.048 um and
+1.633 um\ :sup:`2`. A full group has 41 tied inputs and a logic group 35.
+Each tie cell drives at most 12 inputs, all of its own group, so no tie net
+is longer than the group. The SDC sets no fanout limit, and the kit's
+Liberty none below 12. The TIEHI cell drives nothing in the base. Outputs
+are left open, with no net. The library has no two-input multiplexer, so a
+2:1 select is an AO22 with an inverter on its select.
 
 10.3 Placement and reach
 ------------------------
 
 The spare script (``flow/common/spares.tcl``) finds the standard-cell area
-from the database. It takes each row, cuts it at the ends of every other
-row, and joins pieces with the same ends in neighbouring rows into
-rectangles. Rows stop at the lane bank's macros and at the top's lane
-banks, so the rectangles are the lane bank's north band and south-east
-corner and the top's west strip, spine, channel arms and edge strip arms.
-Each rectangle is cut into the fewest equal tiles for which the distance
-from a tile's corner to its centre, along x plus along y, is at most 18 um,
-and a group is placed at each tile's centre, in the nearest row with room
-between fixed cells. The bound is 20 um from every standard-cell site
-centre to the centre of the nearest group (any kind), along x plus along y,
-which leaves 2 um for rows and fixed cells. A site where the top has
-registers (its unit regions) must also lie within 20 um of a full group.
+from the database. Pieces of neighbouring rows with the same ends are
+joined into rectangles. Rows stop at the lane bank's macros and at the
+top's lane banks, so the rectangles are the lane bank's north band, the
+short rows between the macro clusters' channels and its south-east corner,
+and the top's edge strips, west strip and spine pieces and channel arms.
+Rectangles are taken largest first. One whose corners and edge midpoints
+all lie within reach of a group already placed gets none. The others are
+cut into the fewest equal tiles for which the distance from a tile's
+corner to its centre, along x plus along y, is at most 18 um, and a group
+is placed at each tile's centre, in the nearest pair of rows with room
+between fixed cells and placement blockages. Each cell takes its row's
+orientation.
 
-In the lane bank every group is full. In the top a group whose centre lies
-in a unit region (west, centre, fill_south, fill_north) is full and joins
-that region's group, and the rest are logic groups: the channel arms and
-the edge strip arms hold only port and repeater buffers, and a flop there
-would stretch the clock tree to the die corners.
+The bound is 20 um from every standard-cell site centre to the centre of
+the nearest group (any kind), along x plus along y, which leaves 2 um for
+rows, fixed cells and blockages. In the top's unit regions the same bound
+holds to the nearest full group. Once a group is used up, the next one is
+at most about twice that distance away.
 
-.. table:: Spare groups by level (planned from the floorplan)
+In the lane bank every group is full. The lane bank places its units by
+timing alone, with no region in the database. In the top, a group whose
+centre lies in a unit region (west, centre, fill_south, fill_north) is full
+and its flops join that region's group. The rest are logic groups, since
+the channel arms and the edge strip arms hold only port and repeater
+buffers, and a flop there would stretch the clock tree to the die corners.
 
-   =========  ====================================  ======  ======  =====  ===========
-   Level      Rectangles                            Full    Logic   Cells  Area (um2)
-   =========  ====================================  ======  ======  =====  ===========
-   lane_bank  north band, south-east corner         about   0       about  about 47
-                                                    27              460
-   vrf        west strip, spine, channel arms,      about   about   about  about 72
-              edge strip arms                       22      34      880
-   =========  ====================================  ======  ======  =====  ===========
+.. table:: Spare groups by level
 
-The lane bank core is 11,496 um\ :sup:`2`, so its spares take about 0.4%
-of it, and release 1.3's 51.4% utilization becomes about 51.8%, under the
-53% bound. The spare check of ``make checks`` (section 10.5) counts the
-groups that the script placed and states the actual figures.
+   =========  ====  =====  =====  ==========  ====
+   Level      Full  Logic  Cells  Area (um2)  Run
+   =========  ====  =====  =====  ==========  ====
+   lane_bank  22    0      572    52.0        036
+   vrf        17    36     1,306  98.9        036
+   =========  ====  =====  =====  ==========  ====
+
+The lane bank core is 11,496 um\ :sup:`2`, so its spares take 0.45% of it.
+Release 1.3's routed lane bank had 51.4% utilization (run 034), which
+becomes about 51.9% with them, under the 53% bound of section 2.1.
 
 10.4 Clocks, scan and ties
 --------------------------
 
 A spare flop is clocked in the base, so that a fix that uses it changes no
-clock net. Its clock pin joins the root clock net after global placement,
-and the tree builder hangs it on a leaf near it like any other register.
-Every lane bank spare flop is on ``clk``. In the top, a full group in the
-west region has one flop on ``clk`` and one on ``pclk``, since the APB
-block and the error record are in the ``pclk`` domain. The other full
-groups have both flops on ``clk`` and join the region of the registers
-beside them, so that the region balance of the tree (section 3.2) treats
-them as that region's registers.
+clock net. Its clock pin joins the clock port's net after global
+placement, ahead of the tree. In the lane bank the tree builder hangs it on
+a leaf near it like any other register. In the top, the trunk of section
+3.2 takes every register of the clock net, spares included, to its last
+stage, the west strip's registers move to the west tap, and the tree
+builder grows the leaves below both. Every lane bank spare flop is on
+``clk``. In the top, a full group in the west region has one flop on
+``clk`` and one on ``pclk``, since the APB block and the error record are
+in the ``pclk`` domain, and the other full groups have both flops on
+``clk``.
+
+Spare flops are on the ungated clock. A register beside one may be behind
+a clock gate, and the gate's delay then sits between their arrivals. A fix
+that makes a short path between such registers corrects its hold with the
+group's two HB4xp67 delay cells, and its timing is checked with the fix.
+A spare flop is not balanced as a port register, so a fix to a lane bank
+port register or a top port register is out of reach of the spares.
 
 The kit's scan flops have no asynchronous reset. The registers of the
 design reset synchronously, except the reset synchronizers, so a fix
-builds a reset from the group's gates ahead of D. A fix to a reset
-synchronizer is out of reach of the spares.
+builds a reset from the group's gates ahead of D, and a fix to a reset
+synchronizer is out of reach of the spares. A spare flop keeps the true
+value of the register it replaces, and the group's inverter after QN gives
+that value to its loads, so that the register pairs with the RTL's in
+equivalence with its own polarity.
 
 D, SI and SE are tied low, so a spare flop holds QN at one in both modes
-and never joins a chain. Chains are stitched before the spares exist (top)
-or ahead of the spare stage (lane bank), and the reorder behind the lane
-bank's tree walks only the chains, so chains keep at most 600 flops and an
-ECO changes no chain order. A flop used by a fix stays out of the chains,
-which costs the fix's register its scan coverage.
-
-Tied inputs are held low by the TIELO cells, whose nets are held against
-repair. A fix moves a pin from its tie net to a design net and leaves the
-tie cell with fewer loads.
+and never joins a chain. Chains are stitched before the spares exist, and
+the reorder behind the lane bank's tree walks only the chains, so chains
+keep at most 600 flops and a fix changes no chain order. A flop used by a
+fix stays out of the chains, and the paths that it starts or ends lose
+their scan coverage.
 
 10.5 Keeping the spares through the flow
 ----------------------------------------
 
-Spare cells are named ``spare_<group>_<cell>_<index>``, with groups
-numbered from zero at each level. They are created after global placement
-(lane bank stage ``3_2_spares``, top stage ``placed`` before its detailed
-placement), placed FIXED, and connected to the supplies at once. Gates, tie
-cells and the tie nets are marked dont_touch when made. The tree builder
-stops on a dont_touch flop, so the spare flops are marked just after the
-tree is built. Repair, resizing, the hold trim (which removes only buffers
-named ``hold*``), the hold mend (which only inserts buffers at endpoints
-with a timing path, and a tied D has none), the port buffer swap (only
-``port_buffer_*``) and buffer removal then leave them as placed.
+Spare cells are named ``spare_<group>_<cell>_<index>`` and their tie nets
+``spare_<group>_tie_<index>``, with groups numbered from zero at each
+level. They are created after global placement (lane bank stage
+``3_2_spares``, top stage ``placed`` between its timing-driven global
+placement and its repair), placed FIXED, and connected to the supplies at
+once. Every spare and every tie net is dont_touch. The tree builder stops on
+a dont_touch flop, so the spare flops are released for the tree and held
+again just after it. Repair, resizing, the hold trim (which removes only
+buffers named ``hold*``), the hold mend (which inserts buffers only at
+endpoints with a timing path, and a tied D has none), the port buffer swap
+(only ``port_buffer_*``) and buffer removal leave them as placed. A later
+ECO that sweeps dead gates limits the sweep to cells of its old cones, and
+never takes a spare.
 
-``make checks`` holds a spare check at each level. It reads the final DEF,
-counts the groups and the cells of each group against section 10.2,
-requires the tie fanout bound, checks that no spare flop is on a scan net
-and that each spare flop's clock pin is on a clock net, and computes the
-largest distance from a standard-cell site centre to the nearest group and,
-in the top's unit regions, to the nearest full group. It fails on any
-difference from this section. ``make check-faults`` holds a damaged DEF
-with one group removed, which the check must fail.
+``make checks`` holds a spare check at each level, on the final DEF. It
+fails unless the level has the groups of the table in section 10.3, each
+with the cells of section 10.2 in its two rows, FIXED in its rows'
+orientation, with every input on a tie net of its own group, at most 12
+inputs a tie, outputs open, each flop's clock traced through the tree's
+buffers to ``clk`` (or ``pclk`` for the second flop of a top west group)
+with no clock gate on the way, and the reach of section 10.3. It gives the
+largest distances. ``make check-faults`` holds a damaged DEF with one group
+removed, which the check must fail.
 
 10.6 Sign-off with the spares
 -----------------------------
@@ -1595,5 +1616,20 @@ output reads. The structure check sees open outputs without nets, and no
 net is driven by more than one cell. LVS sees each spare on the supplies
 and its tie nets. The flops' tied D pins carry no timing path, and their
 clock pins count among the registers of the clock checks. No sign-off
-setting is planned for the spares; one found necessary is entered with its
-documented key and a reason.
+setting is planned for the spares, and one found necessary is entered with
+its documented key and a reason.
+
+10.7 A metal-only fix
+---------------------
+
+A fix is first written in the RTL and synthesized with the release's
+script. Its changed registers and cones are found as in section 9.1. The
+new cones are then mapped by hand or by script onto the cell kinds of the
+spare group, each new cell bound to a named spare within reach. No cell is
+added, removed, sized, moved or legalized, and no fill changes. Gates that
+the fix bypasses stay in place with their outputs cut from the changed
+nets. Only the nets whose pins change are routed again, and the frozen
+check keeps base layers, clock tree, placement, ports, pins, pin order and
+outline, with targets of zero cells added, removed, moved and resized. A fix
+on the top's tightest path, the error record crossing into ``ERR_COUNT``
+(section 9.2), uses the nearest group, since a spare gate cannot be sized.
