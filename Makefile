@@ -106,7 +106,8 @@ $(eval $(call lb_stage,2_4_pins,flow/lane_bank/pins.tcl,$(LB)/2_3_macros.odb,))
 $(eval $(call lb_stage,2_5_grid,flow/lane_bank/grid.tcl,$(LB)/2_4_pins.odb,))
 $(eval $(call lb_stage,3_1_global,flow/lane_bank/global_place.tcl,$(LB)/2_5_grid.odb,))
 $(eval $(call lb_stage,3_2_stitch,flow/common/scan_stitch.tcl,$(LB)/3_1_global.odb,SCAN_MAX_LENGTH=600))
-$(eval $(call lb_stage,3_3_place,flow/lane_bank/detail_place.tcl,$(LB)/3_2_stitch.odb,OUT_DEF=$(LB)/3_3_place.def OUT_NETLIST=$(LB)/3_3_place.v))
+$(eval $(call lb_stage,3_2_spares,flow/lane_bank/spares.tcl,$(LB)/3_2_stitch.odb,,,flow/common/spares.tcl))
+$(eval $(call lb_stage,3_3_place,flow/lane_bank/detail_place.tcl,$(LB)/3_2_spares.odb,OUT_DEF=$(LB)/3_3_place.def OUT_NETLIST=$(LB)/3_3_place.v))
 
 $(LB)/3_3_place.def $(LB)/3_3_place.v: $(LB)/3_3_place.odb ;
 
@@ -122,7 +123,7 @@ LB_TRIM        := TRIM_MARGIN=7 HOLD_FLOOR=6 PORT_EXTRA=8 RCX_RULES=$(PLATFORM_D
 LB_FINAL_OUT   := OUT_DEF=$(LB)/6_final.def OUT_NETLIST=$(LB)/6_final.v OUT_SPEF=$(LB)/6_final.spef \
                   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
-$(eval $(call lb_stage,4_1_cts,flow/lane_bank/clock_tree.tcl,$(LB)/3_3_place.odb,,LB_ENV_TREE,$(PNR_HOOKS)))
+$(eval $(call lb_stage,4_1_cts,flow/lane_bank/clock_tree.tcl,$(LB)/3_3_place.odb,,LB_ENV_TREE,$(PNR_HOOKS) flow/common/spares.tcl))
 $(eval $(call lb_stage,4_2_repair,flow/lane_bank/repair.tcl,$(LB)/4_1_cts.odb,$(LB_MARGINS),LB_ENV_BUILT,$(PNR_HOOKS) flow/common/hold_trim.tcl flow/common/scan_order.tcl))
 $(eval $(call lb_stage,5_1_global_route,flow/lane_bank/global_route.tcl,$(LB)/4_2_repair.odb,$(LB_MARGINS),LB_ENV_BUILT,$(PNR_HOOKS)))
 $(eval $(call lb_stage,5_2_route,flow/lane_bank/detail_route.tcl,$(LB)/5_1_global_route.odb,,LB_ENV_BUILT,$(PNR_HOOKS)))

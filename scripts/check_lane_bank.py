@@ -303,7 +303,11 @@ def check_chains(faults, components, pins, nets, directions):
                 by_net[net].append((component, pin))
     port_net = {unescape(pin): net for net, (members, _) in nets.items() for c, pin in members if c == "PIN"}
 
+    # Spare flops stay out of the chains (Implementation Plan, section 10.4)
     flops = {name for name, (master, _, _, _) in components.items() if master.startswith("SDFH")}
+    spares = {name for name in flops if re.match(r"spare_\d+_flop_\d+$", unescape(name))}
+    flops -= spares
+    print(f"spare flops         {len(spares)}")
     seen = set()
     chains = sorted(name for name in port_net if name.startswith("scan_in["))
     print(f"scan chains         {len(chains)}")

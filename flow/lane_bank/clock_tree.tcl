@@ -5,6 +5,7 @@
 source flow/common/open.tcl
 source flow/lane_bank/settings.tcl
 source $::env(PNR_HOOKS)
+source flow/common/spares.tcl
 
 set block [ord::get_db_block]
 
@@ -34,9 +35,11 @@ puts "clock_tree.tcl: [llength $macro_pins] macro clock pins off [$clock_net get
 # ----------------------------------------------------------------------------
 # Register tree
 # ----------------------------------------------------------------------------
+release_spare_flops
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     {*}$::hook_tree_options
+puts "clock_tree.tcl: [hold_spare_flops] spare flops held"
 estimate_parasitics -placement
 
 # Clock arrival at a pin, midway between early and late, in ps

@@ -7,6 +7,7 @@ source flow/vrf/settings.tcl
 source flow/vrf/summary.tcl
 source flow/vrf/clock_balance.tcl
 source flow/common/hold_trim.tcl
+source flow/common/spares.tcl
 
 set block   [ord::get_db_block]
 set dbu     [$block getDefUnits]
@@ -59,6 +60,7 @@ foreach name [lsort [dict keys $lane]] {
 # The clock runs from its west pin along the middle of the channel to the
 # centre, with a buffer about every 40 um. The trunk is held, so the tree
 # builder grows the register trees below its last buffer, from the centre.
+release_spare_flops
 set trunk_pitch 40.0
 set trunk_start [expr {$west_edge / 2}]
 set stages      [expr {int(ceil(($centre_x - $trunk_start) / $trunk_pitch))}]
@@ -128,6 +130,7 @@ set tolerance 8.0
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 20 -sink_clustering_max_diameter 30
 set_propagated_clock [all_clocks]
+puts "clock.tcl: [hold_spare_flops] spare flops held"
 
 # Region balance
 # Each region that is early gets one more buffer ahead of each of its own

@@ -103,6 +103,41 @@ foreach bterm [$block getBTerms] {
 global_placement -density $density -timing_driven
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# A group in a unit region is full and its flops join the region. The west
+# region holds the APB block, so one flop of each group there is on pclk.
+source flow/common/spares.tcl
+
+proc unit_region {x y} {
+    foreach name {west centre fill_south fill_north} {
+        foreach box [[[ord::get_db_block] findRegion $name] getBoundaries] {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                return $name
+            }
+        }
+    }
+    return ""
+}
+
+proc spare_clocks {x y} {
+    set clk  [[[ord::get_db_block] findBTerm clk] getNet]
+    set pclk [[[ord::get_db_block] findBTerm pclk] getNet]
+    switch -- [unit_region $x $y] {
+        ""      { return {} }
+        west    { return [list $clk $pclk] }
+        default { return [list $clk $clk] }
+    }
+}
+
+proc spare_region_group {x y} {
+    set name [unit_region $x $y]
+    expr {$name eq "" ? "NULL" : [[ord::get_db_block] findGroup $name]}
+}
+
+place_spares spare_clocks spare_region_group
+
+# -----------------------------------------------------------------------------
 # Repair and detailed placement
 # -----------------------------------------------------------------------------
 # Legalizing moves the long port and chain wires a little, so a second

@@ -103,7 +103,7 @@ $(eval $(call vrf_stage,floorplan,flow/vrf/floorplan.tcl,$(VRF)/swap.odb,))
 $(eval $(call vrf_stage,regions,flow/vrf/regions.tcl,$(VRF)/floorplan.odb,))
 $(eval $(call vrf_stage,pins,flow/vrf/pins.tcl,$(VRF)/regions.odb,))
 $(eval $(call vrf_stage,power,flow/vrf/power.tcl,$(VRF)/pins.odb,))
-$(eval $(call vrf_stage,placed,flow/vrf/place.tcl,$(VRF)/power.odb,OUT_DEF=$(VRF)/placed.def,flow/vrf/scan_stitch.tcl))
+$(eval $(call vrf_stage,placed,flow/vrf/place.tcl,$(VRF)/power.odb,OUT_DEF=$(VRF)/placed.def,flow/vrf/scan_stitch.tcl flow/common/spares.tcl))
 
 $(VRF)/placed.def: $(VRF)/placed.odb ;
 
@@ -112,7 +112,7 @@ VRF_SESSION     := flow/vrf/open.tcl flow/vrf/settings.tcl flow/vrf/summary.tcl 
                    flow/common/cut_resistance.tcl flow/common/hold_trim.tcl
 VRF_ROUTED_ENV  := CLOCK_TREE_BUILT=1
 
-$(eval $(call vrf_stage,clocked,flow/vrf/clock.tcl,$(VRF)/placed.odb,,$(VRF_SESSION)))
+$(eval $(call vrf_stage,clocked,flow/vrf/clock.tcl,$(VRF)/placed.odb,,$(VRF_SESSION) flow/common/spares.tcl))
 $(eval $(call vrf_stage,groute,flow/vrf/groute.tcl,$(VRF)/clocked.odb,$(VRF_ROUTED_ENV),$(VRF_SESSION)))
 $(eval $(call vrf_stage,routed,flow/vrf/droute.tcl,$(VRF)/groute.odb,$(VRF_ROUTED_ENV),$(VRF_SESSION)))
 $(eval $(call vrf_stage,eco,flow/vrf/eco.tcl,$(VRF)/routed.odb,$(VRF_ROUTED_ENV),$(VRF_SESSION)))

@@ -253,7 +253,8 @@ puts $report "buffers on far boundary nets: [llength $leaf_buffers]"
 # Sweep
 # -----------------------------------------------------------------------------
 # Gates of the old cones that now drive nothing go, back to the registers
-# and ports; gates still shared with other cones stay.
+# and ports; gates still shared with other cones stay, and spares are never
+# taken.
 set removed {}
 set queue $released
 while {[llength $queue]} {
@@ -272,6 +273,9 @@ while {[llength $queue]} {
         if {$driver eq ""} {
             odb::dbNet_destroy $net
         }
+        continue
+    }
+    if {[string match spare_* [$driver getName]]} {
         continue
     }
     set dead 1
