@@ -1,2 +1,0 @@
-0001-rtl-err-count-clear.patch
-0002-model-bench-err-count-clear.patch

@@ -1,6 +1,10 @@
 # ============================================================================
-# eco.mk  Release 1.4 functional ECO on the routed top
+# eco.mk  Functional ECO on the routed top
 # ============================================================================
+# A base release has an empty series and none of the ECO's own files. An
+# ECO adds its patches to eco/series, its bench descriptions
+# (designs/vrf_eco.json, designs/vrf_eco_bounds.json) and its sign-off
+# configuration (signoff/vrf_eco.toml), as release 1.4 did.
 
 ECO             := build/eco
 ECO_SRC         := $(ECO)/src

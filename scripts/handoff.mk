@@ -2,18 +2,16 @@
 # handoff.mk  Hand-off views of both levels
 # ============================================================================
 
-.PHONY: handoff handoff-1.3 pin-orders
+.PHONY: handoff pin-orders
 
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
 # The views are taken from a finished build: both levels routed to GDS and
 # both levels through sign-off. Nothing here starts the flow.
-# The top's views are those of the release 1.4 ECO top; make handoff-1.3
-# packages release 1.3's top instead.
 HANDOFF_BUILD       ?= build
-HANDOFF_TOP_LAYOUT  ?= eco
-HANDOFF_TOP_RUN     ?= vrf_eco
+HANDOFF_TOP_LAYOUT  ?= vrf
+HANDOFF_TOP_RUN     ?= vrf
 HANDOFF             ?= build/handoff
 HANDOFF_WORK        := build/handoff_work
 HANDOFF_STAGE       := $(HANDOFF_WORK)/stage
@@ -154,7 +152,7 @@ Tineola-VRF hand-off views
 
 Packaged by make handoff (scripts/handoff.mk) from the build in
 $(HANDOFF_BUILD), with the top's views from $(HANDOFF_TOP_LAYOUT) and its
-sign-off run $(HANDOFF_TOP_RUN) (vrf_eco: release 1.4; vrf: release 1.3).
+sign-off run $(HANDOFF_TOP_RUN).
 The constraints and CSV lists come from the checkout.
 Integration rules are in the Tineola-VRF Integration Notes.
 
@@ -285,10 +283,6 @@ handoff:
 	exit $$empty
 	@mv $(HANDOFF_STAGE) $(HANDOFF)
 	@echo "hand-off: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
-
-# Release 1.3's top, from the same build
-handoff-1.3:
-	$(MAKE) --no-print-directory handoff HANDOFF_TOP_LAYOUT=vrf HANDOFF_TOP_RUN=vrf HANDOFF=build/handoff_1.3
 
 # Pin order lists in doc/generated, from the top's layout
 pin-orders:

@@ -343,7 +343,7 @@ def run_level(args):
     limit, offsets = level_limits(args.limits)
     fixed = macro_powers(args.macro_mw)
     powers, ranges = instance_powers(args.instances, offsets, fixed)
-    print_macros(ranges, args.level)
+    print_macros(ranges, f"drop, {args.level}")
 
     # Blocks placed in this level draw their own level's total
     if args.block_cell:
@@ -351,14 +351,14 @@ def run_level(args):
             raise CheckError("--block-cell needs --block-instances and --block-limits")
         _, block_offsets = level_limits(args.block_limits)
         block_powers, block_ranges = instance_powers(args.block_instances, block_offsets, fixed)
-        print_macros(block_ranges, args.block_cell)
+        print_macros(block_ranges, f"drop, {args.block_cell}")
         block_total = sum(watts for _, watts in block_powers.values())
         placed = [name for name, (cell, _) in powers.items() if cell == args.block_cell]
         if not placed:
             raise CheckError(f"{args.instances} lists no instance of {args.block_cell}")
         for name in placed:
             powers[name] = (args.block_cell, block_total)
-        print(f"{args.level}: {len(placed)} x {args.block_cell} at {1000 * block_total:.3f} mW each")
+        print(f"drop, {args.level}: {len(placed)} x {args.block_cell} at {1000 * block_total:.3f} mW each")
 
     counted = {cell: milliwatts for cell, milliwatts in fixed.items()
                if ranges.get(cell) or (args.block_cell and block_ranges.get(cell))}
@@ -404,7 +404,7 @@ def run_level(args):
         raise CheckError(f"analysis ended with {run.returncode} ({shown}), see {log}")
     for line in open(log, encoding="utf-8"):
         if line.startswith("instance power:"):
-            print(f"{args.level}: {line.strip()}")
+            print(f"drop, {args.level}: {line.strip()}")
 
     rows = {}
     if os.path.isfile(table):
