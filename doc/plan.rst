@@ -1490,8 +1490,8 @@ without the flops, and stands where the level has no registers.
    TIEHIx1_ASAP7_75t_L   1      1      a constant one for the fix
    ====================  =====  =====  ==============================================
 
-A full group has 26 cells, 8.748 um of cell width in two rows and
-2.362 um\ :sup:`2`, and a logic group 24 cells, 6.048 um and
+A full group has 24 cells, 8.748 um of cell width in two rows and
+2.362 um\ :sup:`2`, and a logic group 22 cells, 6.048 um and
 1.633 um\ :sup:`2`. A full group has 41 tied inputs and a logic group 35.
 Each tie cell drives at most 12 inputs, all of its own group, so no tie net
 is longer than the group. The SDC sets no fanout limit, and the kit's
@@ -1514,7 +1514,10 @@ cut into the fewest equal tiles for which the distance from a tile's
 corner to its centre, along x plus along y, is at most 18 um, and a group
 is placed at each tile's centre, in the nearest pair of rows with room
 between fixed cells and placement blockages. Each cell takes its row's
-orientation.
+orientation. The centre of every row is then probed each micron, and a
+probe that is still out of reach (obstacles move some groups off their
+tile centres), or that lies in a top unit region out of reach of every
+full group, gets a group of its own until none is left.
 
 The bound is 20 um from every standard-cell site centre to the centre of
 the nearest group (any kind), along x plus along y, which leaves 2 um for
@@ -1534,11 +1537,13 @@ buffers, and a flop there would stretch the clock tree to the die corners.
    =========  ====  =====  =====  ==========  ====
    Level      Full  Logic  Cells  Area (um2)  Run
    =========  ====  =====  =====  ==========  ====
-   lane_bank  22    0      572    52.0        036
-   vrf        17    36     1,306  98.9        036
+   lane_bank  22    0      528    52.0        036
+   vrf        21    37     1,318  110.0       036
    =========  ====  =====  =====  ==========  ====
 
-The lane bank core is 11,496 um\ :sup:`2`, so its spares take 0.45% of it.
+The top needs five groups for probes, at the channel's mouths and in the
+crossing, where the blockages keep groups off their tile centres. The lane
+bank core is 11,496 um\ :sup:`2`, so its spares take 0.45% of it.
 Release 1.3's routed lane bank had 51.4% utilization (run 034), which
 becomes about 51.9% with them, under the 53% bound of section 2.1.
 

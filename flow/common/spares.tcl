@@ -303,64 +303,101 @@ proc spare_centre {insts} {
     list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
 }
 
-# Largest rectangles first. A rectangle whose every corner and edge midpoint
-# already lies within reach of a group gets none; the rest get a group at
-# each tile centre. clock_of returns the flop clock nets for a centre, none
-# for a logic group, and group_of the region group to join, or NULL.
+# One group at a point, its flops joined to the region group given
+proc spare_add {x y clock_of group_of} {
+    set clocks [{*}$clock_of $x $y]
+    set insts [spare_group $::spare_placed(number) $x $y $clocks $::spare_placed(obstacles)]
+    set group [{*}$group_of $x $y]
+    foreach inst $insts {
+        set box [$inst getBBox]
+        lappend ::spare_placed(obstacles) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$group ne "NULL" && [string match *_flop_* [$inst getName]] && [spare_inside $inst $group]} {
+            $group addInst $inst
+        }
+    }
+    set centre [spare_centre $insts]
+    lappend ::spare_placed(centres) $centre
+    if {[llength $clocks]} {
+        lappend ::spare_placed(full) $centre
+    }
+    incr ::spare_placed(number)
+}
+
+proc spare_near {x y centres reach} {
+    foreach centre $centres {
+        lassign $centre cx cy
+        if {abs($x - $cx) + abs($y - $cy) <= $reach} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Rectangles are taken largest first, and one whose corners and edge
+# midpoints already lie within reach of a group gets none. The rest get a
+# group at each tile centre. Then the row centres of every rectangle are
+# probed each micron: a probe out of reach of every group, or one where
+# clock_of asks for flops that is out of reach of every full group, gets a
+# group of its own, until none is left. The probes use half a micron less
+# than the reach, the most that a site centre lies from a probe. clock_of returns the flop clock
+# nets at a point, none for a logic group, and group_of the region group
+# that the flops join, or NULL.
 proc place_spares {clock_of group_of} {
     set block [ord::get_db_block]
     set reach [spare_dbu $::spare_reach]
-    set obstacles [spare_obstacles]
-    set centres {}
-    set number 0
-    set full 0
-    foreach rectangle [lsort -decreasing -command {apply {{a b} {
-            expr {[spare_area $a] < [spare_area $b] ? -1 : [spare_area $a] > [spare_area $b]}}}} \
-            [spare_rectangles]] {
+    array set ::spare_placed [list number 0 centres {} full {} obstacles [spare_obstacles]]
+    set rectangles [lsort -decreasing -command {apply {{a b} {
+        expr {[spare_area $a] < [spare_area $b] ? -1 : [spare_area $a] > [spare_area $b]}}}} [spare_rectangles]]
+
+    foreach rectangle $rectangles {
         lassign $rectangle x0 y0 x1 y1
-        set probes {}
+        set covered 1
         foreach x [list $x0 [expr {($x0 + $x1) / 2}] $x1] {
             foreach y [list $y0 [expr {($y0 + $y1) / 2}] $y1] {
-                lappend probes [list $x $y]
-            }
-        }
-        set covered 1
-        foreach probe $probes {
-            lassign $probe px py
-            set near 0
-            foreach centre $centres {
-                lassign $centre cx cy
-                if {abs($px - $cx) + abs($py - $cy) <= $reach} {
-                    set near 1
-                    break
+                if {![spare_near $x $y $::spare_placed(centres) $reach]} {
+                    set covered 0
                 }
-            }
-            if {!$near} {
-                set covered 0
-                break
             }
         }
         if {$covered} {
             continue
         }
         foreach tile [spare_tiles $rectangle] {
-            lassign $tile x y
-            set clocks [{*}$clock_of $x $y]
-            set insts [spare_group $number $x $y $clocks $obstacles]
-            set group [{*}$group_of $x $y]
-            foreach inst $insts {
-                set box [$inst getBBox]
-                lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                if {$group ne "NULL" && [string match *_flop_* [$inst getName]] && [spare_inside $inst $group]} {
-                    $group addInst $inst
-                }
-            }
-            lappend centres [spare_centre $insts]
-            incr number
-            if {[llength $clocks]} {
-                incr full
+            spare_add {*}$tile $clock_of $group_of
+        }
+    }
+    set tiled $::spare_placed(number)
+
+    # Probes out of reach
+    set probe_reach [spare_dbu [expr {$::spare_reach - 0.5}]]
+    set step [spare_dbu 1.0]
+    set probes {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+            lappend probes [list $x $y [expr {[llength [{*}$clock_of $x $y]] > 0}]]
+        }
+    }
+    while 1 {
+        set open {}
+        foreach probe $probes {
+            lassign $probe x y flops
+            if {![spare_near $x $y $::spare_placed(centres) $probe_reach]
+                    || ($flops && ![spare_near $x $y $::spare_placed(full) $probe_reach])} {
+                lappend open $probe
             }
         }
+        if {![llength $open]} {
+            break
+        }
+        lassign [lindex $open 0] x y flops
+        spare_add $x $y $clock_of $group_of
+        if {![spare_near $x $y $::spare_placed(centres) $probe_reach]
+                || ($flops && ![spare_near $x $y $::spare_placed(full) $probe_reach])} {
+            error "spares.tcl: no group can reach ([spare_um $x], [spare_um $y])"
+        }
+        set probes $open
     }
 
     # Supplies
@@ -375,7 +412,10 @@ proc place_spares {clock_of group_of} {
             }
         }
     }
-    puts "spares.tcl: $number groups, $full full, [expr {$number - $full}] logic"
+    set number $::spare_placed(number)
+    set full [llength $::spare_placed(full)]
+    puts "spares.tcl: $number groups, $full full, [expr {$number - $full}] logic,\
+        [expr {$number - $tiled}] of them for probes out of reach"
     return $number
 }
 
