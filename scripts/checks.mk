@@ -17,10 +17,10 @@ CHECK_VRF_DB      ?= $(VRF)/final.odb
 CHECK_LEFS         = $(LEF_FILES) $(LANE_BANK_LEF)
 CHECK_ARRIVALS     = $(foreach mode,func shift,$(foreach corner,SS FF,$(CHECKS)/flat/$(mode)/$(corner)/clock_arrivals.tsv))
 
-.PHONY: checks check-flat check-scan check-targets check-ir check-landing check-faults check-standin \
-        check-ir-standin
+.PHONY: checks check-flat check-scan check-targets check-ir check-landing check-spares check-faults \
+        check-standin check-ir-standin
 
-checks: check-flat check-scan check-targets check-ir-standin check-ir check-landing
+checks: check-flat check-scan check-targets check-ir-standin check-ir check-landing check-spares
 
 check-flat:
 	python3 scripts/flat_timing.py --tool '$(CHECK_STA)' --threads $(CHECK_THREADS) --clocks $(CHECK_CLOCKS) \
@@ -50,6 +50,15 @@ check-landing:
 	python3 scripts/landing.py check --top-def $(CHECK_VRF_DEF) --lef $(LANE_BANK_LEF) \
 	    --layout signoff/lane_bank_layout.toml
 	python3 scripts/check_sources.py --layout signoff/vrf_layout.toml --flow $(VRF_REPORTS)/power_sources.toml
+
+# Both levels run, and the target fails if either does
+check-spares:
+	@status=0; \
+	python3 scripts/check_spares.py --level lane_bank --def $(CHECK_LB_DEF) --lef '$(CHECK_LEFS)' --plan doc/plan.rst \
+	    || status=1; \
+	python3 scripts/check_spares.py --level vrf --def $(CHECK_VRF_DEF) --lef '$(CHECK_LEFS)' --plan doc/plan.rst \
+	    || status=1; \
+	exit $$status
 
 check-faults:
 	python3 tests/checks/show_faults.py --sta '$(CHECK_STA)' --sim '$(CHECK_SIM)' --clocks $(CHECK_CLOCKS) \

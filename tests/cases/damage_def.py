@@ -3,7 +3,8 @@
 # damage_def.py  Damaged DEF copies for the target checks
 # ============================================================================
 """Copies a DEF and moves one component, turns a share of the LVT cells
-into SLVT, or moves the clock pin of one flop onto another clock's net."""
+into SLVT, moves the clock pin of one flop onto another clock's net, or
+removes one spare group with its tie nets."""
 
 import argparse
 import re
@@ -16,6 +17,7 @@ def main():
     parser.add_argument("--move", nargs=3, metavar=("COMPONENT", "DX", "DY"), help="offset in DEF units")
     parser.add_argument("--slvt", type=float, help="share of the LVT cells turned into SLVT")
     parser.add_argument("--reclock", nargs=2, metavar=("FLOP", "NET"), help="flop whose CLK goes onto NET")
+    parser.add_argument("--drop-spare-group", type=int, metavar="NUMBER", help="spare group to remove")
     args = parser.parse_args()
 
     text = open(args.input, encoding="utf-8").read()
@@ -52,6 +54,22 @@ def main():
             raise SystemExit(f"damage_def.py: no net {net}")
         at = nets + found.end()
         text = text[:at] + member + " " + text[at:]
+
+    if args.drop_spare_group is not None:
+        # Its cells leave the clock nets and the region groups too, so the
+        # copy stays a consistent DEF.
+        cell = rf"spare_{args.drop_spare_group}_(?!tie_)[a-z0-9]+_\d+"
+        text, cells = re.subn(rf"^    - {cell} [^;]*;\n", "", text, flags=re.M)
+        text, ties = re.subn(rf"^    - spare_{args.drop_spare_group}_tie_\d+ [^;]*;\n", "", text, flags=re.M)
+        if not cells or not ties:
+            raise SystemExit(f"damage_def.py: spare group {args.drop_spare_group} has {cells} cells, {ties} ties")
+        text = re.sub(rf"\s*\( {cell} \S+ \)", "", text)
+        start, end = text.find("\nGROUPS "), text.find("\nEND GROUPS")
+        if start >= 0:
+            text = text[:start] + re.sub(rf"\s+{cell}(?=\s)", "", text[start:end]) + text[end:]
+        for name, count in (("COMPONENTS", cells), ("NETS", ties)):
+            text = re.sub(rf"^{name} (\d+) ;", lambda m: f"{name} {int(m.group(1)) - count} ;", text, count=1,
+                          flags=re.M)
 
     with open(args.output, "w", encoding="utf-8") as stream:
         stream.write(text)

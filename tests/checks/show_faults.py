@@ -68,6 +68,8 @@ def main():
         [python, os.path.join(CASES, "damage_def.py"), "--input", args.top_def,
          "--output", damaged("vrf_wide_channel.def"), "--move", "u_lane0", "0", "1000",
          "--reclock", RECLOCKED_FLOP, "pclk"],
+        [python, os.path.join(CASES, "damage_def.py"), "--input", args.top_def,
+         "--output", damaged("vrf_spare_group_removed.def"), "--drop-spare-group", "0"],
     ]
     for step in steps:
         subprocess.run(step, check=True)
@@ -118,6 +120,8 @@ def main():
                        "--layout", os.path.join(ROOT, "signoff", "vrf_layout.toml"), "--block-cell", "lane_bank",
                        "--block-instances", args.lane_bank_instances,
                        "--block-limits", os.path.join(ROOT, "signoff", "lane_bank.limits.toml")]
+    spares = [python, os.path.join(SCRIPTS, "check_spares.py"), "--level", "vrf", "--lef", args.lef,
+              "--plan", os.path.join(ROOT, "doc", "plan.rst")]
 
     # Name, command on the damaged input, command on the good input, phrases
     cases = [
@@ -178,6 +182,10 @@ def main():
          top_drop + ["--block-result", damaged("ir_lane_bank_result_cut_deck.json"), "--out", damaged("drop_cut_deck")],
          top_drop + ["--block-result", os.path.join(lane_drop, "result.json"), "--out", damaged("drop_vrf")],
          ["ir_lane_bank_cut.sp line 7 unparsed"]),
+        ("spare check, spare group removed",
+         spares + ["--def", damaged("vrf_spare_group_removed.def")],
+         spares + ["--def", args.top_def],
+         ["spare group 0 is missing", "spares: FAIL"]),
     ]
 
     # A case passes when its check fails on the damaged input with every
