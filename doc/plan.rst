@@ -986,6 +986,19 @@ top's side keeps 10 ps. ``nfull``, ``err_`` and ``inj_``, which also end
 at top registers, are repaired the same way. The budget stays 0 ps, and
 the lane bank keeps its own room.
 
+On routed wires the flow's timer reads the top's side of these outputs
+higher than flat timing does, most at SS, because it takes the lane banks'
+mean register arrival up to 3 ps later and the top's register clocks about
+3 ps earlier than sign-off's extraction. Over the 720 output pins of run 035
+the difference reached 10.0 ps at SS and 6.4 ps at FF. The hold trim, which
+judges these paths in the flow's timer against its 11 ps margin, removed the
+hold buffers of ``err_`` paths that needed them at SS and left ``u_lane2``
+``err_elem[2]`` 6.2 ps on the top's side. The ECO and trim stages therefore
+hold the outputs a further 10 ps earlier at SS and 7 ps earlier at FF. A
+rebuild of the ECO, trim and final stages of run 035 with these values gave
+the top's side of ``err_`` and ``inj_`` 19.1 ps at SS and 25.7 ps at FF in
+flat timing, and no other group lost room.
+
 The inputs with a positive hold budget (``rst_n`` 75 ps, ``sched_`` 40 ps,
 ``cfg_`` 25 ps) need the mirror image. The lane bank's view asks only the
 hold that its own side needs, which is far less where the lane bank has room

@@ -144,8 +144,9 @@ proc pin_early {pin corner} {
 # that time at each corner, so a hold repair closes the top's own side of
 # those paths against the budget, not the whole path. The cell derate is
 # measured on one pin and divided out. There is no command to take an
-# assigned delay back, so the session keeps the view until it ends.
-proc lane_output_budget {pattern budget uncertainty insertions} {
+# assigned delay back, so the session keeps the view until it ends. EARLIER
+# holds the pins that many ps sooner at each corner.
+proc lane_output_budget {pattern budget uncertainty insertions {earlier {SS 0 FF 0}}} {
     set count 0
     foreach clock_pin $::lane_pins {
         set lane [[$clock_pin getInst] getName]
@@ -157,7 +158,8 @@ proc lane_output_budget {pattern budget uncertainty insertions} {
             set slew [get_property [get_pins $lane/clk] actual_rise_transition_max]
             set mean [expr {[clock_arrival $lane/clk $corner] + [insertion_at $insertion $slew] - [lindex $insertion 2]}]
             set early [pin_early $lane/clk $corner]
-            set delay [expr {$mean + $uncertainty - $budget - $early}]
+            set held  [expr {$mean + $uncertainty - $budget - [dict get $earlier $corner]}]
+            set delay [expr {$held - $early}]
             set probe [lindex $pins 0]
             set_assigned_delay -cell -min -scene $corner -from [get_pins $lane/clk] -to $probe $delay
             set ratio [expr {([pin_early $probe $corner] - $early) / $delay}]
@@ -165,7 +167,7 @@ proc lane_output_budget {pattern budget uncertainty insertions} {
                 set_assigned_delay -cell -min -scene $corner -from [get_pins $lane/clk] -to $pin [expr {$delay / $ratio}]
             }
             puts [format "lane output budget: %s %s at %s, mean register arrival %.1f ps, pins held to %.1f ps" \
-                $lane $pattern $corner $mean [expr {$mean + $uncertainty - $budget}]]
+                $lane $pattern $corner $mean $held]
         }
         incr count [llength $pins]
     }

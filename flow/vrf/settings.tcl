@@ -62,6 +62,11 @@ set trim_port_extra  10
 # uncertainty), and the top's side of those paths is repaired against it.
 set lane_output_holds {perm_out_* 0 nfull* 0 err_* 0 inj_* 0}
 
+# On the routed top the flow's timer read the top's side of these paths up
+# to 10.0 ps above sign-off at SS and 6.4 ps above it at FF (run 035), so
+# the ECO and trim stages hold the outputs that much earlier than the budget.
+set lane_output_extra {SS 10 FF 7}
+
 # The lane bank inputs with a positive hold budget (the lane bank's
 # constraints, set_input_delay -min) are held to it on the top's side.
 set lane_input_holds {rst_n 75 sched_* 40 cfg_* 25}

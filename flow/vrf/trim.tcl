@@ -62,7 +62,8 @@ puts "cut resistances set: [set_cut_resistances]"
 extract
 foreach {pattern budget} $lane_output_holds {
     lane_output_budget $pattern $budget \
-        [expr {$lane_hold_uncertainty - max(0, $top_side_hold_margin - $trim_hold_margin)}] [list $insertion_ss $insertion_ff]
+        [expr {$lane_hold_uncertainty - max(0, $top_side_hold_margin - $trim_hold_margin)}] [list $insertion_ss $insertion_ff] \
+        $lane_output_extra
 }
 foreach {pattern budget} $lane_input_holds {
     lane_input_budget $pattern $budget $lane_hold_uncertainty [list $insertion_ss $insertion_ff]
