@@ -174,15 +174,16 @@ $(LB)/lane_bank.png: $(LB)/stamps/picture
 
 # The routing is drawn on M6 alone, as any lower layer covers the whole
 # standard cell area at 800 pixels. M1 is shown for the macro blockages, and
-# the edge pins are marked on M7, which the lane bank does not use.
+# the edge pins are marked on M7 and the spare groups on M8, which the lane
+# bank does not use.
 $(LB)/stamps/picture_routed $(LB)/lane_bank_routed.png: PICTURE_LAYERS := M1 M6
 
 $(LB)/stamps/picture_routed: FORCE $(LB)/6_final.def
-	@$(STAMP) $@ '$(PICTURE)' routed '$(PICTURE_LAYERS)' M7 800 -- flow/common/picture.tcl $(LB)/6_final.def
+	@$(STAMP) $@ '$(PICTURE)' routed '$(PICTURE_LAYERS)' M7 M8 800 -- flow/common/picture.tcl flow/common/spares.tcl $(LB)/6_final.def
 
 $(LB)/lane_bank_routed.png: $(LB)/stamps/picture_routed
 	@echo "lane_bank: picture, routed"
-	@env LEF_FILES='$(LEF_FILES)' IN_DEF=$(LB)/6_final.def OUT_PNG=$@ PICTURE_WIDTH=800 PICTURE_LAYERS='$(PICTURE_LAYERS)' PICTURE_PIN_LAYER=M7 \
+	@env LEF_FILES='$(LEF_FILES)' IN_DEF=$(LB)/6_final.def OUT_PNG=$@ PICTURE_WIDTH=800 PICTURE_LAYERS='$(PICTURE_LAYERS)' PICTURE_PIN_LAYER=M7 PICTURE_SPARE_LAYER=M8 \
 	    $(PICTURE) flow/common/picture.tcl > $(LB)/picture_routed.log 2>&1 || (tail -20 $(LB)/picture_routed.log; exit 1)
 
 # The supply grid alone on M5 and M6, with the cells beneath it

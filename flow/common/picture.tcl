@@ -54,4 +54,11 @@ if {[info exists ::env(PICTURE_PIN_LAYER)]} {
     lappend options -display_option [list Layers/$::env(PICTURE_PIN_LAYER) true]
 }
 
+# Spare groups
+if {[info exists ::env(PICTURE_SPARE_LAYER)]} {
+    source flow/common/spares.tcl
+    puts "picture.tcl: [mark_spares $::env(PICTURE_SPARE_LAYER)] spare groups marked"
+    lappend options -display_option [list Layers/$::env(PICTURE_SPARE_LAYER) true]
+}
+
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(OUT_PNG)

@@ -448,3 +448,34 @@ proc hold_spare_flops {} {
     }
     llength $flops
 }
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# Each group drawn as a box 2 um larger than its cells, on a layer that the
+# picture otherwise leaves empty
+proc mark_spares {layer_name} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[dict exists $boxes $group]} {
+            lassign [dict get $boxes $group] x0 y0 x1 y1
+            set corners [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                              [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+        dict set boxes $group $corners
+    }
+    set grow [expr {[$block getDefUnits] * 2}]
+    dict for {group corners} $boxes {
+        lassign $corners x0 y0 x1 y1
+        odb::dbObstruction_create $block $layer [expr {$x0 - $grow}] [expr {$y0 - $grow}] \
+            [expr {$x1 + $grow}] [expr {$y1 + $grow}]
+    }
+    dict size $boxes
+}

@@ -148,7 +148,7 @@ $(VRF_REPORTS)/shift/timing_summary.rpt: $(VRF)/placed.odb flow/vrf/report.tcl f
 
 $(VRF)/final.png: SHOW_LAYERS := M2 M3 M4 M5 M6 M7
 
-$(VRF)/%.png: $(VRF)/%.def flow/vrf/picture.tcl
+$(VRF)/%.png: $(VRF)/%.def flow/vrf/picture.tcl flow/common/spares.tcl
 	@echo "vrf: picture of $*"
 	@env LEF_FILES='$(VRF_LEFS)' IN_DEF=$< OUT_PNG=$@ SHOW_LAYERS='$(SHOW_LAYERS)' \
 	    $(PICTURE) flow/vrf/picture.tcl > $(VRF)/picture_$*.log 2>&1 || (tail -20 $(VRF)/picture_$*.log; exit 1)
