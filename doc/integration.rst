@@ -291,7 +291,9 @@ an 8-bit byte address. It holds six registers from offset 0x00 to 0x14
 Tineola-VRF Interface Specification, section 5.6. ``apb_err_irq`` is a
 registered level in the ``pclk`` domain.
 
-Release 1.4 changes one register as software sees it. ``ERR_COUNT``
+The register map is that of release 1.4, which release 1.5 keeps with the
+change below in its RTL. Release 1.4 changed one register as software sees
+it. ``ERR_COUNT``
 (offset 0x0C) becomes R/WC: a write of any data to 0x0C to 0x0F clears the
 count on the edge that completes the transfer, with ``apb_pslverr`` low.
 A parity error record applied on the same edge is counted after the
@@ -515,3 +517,48 @@ With the lane bank's figure from its sign-off report instead, which counts
 the macro model's power, the sum is 2.057% and 2.147%, printed beside it as
 a bound. The project's own analysis of the top, with each lane bank drawing
 through its own network, reads 1.568% and 1.340%.
+
+8 Spare cells
+=============
+
+From release 1.5 both levels carry spare cells for a later fix in the
+metal and via layers alone (Tineola-VRF Implementation Plan, section 10).
+They are placed in groups. A full group holds two scan flops (SDFHx1, QN
+output), two NAND2, two NOR2, three inverters, one AOI22, one OAI22, two
+XOR2, two AO22, two BUFx2 and two HB4xp67 delay cells, with four TIELO and
+one TIEHI cells. A logic group holds the same cells without the flops. All
+are LVT.
+
+.. table:: Spare groups
+
+   =========  ===========  ============  =====  =============================================
+   Level      Full groups  Logic groups  Cells  Where
+   =========  ===========  ============  =====  =============================================
+   lane_bank  22           0             528    north band, short rows above the macros,
+                                                south-east corner
+   vrf        21           37            1,318  full: west strip (9) and spine (12); logic:
+                                                channel arms, edge strips, spine gaps
+   =========  ===========  ============  =====  =============================================
+
+Every standard-cell site of either level lies within 20 um (along x plus
+along y) of a group, and every site of the top's unit regions within 20 um
+of a full group. Each group occupies two abutting rows and is FIXED and
+dont_touch. Its cells are named ``spare_<group>_<cell>_<index>`` and its tie
+nets ``spare_<group>_tie_<index>``.
+
+Every input of a spare is tied low by a TIELO cell of its own group, at
+most 12 inputs a tie, and every output is open. A spare flop's D, SE and SI
+are tied, so it holds QN at one and is on no scan chain. Its clock pin is
+on the clock tree: every lane bank spare flop on ``clk``, in the top the
+second flop of each west strip group on ``pclk`` and every other spare flop
+on ``clk``, always ahead of any clock gate. The kit's scan flops have no
+reset, so a reset is built from the group's gates ahead of D.
+
+A fix connects the spares by changing metal and vias only. It moves an
+input from its tie net to a design net, cuts the outputs of the logic that
+it replaces from the changed nets, and routes the changed nets again. A
+register keeps its true value in the flop and takes it from QN through one
+of the group's inverters. The HB4xp67 cells correct hold on a short new
+path. Fixes to port registers, to the reset synchronizers and to anything
+that needs a larger drive than the group's cells are out of reach of the
+spares.

@@ -139,17 +139,15 @@ outside the checkout (for example under `/var/cache`) before the first run.
 | `make lane_bank` | the lane bank from synthesis to GDS and its views |
 | `make vrf` | the top from synthesis to GDS, with the lane banks merged |
 | `make lane_bank-ci` | the lane bank through placement, checks, equivalence and early sign-off |
-| `make checks` | flat timing with the budget split, scan shift, target, own IR, summed IR and landing checks |
+| `make checks` | flat timing with the budget split, scan shift, target, own IR, summed IR, landing and spare cell checks |
 | `make check-ir-standin` | the own static drop check of both levels and their sum, each macro at 1.5 mW |
 | `make check-faults` | each project check run on a damaged input from `tests/cases/`, which it must fail |
 | `make hold-census` | the hold buffers of a finished build by group and stage, against its sign-off timing (build/census) |
 | `make budget-split` | the least room of each side of every lane bank crossing and the budgets that give the top its margin, from flat timing |
 | `make spread-compare` | flat timing on the flow's own extraction, and the port register spread against sign-off's |
-| `make eco-src`, `make eco-test` | the patch series of `eco/` applied to a copy of the RTL, testbench and model, and every testbench run on it |
-| `make eco` | the release 1.4 ECO on release 1.3's routed top, to GDS (build/eco) |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC, pin budgets and pin orders) of release 1.4 from a finished build and its sign-off, into build/handoff; `make handoff-1.3` those of release 1.3 |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC, pin budgets and pin orders) from a finished build and its sign-off, into build/handoff |
 | `make pin-orders`, `make pin-budgets` | the top's pin order lists and the lane bank's per-pin budget table in doc/generated |
-| `make signoff` | every level from a clean checkout to GDS, then the ECO top, sign-off of `lane_bank`, `vrf` and `vrf_eco` (recorded), then the checks on both tops, with every verdict |
+| `make signoff` | both levels from a clean checkout to GDS, sign-off of `lane_bank` and `vrf` (recorded), then the project checks, with every verdict |
 | `make signoff-timed` | the same, with the time of each stage |
 | `bash .ci/run` | what CI runs on every landing |
 
