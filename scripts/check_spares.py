@@ -547,7 +547,7 @@ def main():
     # Report
     cells = [name for cells in groups.values() for name in cells]
     area = sum(sizes[layout.components[name][0]][0] * sizes[layout.components[name][0]][1] for name in cells)
-    print(f"{level}: {len(full)} full and {len(groups) - len(full)} logic groups (plan {expected[0]} and"
+    print(f"spares, {level}: {len(full)} full and {len(groups) - len(full)} logic groups (plan {expected[0]} and"
           f" {expected[1]}), {len(cells)} cells, {area:.1f} um2")
     for label, result in (("worst reach", worst), ("worst full-group reach in unit regions", worst_unit)):
         if result:
