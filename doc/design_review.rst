@@ -325,7 +325,7 @@ the final layout come in the first full pass.
        taken out.
      - Spare check: the mix of every group at both levels, HB4xp67
        included (run 036).
-     - pending (run 036)
+     - pass: every group holds its two HB4xp67 (run 036)
    * - 28
      - Top spare flops joined to the root clock net might hang on the
        trunk with no leaf, or have the trunk buffered again.
@@ -336,7 +336,7 @@ the final layout come in the first full pass.
      - Spare check: every spare flop's clock traced through the tree to
        ``clk`` or ``pclk`` with no gate; sign-off clocks and electrical at
        the top (run 036).
-     - pending (run 036)
+     - pass: 33 clk and 9 pclk spare flops traced through the tree, no gate; clocks and electrical pass (run 036)
    * - 29
      - One group could not build two typical fixes of one kind: two parity
        fixes need two XOR2 and two AO22, two retimed signals two buffers.
@@ -345,7 +345,7 @@ the final layout come in the first full pass.
        four TIELO cells (section 10.2).
      - Spare check: the mix of every group against the plan's table
        (run 036).
-     - pending (run 036)
+     - pass: 22 and 21 + 37 groups with the plan's mix (run 036)
    * - 30
      - The utilization headroom was stated without a run, while sections
        2.1 and 8 give 53.4% and 53.5% for earlier passes.
@@ -354,7 +354,7 @@ the final layout come in the first full pass.
        lane bank's figure with spares is checked against 53%.
      - Lane bank routed targets (``floorplan and scan targets, routed``)
        and sign-off placement (run 036).
-     - pending (run 036)
+     - pass: 51.9% (run 036)
    * - 31
      - Adding spares to the main flow changes the release 1.3 database
        that the release 1.4 ECO starts from, and the later fix's frozen
@@ -376,7 +376,7 @@ the final layout come in the first full pass.
        for the second flop of each west group.
      - Spare check, clocks by group (run 036); sign-off clocks and slew at
        the top.
-     - pending (run 036)
+     - pass: the second flop of each of the 9 west groups on pclk (run 036)
    * - 33
      - If the lane bank's unit areas were database fences, spares would
        conflict with them.
@@ -384,7 +384,7 @@ the final layout come in the first full pass.
      - Section 10.3 states that the lane bank has no region in the
        database.
      - Sign-off placement of the lane bank (run 036).
-     - pending (run 036)
+     - pass (run 036)
    * - 34
      - Tie nets under dont_touch cannot be split, and the tie fanout bound
        was not compared with the fanout limits.
@@ -393,7 +393,7 @@ the final layout come in the first full pass.
        the kit's Liberty below it.
      - Spare check, tie fanout; sign-off electrical at both levels
        (run 036).
-     - pending (run 036)
+     - pass: at most 11 inputs a tie; electrical passes (run 036)
    * - 35
      - A group placed in the wrong orientation for its row swaps its
        rails.
@@ -401,7 +401,7 @@ the final layout come in the first full pass.
      - Each cell takes its row's orientation (section 10.3).
      - Spare check, orientation; sign-off placement, grid and LVS at both
        levels (run 036).
-     - pending (run 036)
+     - pass: orientation, placement, grid and LVS (run 036)
    * - 36
      - Reach counted only the nearest group, not the usable cells once a
        group is used up.
@@ -437,7 +437,7 @@ the final layout come in the first full pass.
      - ``make lane_bank-ci``: the chain check prints the spare flops and
        passes; the placed lane bank's equivalence run passes with them
        (run 036).
-     - pending (run 036)
+     - pass: 44 spare flops counted apart, chains unchanged; equivalence passes
    * - 40
      - The ECO sweep of gates that drive nothing could take spares.
      - low
@@ -453,4 +453,4 @@ the final layout come in the first full pass.
        room is reported with each release.
      - Sign-off slack of the top (run 036), worst path reported in the run
        record.
-     - pending (run 036)
+     - pass: +158.0 ps on that path (run 036)

@@ -443,12 +443,7 @@ finding 16), and the ``fill_in`` and ``sched_`` inputs.
 ================
 
 ``make handoff`` packs the views of a finished build (both levels routed and
-through sign-off) into ``build/handoff/``. From release 1.4 the top's views
-(``vrf.gds``, ``vrf.v``, ``vrf_SS.spef`` and ``vrf_FF.spef``) are those of the
-ECO top and its sign-off run (``vrf_eco``); ``make handoff-1.3`` packs release
-1.3's top from the same build into ``build/handoff_1.3/``. The lane bank's
-views, the constraints, the pin order lists and the pin budgets are the same
-in both releases, since the ECO keeps the top's ports, pins and clock tree. It takes the netlists and
+through sign-off) into ``build/handoff/``. It takes the netlists and
 parasitics that sign-off read, fails when a view is missing or empty or
 when a flow output differs from the file that sign-off read, prints each
 file with its size, and writes a ``README.txt`` that lists them.
@@ -489,34 +484,32 @@ in place, and the clocks are propagated.
 7 Sign-off status
 =================
 
-Release 1.4 is release 1.3 (the design of commit 1857e5e) with the
-functional ECO of section 4.5 on its routed top, checked by run 035. The
-sign-off command gives SIGNOFF PASS for the lane bank, for release 1.3's
-top (``vrf``) and for the ECO top (``vrf_eco``), and ``signoff/pending`` is
-empty. The lane bank and its views are those of release 1.3.
+Release 1.5 is a new base: release 1.4's function in its RTL, built at both
+levels with the spare cells of section 8, checked by run 036. The sign-off
+command gives SIGNOFF PASS for the lane bank and for the top, also under
+``--release``, and ``signoff/pending`` is empty. The lane bank's abstract,
+pin order and pin budgets and the top's pin order lists are those of
+release 1.4.
 
 Function, timing at SS and FF in both modes, clocks, electrical rules,
 routing, DRC, LVS, equivalence, structure, crossings, power and static drop
-pass at both levels and on both tops, and the ECO top keeps release 1.3's
-ports, pins, pin order, outline, clock tree and placement but for the cells
-of the changed cones (the frozen check). The lane bank drops 0.6414% on VDD
+pass at both levels with the spares in. The lane bank drops 0.6414% on VDD
 and 0.6316% on VSS against its 0.7% share with each macro at the model's
-own 4.73 to 4.77 mW, which the sign-off command counts, and the ECO top
-1.416% and 1.516% against 1.8% with each lane bank at 60 mW. Flat timing
-across both levels, with both sides of every crossing within its budget
-share, the scan shift of every chain, the port register clock spread
-(15.2 ps at SS, 19.3 ps at FF), the landing points, the project's own
-static drop and the summed drop pass on the ECO top as well. Its worst
-setup path is the error record crossing into ``ERR_COUNT`` (+37.4 ps at SS,
-+118.9 ps in release 1.3).
+own 4.73 to 4.77 mW, which the sign-off command counts, and the top 1.426%
+and 1.497% against 1.8% with each lane bank at 60 mW. Flat timing across
+both levels, with both sides of every crossing within its budget share,
+the scan shift of every chain, the port register clock spread (27.0 ps at
+SS, 18.0 ps at FF, limit 30 ps), the landing points, the project's own
+static drop, the summed drop and the spare check pass. The top's worst
+setup path is the error record crossing into ``ERR_COUNT`` (+158.0 ps at
+SS).
 
 The summed drop adds the top's drop from its sign-off report to the lane
 bank's drop from the own check with each macro at the specification's
-1.5 mW (``make check-ir``): 1.754% on VDD and 1.834% on VSS against 2.5%.
+1.5 mW (``make check-ir``): 1.720% on VDD and 1.837% on VSS against 2.5%.
 With the lane bank's figure from its sign-off report instead, which counts
-the macro model's power, the sum is 2.057% and 2.147%, printed beside it as
-a bound. The project's own analysis of the top, with each lane bank drawing
-through its own network, reads 1.568% and 1.340%.
+the macro model's power, the sum is 2.067% and 2.129%, printed beside it as
+a bound.
 
 8 Spare cells
 =============

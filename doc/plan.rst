@@ -1352,7 +1352,9 @@ review finding or a failing test, given in the commit message.
 9.1 Method
 ----------
 
-Release 1.4 makes ``ERR_COUNT`` clearable by an APB write (Tineola-VRF
+From release 1.5 the change below is in the RTL, and the ECO stage stays
+outside the base build for a later ECO (section 10.1). Release 1.4 makes
+``ERR_COUNT`` clearable by an APB write (Tineola-VRF
 Interface Specification, section 5.6.1) as a functional ECO on the routed
 top of release 1.3. The frozen RTL, testbench and scripts stay as they are,
 so that the build of release 1.3 is unchanged. The RTL, model and testbench

@@ -4,33 +4,33 @@ lane_bank,bench_reads_per_cycle,8
 lane_bank,bench_window_end_ns,2009.8
 lane_bank,bench_window_start_ns,245.8
 lane_bank,bench_writes_per_cycle,4
-lane_bank,cell_area_um2,3425.1
+lane_bank,cell_area_um2,3481.35
 lane_bank,core_area_um2,11496.1
 lane_bank,die_area_um2,11746.5
 lane_bank,excepted_endpoints,0
 lane_bank,exceptions,2
-lane_bank,hold_slack_ns,0.007027
+lane_bank,hold_slack_ns,0.007509
 lane_bank,period_ns,1.176
-lane_bank,power_mw,134.711
-lane_bank,setup_slack_ns,0.044016
+lane_bank,power_mw,134.758
+lane_bank,setup_slack_ns,0.043769
 lane_bank,synth_cells,17007
 lane_bank,timed_endpoints,19970
-lane_bank,wire_length_um,322248
+lane_bank,wire_length_um,323011
 vrf,bench_permutes_per_cycle,1
 vrf,bench_reads_per_cycle,8
 vrf,bench_window_end_ns,2009.8
 vrf,bench_window_start_ns,245.8
 vrf,bench_writes_per_cycle,4
-vrf,cell_area_um2,2397.26
+vrf,cell_area_um2,2546.18
 vrf,core_area_um2,58684.5
 vrf,die_area_um2,58868.8
 vrf,excepted_endpoints,736
 vrf,exceptions,10
-vrf,hold_slack_ns,0.008129
+vrf,hold_slack_ns,0.009793
 vrf,max_delays_ns,1.176
 vrf,period_ns,1.176
-vrf,power_mw,257.114
-vrf,setup_slack_ns,0.118885
-vrf,synth_cells,9200
+vrf,power_mw,257.302
+vrf,setup_slack_ns,0.158035
+vrf,synth_cells,9282
 vrf,timed_endpoints,22918
-vrf,wire_length_um,260285
+vrf,wire_length_um,262709
