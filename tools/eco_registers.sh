@@ -5,9 +5,10 @@
 # Usage: eco_registers.sh FOLDER OLD.v NEW.v TOP OUT.txt
 # LIBS, THREADS and EQ_BUDGET_S come from the environment. eqcheck pairs the
 # registers of both netlists by name and lists every compare point that
-# differs. OUT.txt gets one register a line. Anything else that differs
-# (an output, a block's input, a clock or reset pin), a truncated list or
-# an undecided point stops the step.
+# differs. OUT.txt gets one line a point: a changed register, a new
+# register of the patched netlist, or a changed output. Anything else (a
+# block's input, a clock or reset pin, a register of the release that has
+# gone) or an undecided point stops the step.
 
 set -euo pipefail
 
@@ -59,18 +60,32 @@ if isinstance(diagnosis, str):
 differences = comparison.get("differences", [])
 if status == 1 and not differences:
     sys.exit("eco_registers.sh: no difference listed in a failing compare")
-if comparison.get("differences_truncated"):
-    sys.exit("eco_registers.sh: the list of differences is truncated")
 if diagnosis.get("undecided", 0):
     sys.exit("eco_registers.sh: undecided points")
-registers = []
-for difference in differences:
-    golden, candidate = difference["golden"], difference["candidate"]
-    if golden != candidate or not golden.endswith(":data"):
-        sys.exit(f"eco_registers.sh: {golden} / {candidate} is not a register's next state")
-    registers.append(golden[: -len(":data")])
+
+# The compare stops at its first difference, so the list comes from the
+# diagnosis, which tries every point.
+failing = diagnosis.get("failing", []) if status == 1 else []
+if status == 1 and len(failing) != diagnosis.get("failing_found", -1):
+    sys.exit("eco_registers.sh: the diagnosis lists fewer points than it found")
+lines = []
+for point in failing:
+    golden, candidate = point["golden"], point["candidate"]
+    if golden != candidate:
+        sys.exit(f"eco_registers.sh: {golden} / {candidate} pair differently")
+    if golden.endswith(":data"):
+        lines.append(("changed", golden[: -len(":data")]))
+    elif ":" not in golden:
+        lines.append(("output", golden))
+    else:
+        sys.exit(f"eco_registers.sh: {golden} is neither a register's next state nor an output")
+for register in diagnosis.get("unmatched", []):
+    if register.get("design") != "candidate" or register.get("cause") != "no partner":
+        sys.exit(f"eco_registers.sh: {register} has no partner in the patched netlist")
+    lines.append(("new", register["register"]))
 with open(sys.argv[3], "w") as channel:
-    for name in sorted(registers):
-        channel.write(name + "\n")
-print(f"registers with a new next state: {len(registers)}")
+    for kind, name in sorted(lines):
+        channel.write(f"{kind} {name}\n")
+counts = {kind: sum(1 for k, _ in lines if k == kind) for kind in ("changed", "new", "output")}
+print("registers with a new next state: {changed}, new registers: {new}, changed outputs: {output}".format(**counts))
 PYTHON
