@@ -1653,3 +1653,124 @@ check keeps base layers, clock tree, placement, ports, pins, pin order and
 outline, with targets of zero cells added, removed, moved and resized. A fix
 on the top's tightest path, the error record crossing into ``ERR_COUNT``
 (section 9.2), uses the nearest group, since a spare gate cannot be sized.
+
+11 Release 1.6 OVF fix
+======================
+
+11.1 Change and method
+----------------------
+
+Release 1.6 adds ``ERR_STATUS.OVF`` and ``IRQ_ENABLE.OVF`` (Tineola-VRF
+Interface Specification, section 5.6.2) to release 1.5 as a metal-only fix
+by the method of section 10.7. The lane bank does not change. The patched
+RTL is synthesized with the release's script and settings, and the netlist
+compare of section 9.1 finds one changed register (``err_irq``), two new
+registers (``err_ovf`` and ``irq_enable[3]``) and one changed output
+(``apb_prdata[3]``).
+
+The boundary nets of the new cones are found in release 1.5's routed
+netlist by their function. ``scripts/eco_bind.py`` simulates the APB
+block's cones over 4,096 random vectors, biased so that every term is
+exercised (counts near saturation, the six mapped word offsets, mostly
+valid transfers), and takes the net whose values equal the term or its
+complement. Where several nets carry a term, the one whose driver is
+nearest to the spares that read it is taken. The same script binds the new
+gates to named spares of the west groups, nearest to the APB block first,
+checks the edited logic against the patched RTL's next-state functions on
+4,096 other vectors, and writes the binding table and the pin moves. The
+equivalence check of sign-off then proves the routed netlist equal to the
+patched synthesis.
+
+11.2 Cones on spare cells
+-------------------------
+
+Each register keeps its true value at D, so that QN carries its
+complement. Its reset is built ahead of D: the term is ANDed with the
+APB domain's reset, taken from a net of the release that carries it or
+its complement. The interrupt's new term is ORed into the release's D net
+of ``err_irq``, and the read term into the net that drives the
+``apb_prdata[3]`` output buffer. No gate of the release is bypassed, so no
+output is cut and every moved input keeps a driver.
+
+The table below gives the binding made by ``make eco-binding`` on release
+1.5's routed top (``build/eco/binding.csv``). Distances are from the spare
+to the farthest cell that reads its output.
+
+.. table:: Binding of the OVF cones
+
+   ====================  ==================  =====  ===================================================  =========
+   Term                  Spare               Group  Inputs                                               Reach, um
+   ====================  ==================  =====  ===================================================  =========
+   ``ovf_clear_n``       ``nand2_0``         49     status write decode, ``pwdata[3]``                   1.3
+   ``ovf``               ``inv_0``           49     QN of the OVF flop                                   18.0
+   ``ovf_keep_n``        ``aoi22_0``         49     ``ovf``, ``ovf_clear_n``, record take, carry         0.9
+   ``ovf_next``          ``nor2_0``          49     ``ovf_keep_n``, inverted APB reset                   1.8
+   OVF register          ``flop_1`` (pclk)   49     D from ``ovf_next``                                  2.2
+   ``enable3_set_n``     ``nand2_0``         56     word 5 decode, valid write                           0.4
+   ``enable3_set``       ``nor2_0``          56     inverted APB reset, ``enable3_set_n``                2.1
+   ``enable3``           ``inv_0``           56     QN of the enable flop                                2.5
+   ``enable3_next``      ``ao22_0``          56     set term, ``pwdata[3]``, hold term, ``enable3``         0.3
+   ``IRQ_ENABLE[3]``     ``flop_1`` (pclk)   56     D from ``enable3_next``                              17.5
+   ``irq_ovf``           ``nor2_1``          49     QN of both flops                                     2.3
+   ``irq_next``          ``ao22_0``          49     ``irq_ovf``, APB reset, the release's D of err_irq   22.2
+   ``read_ovf``          ``ao22_1``          56     word 1 and word 5 decodes, ``ovf``, ``enable3``      1.8
+   ``read_bit3_n``       ``nor2_1``          56     the release's ``apb_prdata[3]`` term, ``read_ovf``   0.4
+   ``read_bit3``         ``inv_1``           56     ``read_bit3_n``                                      2.2
+   ====================  ==================  =====  ===================================================  =========
+
+Fifteen spares of groups 49 and 56 are used: both groups' pclk flops, two
+NAND2, four NOR2, three inverters, one AOI22 and three AO22. The hold term
+of ``enable3_next`` is a net of the release that carries the reset ANDed
+with no write to ``IRQ_ENABLE``. Two pins of the release move: D of
+``u_apb_regs.err_irq`` to ``irq_next`` and A of the ``apb_prdata[3]``
+output buffer to ``read_bit3``.
+
+11.3 Targets
+------------
+
+The targets of the fix's sign-off configuration follow from the binding,
+and were committed before its first sign-off run. The table below gives
+each.
+
+.. table:: Targets of the release 1.6 fix
+
+   ==============  =====  ======================================================================
+   Figure          Bound  Derivation
+   ==============  =====  ======================================================================
+   cells_added     0      every cell of the fix is a spare of the release
+   cells_removed   0      no gate is bypassed, and spares stay in place
+   cells_moved     0      nothing is placed or legalized
+   cells_resized   0      a spare is used at its size
+   nets_rerouted   105    35 nets whose pins change (15 new nets, 12 boundary nets that gain a
+                          load or lose one, 8 tie nets of groups 49 and 56 that lose loads), and
+                          twice as many again for neighbours that the router may rip up in the
+                          west strip (release 1.4's ECO rerouted 505 nets for about 300 changed)
+   ==============  =====  ======================================================================
+
+The ``[frozen]`` table starts at release 1.5's final DEF and keeps the
+ports, pins, pin order, outline, clock tree, placement and base layers,
+with nothing under ``except``.
+
+11.4 Constraints and timing
+---------------------------
+
+The constraints of the fix (``constraints/vrf_eco_func.sdc`` and
+``vrf_eco_shift.sdc``) are the release's with one more file that names the
+two spare flops by the registers they hold. The record crossing into the
+OVF flop takes the bound of the crossing into ``ERR_COUNT``, with no hold
+check, as the clock-to-clock exceptions of the release already give it.
+The binding script fails if that file names other flops than the binding.
+Hold on a new short path is mended with the groups' HB4xp67 cells only.
+
+11.5 Stages
+-----------
+
+``make eco`` applies ``eco/series`` to a copy of the sources, synthesizes
+the patched RTL, finds the changed registers, binds the spares, moves the
+pins on release 1.5's final database and routes the changed nets
+(``flow/vrf_eco/metal.tcl``), then fills, connects the supplies, extracts
+and writes the DEF, netlist and GDS with the lane banks merged, as the
+release's last stage does. Every site of the release is filled, so the fill
+step places nothing, and the base has no metal fill. The stage fails if a
+cell was added, removed, moved or sized, or if a new net lacks a driver or
+a load.

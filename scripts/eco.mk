@@ -12,7 +12,7 @@ ECO_SERIES      := eco/series
 ECO_PATCHES     := $(addprefix eco/,$(shell cat $(ECO_SERIES)))
 ECO_COPIED      := $(sort $(shell find rtl tb model -type f))
 
-.PHONY: eco eco-src eco-test eco-synth eco-registers eco-cones eco-final eco-gds eco-frozen
+.PHONY: eco eco-src eco-test eco-synth eco-registers eco-binding eco-metal eco-final eco-gds
 
 # Patched sources
 # A copy of the frozen RTL, testbench and model with the series applied in
@@ -59,26 +59,41 @@ $(ECO)/registers.txt: $(VRF_NETLIST) $(ECO_NETLIST) $(ECO_REGISTERS_SCRIPT)
 
 eco-registers: $(ECO)/registers.txt
 
-# Cones of those registers in the patched netlist, as layout edits
-$(ECO)/cones.tcl: $(ECO_NETLIST) $(ECO)/registers.txt scripts/eco_cones.py $(VRF_LEFS)
-	@python3 scripts/eco_cones.py --netlist $(ECO_NETLIST) --registers $(ECO)/registers.txt \
-	    --lef $(filter %.lef,$(VRF_LEFS)) --out $@
+# Binding of the new cones to the top's spare cells, found in the release's
+# routed netlist, with the pin moves for the layout
+ECO_BIND_LIBS   := $(filter-out $(LANE_BANK_SS),$(VRF_LIBS))
+
+$(ECO)/binding.csv $(ECO)/edits.tcl &: $(VRF)/final.v $(VRF)/final.def scripts/eco_bind.py scripts/eco_netlist.py \
+                                       $(ECO)/registers.txt constraints/vrf_eco_registers.sdc
+	@echo "eco: binding"
+	@python3 scripts/eco_bind.py --netlist $(VRF)/final.v --def $(VRF)/final.def --lib $(ECO_BIND_LIBS) \
+	    --registers $(ECO)/registers.txt --sdc constraints/vrf_eco_registers.sdc \
+	    --table $(ECO)/binding.csv --edits $(ECO)/edits.tcl
+
+eco-binding: $(ECO)/binding.csv
 
 # Layout stages on the routed top of the release
 ECO_REPORTS     := $(ECO)/reports
-ECO_ENV          = $(VRF_ENV) REPORTS_DIR=$(ECO_REPORTS) CLOCK_TREE_BUILT=1
+ECO_SDC         := constraints/vrf_eco_func.sdc
+ECO_SDC_ALL     := $(VRF_SDC_ALL) constraints/vrf_eco_func.sdc constraints/vrf_eco_shift.sdc \
+                   constraints/vrf_eco_registers.sdc
+ECO_ENV          = $(VRF_ENV) SDC_FILE=$(ECO_SDC) REPORTS_DIR=$(ECO_REPORTS) CLOCK_TREE_BUILT=1
 
 $(ECO)/%: private THREADS = $(VRF_THREADS)
 
-$(ECO)/cones.odb: $(VRF)/trim.odb $(ECO)/cones.tcl flow/vrf_eco/cones.tcl flow/common/trim_wires.tcl \
-                  $(VRF_SESSION) flow/common/open.tcl $(VRF_SDC_ALL)
+# Spare inputs moved to design nets and the changed nets routed again
+$(ECO)/metal.odb: $(VRF)/final.odb $(ECO)/edits.tcl flow/vrf_eco/metal.tcl flow/common/trim_wires.tcl \
+                  $(VRF_SESSION) $(ECO_SDC_ALL)
 	@mkdir -p $(ECO_REPORTS)
-	@echo "eco: cones"
-	@env $(ECO_ENV) IN_DB=$< OUT_DB=$@ ECO_CONES=$(ECO)/cones.tcl \
-	    $(PNR) flow/vrf_eco/cones.tcl > $(ECO)/cones.log 2>&1 || (tail -20 $(ECO)/cones.log; exit 1)
+	@echo "eco: metal"
+	@env $(ECO_ENV) IN_DB=$< OUT_DB=$@ ECO_EDITS=$(ECO)/edits.tcl \
+	    $(PNR) flow/vrf_eco/metal.tcl > $(ECO)/metal.log 2>&1 || (tail -20 $(ECO)/metal.log; exit 1)
+	@cat $(ECO_REPORTS)/eco_metal.rpt
 
 # Fill, supplies, views, extraction and drop, as for the release
-$(ECO)/final.odb: $(ECO)/cones.odb flow/vrf/finish.tcl flow/vrf/feed_points.tcl $(VRF_SESSION) $(VRF_SDC_ALL)
+# The base's fill is kept: every site is filled already, so the fill step
+# places nothing.
+$(ECO)/final.odb: $(ECO)/metal.odb flow/vrf/finish.tcl flow/vrf/feed_points.tcl $(VRF_SESSION) $(ECO_SDC_ALL)
 	@echo "eco: final"
 	@env $(ECO_ENV) IN_DB=$< OUT_DB=$@ OUT_DEF=$(ECO)/final.def OUT_NETLIST=$(ECO)/final.v \
 	    OUT_SPEF=$(ECO)/final.spef LANE_BANK_POWER_W=$(VRF_LANE_POWER_W) SUPPLY_VOLTS=$(VRF_SUPPLY_VOLTS) \
@@ -108,12 +123,7 @@ $(ECO)/eco_cells.png: $(ECO)/final.def flow/vrf_eco/picture.py
 	    ADDED=$(ECO_REPORTS)/eco_added.txt REGISTERS=$(ECO)/registers.txt OUT_PNG=$@ \
 	    $(ECO_PYTHON) flow/vrf_eco/picture.py > $(ECO)/picture_cells.log 2>&1 || (tail -20 $(ECO)/picture_cells.log; exit 1)
 
-eco-cones: $(ECO)/cones.odb
+eco-metal: $(ECO)/metal.odb
 eco-final: $(ECO)/final.odb
 eco-gds:   $(ECO)/final.gds
 eco:       eco-gds $(ECO)/final.png $(ECO)/eco_cells.png
-
-# Frozen table of the sign-off configuration, committed with its generator
-eco-frozen: $(ECO)/cones.odb
-	python3 scripts/eco_frozen.py --removed $(ECO_REPORTS)/eco_removed.txt --start $(VRF)/final.def \
-	    --out signoff/vrf_eco_frozen.toml

@@ -2,7 +2,7 @@
 # vrf.toml  Sign-off configuration of the top level
 # =============================================================================
 
-include = ["signoff/vrf.limits.toml", "signoff/vrf_layout.toml"]
+include = ["signoff/vrf.limits.toml", "signoff/vrf_layout.toml", "signoff/vrf_modes.toml"]
 design  = "designs/vrf.json"
 
 [files]

@@ -7,17 +7,6 @@ lane_views = "build/lane_bank/views"
 lane_gds   = "build/lane_bank/6_final.gds"
 
 # -----------------------------------------------------------------------------
-# Modes
-# -----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/vrf_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/vrf_shift.sdc"]
-
-# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 [[macro]]
