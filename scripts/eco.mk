@@ -113,17 +113,25 @@ $(ECO)/final.png: $(ECO)/final.def flow/vrf/picture.tcl
 	@env LEF_FILES='$(VRF_LEFS)' IN_DEF=$< OUT_PNG=$@ SHOW_LAYERS='M2 M3 M4 M5 M6 M7' \
 	    $(PICTURE) flow/vrf/picture.tcl > $(ECO)/picture.log 2>&1 || (tail -20 $(ECO)/picture.log; exit 1)
 
-# New cells beside the APB block, drawn from the DEF by the layout viewer's
-# Python module
+# Nets whose wiring differs from the release's, and the layers they use
+$(ECO)/rerouted.txt: $(ECO)/final.def $(VRF)/final.def scripts/eco_rerouted.py
+	@echo "eco: rerouted nets"
+	@python3 scripts/eco_rerouted.py --base $(VRF)/final.def --eco $(ECO)/final.def \
+	    --touched $(ECO_REPORTS)/eco_touched.txt --lef $(filter %tech_1x_201209.lef,$(VRF_LEFS)) \
+	    --out $@ > $(ECO)/rerouted.log 2>&1 || (tail -20 $(ECO)/rerouted.log; exit 1)
+	@grep -E "^(new|changed|removed|neighbours|layers)" $(ECO)/rerouted.log || true
+
+# Used spares and rerouted nets in the west strip, drawn from the DEF by the
+# layout viewer's Python module
 ECO_PYTHON      ?= $(or $(PYTHON_EXE),python3)
 
-$(ECO)/eco_cells.png: $(ECO)/final.def flow/vrf_eco/picture.py
-	@echo "eco: picture of the new cells"
+$(ECO)/eco_spares.png: $(ECO)/final.def $(ECO)/binding.csv $(ECO)/rerouted.txt flow/vrf_eco/picture.py
+	@echo "eco: picture of the used spares"
 	@env LEF_FILES='$(filter-out %tech_1x_201209.lef,$(VRF_LEFS))' IN_DEF=$< \
-	    ADDED=$(ECO_REPORTS)/eco_added.txt REGISTERS=$(ECO)/registers.txt OUT_PNG=$@ \
-	    $(ECO_PYTHON) flow/vrf_eco/picture.py > $(ECO)/picture_cells.log 2>&1 || (tail -20 $(ECO)/picture_cells.log; exit 1)
+	    BINDING=$(ECO)/binding.csv REROUTED=$(ECO)/rerouted.txt OUT_PNG=$@ \
+	    $(ECO_PYTHON) flow/vrf_eco/picture.py > $(ECO)/picture_spares.log 2>&1 || (tail -20 $(ECO)/picture_spares.log; exit 1)
 
 eco-metal: $(ECO)/metal.odb
 eco-final: $(ECO)/final.odb
 eco-gds:   $(ECO)/final.gds
-eco:       eco-gds $(ECO)/final.png $(ECO)/eco_cells.png
+eco:       eco-gds $(ECO)/final.png $(ECO)/eco_spares.png

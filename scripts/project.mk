@@ -2,7 +2,7 @@
 # project.mk  Testbench, documents, protocol models and sign-off
 # ============================================================================
 
-.PHONY: test docs-check model signoff signoff-lane_bank signoff-vrf signoff-timed vrf-ci
+.PHONY: test docs-check model signoff signoff-lane_bank signoff-vrf signoff-vrf_eco signoff-timed vrf-ci
 
 # Testbench runs on the RTL
 test:
@@ -42,16 +42,29 @@ signoff-vrf: signoff-lane_bank vrf
 	signoff run signoff/vrf.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/vrf; \
 	    echo $$? > $(VERDICTS)/signoff_vrf
 
-# The project checks, spares among them
-PROJECT_CHECKS := flat scan targets ir-standin ir landing spares
+# The release 1.6 top, a metal-only fix on the routed top of release 1.5
+signoff-vrf_eco: signoff-vrf eco
+	@echo "sign-off: vrf_eco"
+	signoff run signoff/vrf_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/vrf_eco; \
+	    echo $$? > $(VERDICTS)/signoff_vrf_eco
 
-signoff: signoff-vrf
+# The project checks, spares among them, run on both tops, each with its
+# own sign-off's views. On the fix's top the spare check takes the used
+# spares from the binding table.
+PROJECT_CHECKS := flat scan targets ir-standin ir landing spares
+ECO_CHECKS      = VRF_FINAL=build/signoff/vrf_eco CHECKS=build/checks_eco \
+                  CHECK_VRF_DB=$(ECO)/final.odb IR_VRF_DB=$(ECO)/final.odb SPARES_USED=$(ECO)/binding.csv
+
+signoff: signoff-vrf_eco
 	@for check in $(PROJECT_CHECKS); do \
 	    echo "checks: $$check"; \
 	    $(MAKE) --no-print-directory check-$$check; echo $$? > $(VERDICTS)/check_$$check; \
+	    echo "checks: $$check, ECO top"; \
+	    $(MAKE) --no-print-directory check-$$check $(ECO_CHECKS); echo $$? > $(VERDICTS)/check_eco_$$check; \
 	done
 	@python3 scripts/verdicts.py build/signoff/lane_bank/report.json build/signoff/vrf/report.json \
-	    $(foreach check,$(PROJECT_CHECKS),$(VERDICTS)/check_$(check))
+	    build/signoff/vrf_eco/report.json \
+	    $(foreach check,$(PROJECT_CHECKS),$(VERDICTS)/check_$(check) $(VERDICTS)/check_eco_$(check))
 
 signoff-timed:
 	@mkdir -p build
