@@ -22,11 +22,13 @@ Their tests were written with the ECO's patched testbench and are part of
 the testbench since release 1.5 (``make test``). Findings 26 to 41 come
 from a review of the spare cell plan (Tineola-VRF Implementation Plan,
 section 10), made before the flow changed by a reader given only the
-requirements and the revised plan. Each
-finding is listed below with its failing case, its fix and the test or run
-that covers it. Section numbers refer to the Tineola-VRF Interface
-Specification. Results are entered as the covering runs complete. Covers on
-the final layout come in the first full pass.
+requirements and the revised plan. Findings 42 to 57 come from a review of
+the specification's revision for release 1.6 (``OVF``), made before its
+RTL was written by a reader given only the requirements and the revised
+text. Each finding is listed below with its failing case, its fix and the
+test or run that covers it. Section numbers refer to the Tineola-VRF
+Interface Specification. Results are entered as the covering runs
+complete. Covers on the final layout come in the first full pass.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -454,3 +456,247 @@ the final layout come in the first full pass.
      - Sign-off slack of the top (run 036), worst path reported in the run
        record.
      - pass: +158.0 ps on that path (run 036)
+   * - 42
+     - Section 1 still described release 1.4 against release 1.3, while
+       sections 5.5, 5.6 and 5.6.2 described releases 1.5 and 1.6, and
+       nothing said what release 1.5 changed. A reader who trusted section
+       1 wrote 0xFFFFFFFF to ``IRQ_ENABLE`` and expected 0x7 back, where
+       release 1.6 returns 0xF.
+     - high
+     - Section 1 gives releases 1.4 to 1.6 (1.5 a rebuild with spare cells
+       and no change at the ports, 1.6 the ``OVF`` bits as a metal-only
+       change) and a table of the sections each one changes. The ``OVF``
+       table of 5.6.2 has no release 1.5 column, and the note under the
+       register map says that bit 3 reads zero before release 1.6.
+     - ``+test=apb``: ``IRQ_ENABLE`` written with 0xFFFFFFFF reads 0xF in
+       the patched bench (``make eco-test``) and 0x7 in the base bench
+       (``make test``).
+     - open
+   * - 43
+     - Nothing selected or reported the release of a build, so a release
+       1.6 build with ``OVF`` stuck at zero passed every check written
+       against the release 1.5 rules.
+     - medium
+     - None in the design: a release field would change a register that
+       release 1.6 keeps as it is. Section 1 states that each release is
+       built from its own sources, that nothing selects or reports the
+       release, that software tells release 1.6 by reading back bit 3 of
+       ``IRQ_ENABLE``, and that each build is checked against its own
+       release.
+     - ``+test=ovf`` in the patched bench, which fails a build whose
+       ``OVF`` never sets; ``+test=apb`` reads back bit 3 of ``IRQ_ENABLE``
+       in each bench.
+     - open
+   * - 44
+     - ``OVF`` needs ``ERR_COUNT`` at 0xFFFF0001 or more, that is at least
+       4,294,901,761 errors through records (1.34e8 ``clk`` cycles at 32
+       errors a cycle), and ``ERR_COUNT`` cannot be loaded. No simulation
+       at the ports reached the exact fit, the overflow or a saturated
+       count.
+     - medium
+     - Section 5.6.2 states that ``OVF`` depends only on ``ERR_COUNT``
+       before the edge and on the record's count, and allows a deposit
+       into ``ERR_COUNT`` for verification, between two edges after the
+       reset edges on which no transfer and no record completes. Access
+       R/WC at 0x0C is unchanged.
+     - ``+test=ovf`` in the bounds build of the patched bench: four errors
+       on 0xFFFFFFFB fill the count with ``OVF`` clear, one error on
+       0xFFFFFFFF and four on 0xFFFFFFFC set it, and a record with only a
+       write conflict leaves it clear on a saturated count. The case of
+       0xFFFF0000 with a record of 0xFFFF is still to be added.
+     - open
+   * - 45
+     - With ``ERR_COUNT`` at 0xFFFFFFF8, a clear and a record of 0x10 on one
+       edge matched two rows of the ``OVF`` table (1 and unchanged). A
+       write of one to bit 3 with a record that fits matched two others,
+       and two sentences of the text disagreed with the table.
+     - medium
+     - Section 5.6.2 gives the rule once, ``(OVF & ~W1) | V``, with ``V``
+       taken from the base ``B`` of 5.6.1 (zero on a clear's edge), and a
+       table that follows from it with exactly one row for each edge.
+     - ``+test=ovf``: the clear swept over an overflowing record on
+       0xFFFFFFFE (``OVF`` set only by a record before the clear's edge,
+       with ``E-1``, ``E`` and ``E+1`` each met), and a write of one to
+       ``OVF`` on an overflowing record's edge with ``OVF`` clear and set
+       before (``ERR_STATUS`` 0x9). A write of one with a record that fits
+       on its edge is still to be added.
+     - open
+   * - 46
+     - ``ERR_COUNT`` at 0xFFFFFFF0 and a record of 0x20 in flight when
+       ``rst_n`` falls. Section 5.6.2 said that a core reset changes
+       neither bit, and nothing said that a record is applied whole, so
+       the count could saturate with ``OVF`` clear.
+     - medium
+     - Section 5.5 states that every effect of a record takes place on its
+       edge. Section 6.3 states that a record in flight across a core
+       reset is applied with all its effects or lost with all of them, and
+       that the reset itself changes no APB register.
+     - ``+test=reset_min`` (``rst_n`` swept across a four-error record, the
+       count before or after it, ``ERR_STATUS`` and ``ERR_INFO`` against
+       the model) and ``+test=ovf`` (``OVF``, ``IRQ_ENABLE.OVF`` and the
+       interrupt through a long ``rst_n`` alone). The sweep on a count
+       deposited near saturation is still to be added.
+     - open
+   * - 47
+     - After ``rst_n``, a core that took the channel as idle while the APB
+       acknowledge was still high could raise a record that the APB side
+       saw as the old request. That record was never applied, and near
+       saturation an overflow was missed.
+     - medium
+     - Section 5.5 defines the idle channel (request low, and the
+       acknowledge low as seen through the core's synchronizer) and holds
+       the data until the core has seen the acknowledge fall. Section 6.3
+       shows that the request stays low for at least ``ROWS`` + 8 ``clk``
+       periods (47 ns) after a core reset, longer than the 40 ns that the
+       APB side needs, so every later record is applied exactly once.
+     - ``+test=reset_core`` and ``+test=reset_min``, which compare every
+       later record with the model after each core reset. A directed case
+       (``rst_n`` released while an acknowledge is high, then a known
+       number of poisoned reads) is still to be added.
+     - open
+   * - 48
+     - Records around ``presetn``: one applied on ``F-1`` whose request was
+       still high could be read as in flight and applied twice, one due on
+       ``F`` had no stated outcome, and the latency given in 5.5 did not
+       hold across the reset.
+     - medium
+     - Section 6.3 lists the cases: a record applied on ``F-1`` or earlier
+       is not applied again, none is applied on ``F`` to ``P+3``, and one
+       not yet applied is applied once on ``P+4`` or later and cannot set
+       ``OVF``. Section 5.5 limits the latency to records raised outside
+       reset and now gives it as the third ``pclk`` edge after the request
+       rises (the fourth when the first synchronizer stage misses it), as
+       the two stages and the acknowledge register give. The text said the
+       second or third.
+     - ``+test=reset_min`` (``presetn`` swept across a four-error record,
+       ``ERR_COUNT`` 0 or 4 and the status against the model) and
+       ``+test=reset_apb`` (first record on ``P+4`` or later). The sweep on
+       a count deposited near saturation with ``OVF`` enabled is still to
+       be added.
+     - open
+   * - 49
+     - ``IRQ_ENABLE`` at 0x8 and an overflow on ``F-1``. Read literally,
+       ``apb_err_irq`` loaded one on ``F``, a pulse of one cycle inside
+       the reset, and neither a reset value nor the port's behaviour after
+       a reset was given.
+     - medium
+     - Section 5.6 loads ``apb_err_irq`` with zero on the reset edges, and
+       section 6.2 gives the APB ports after a reset (zero from ``F``,
+       first rise on ``P+5``). A core reset alone changes no APB register
+       (6.3).
+     - ``+test=ovf``: the interrupt low after ``presetn`` with ``OVF`` set
+       and enabled, and high through a long ``rst_n`` alone. A check on
+       every edge from ``F``, with an overflow on ``F-1``, is still to be
+       added.
+     - open
+   * - 50
+     - With ``PE`` set, ``IRQ_ENABLE`` at 0x9 and an overflow, the
+       interrupt cannot rise on the edge after, as 5.5 and 5.6.2 said. The
+       text did not say whether the OR takes the values from before the
+       edge or after it, nor when a write to ``IRQ_ENABLE`` or of one to
+       ``ERR_STATUS`` shows at the port.
+     - medium
+     - Section 5.6 states the rule once: on every edge outside reset the OR
+       of ``ERR_STATUS[i] & IRQ_ENABLE[i]`` from before the edge, so the
+       port follows every change one edge later. Sections 5.5 and 5.6.2
+       refer to it.
+     - The bench's interrupt check compares ``apb_err_irq`` on every
+       ``pclk`` edge with no record in flight against the model's level
+       from two edges before, which covers the writes to ``IRQ_ENABLE``
+       and ``ERR_STATUS`` in every run. ``+test=ovf`` steps ``IRQ_ENABLE``
+       through 0 to 15 with ``OVF`` alone set and sees the rise one edge
+       after an overflow. The case with ``PE`` set, ``IRQ_ENABLE`` at 0x9
+       and an overflow is still to be added.
+     - open
+   * - 51
+     - A write of 0xF to ``ERR_STATUS`` on ``W`` and an overflow on
+       ``W-1``: ``OVF`` is cleared before any read can return it,
+       ``apb_err_irq`` is high for one cycle, and ``ERR_COUNT`` reads
+       0xFFFFFFFF, as after an exact fit.
+     - medium
+     - Section 5.6.2 states the case, the interrupt from ``W`` to ``W+1``,
+       that an overflow on ``W`` or later stays set, and that software
+       should write ones only to the bits that it has read as set.
+     - ``+test=ovf``: a write of one to ``OVF`` moved towards an
+       overflowing record, every landing replayed on the model. A directed
+       case with the overflow on ``W-1`` is still to be added.
+     - open
+   * - 52
+     - ``OVF`` set and ``ERR_COUNT`` at 0xFFFFFFF0. A write of one to
+       ``OVF``, then a clear of ``ERR_COUNT`` two edges later, with a
+       record of 0x20 between them, left ``OVF`` set beside a count that
+       had just restarted.
+     - low
+     - Section 5.6.2 gives the order: clear ``ERR_COUNT`` first, then write
+       one to ``OVF``.
+     - ``+test=ovf``: the clear sweep (records on ``E-1``, ``E`` and
+       ``E+1``). Both orders with a record between the writes are still to
+       be added.
+     - open
+   * - 53
+     - ``presetn`` held low for 3,000 ``clk`` cycles with 32 errors a
+       cycle: the core's 16-bit count saturates after about 2,048 cycles,
+       about 30,000 errors are lost, and ``OVF`` stays clear.
+     - low
+     - None in the design: a saturation flag in the record would change
+       the core side, which release 1.6 leaves as it is. Section 5.5
+       states that errors beyond 0xFFFF between two records are lost and
+       when that can happen, and section 5.6.2 that ``OVF`` does not
+       report them.
+     - ``+test=ovf``: still to be added (``presetn`` held low while poisoned
+       reads saturate the core's count).
+     - open
+   * - 54
+     - The ERR_COUNT row of section 7 named only releases 1.4 and 1.3 and
+       left ``OVF`` out, and no row covered an overflowing record meeting
+       a write of one to ``OVF``.
+     - medium
+     - Section 7: the ERR_COUNT row covers releases 1.4 to 1.6 with ``OVF``
+       unchanged, and new rows give an overflowing record with a write of
+       one to ``OVF`` and a record meeting an APB reset.
+     - ``+test=ovf``: the clear sweep (``OVF`` unchanged by a record on the
+       clear's edge) and the write of one to ``OVF`` on an overflowing
+       record's edge.
+     - open
+   * - 55
+     - Nine rules stood in two to four places each, in different words:
+       the interrupt's timing, the clear leaving ``OVF``, the count on a
+       clear's edge, the bound on ``C``, the reset of ``OVF``, records
+       across an APB reset, a record's set against a write of one, bit 3
+       before release 1.6 and the read timing. Two of them disagreed
+       (findings 45 and 50).
+     - low
+     - Each rule is stated once: the interrupt and the read timing in 5.6,
+       the count, the bound on ``C`` and the base ``B`` in 5.6.1, ``OVF``
+       in 5.6.2, the reset edges in 6.2, records across resets in 6.3, and
+       bit 3 before release 1.6 under the register map. The other places
+       refer to these.
+     - None: editorial. Only ``make docs-check`` read the text.
+     - fixed in the text
+   * - 56
+     - "In one ``pclk`` cycle" where one edge was meant, "from release 1.4"
+       that could be read as the start of saturation, "a record whose
+       count does not fit" where the sum was meant, ``N`` used for two
+       counts in 5.6.2, a citation of 6.3 for ``OVF`` that 6.3 did not
+       bear out, and an overlong source line.
+     - low
+     - Wording of 5.5, 5.6, 5.6.1 and 5.6.2 corrected, and section 6.3
+       names ``OVF``.
+     - None: editorial. Only ``make docs-check`` read the text.
+     - fixed in the text
+   * - 57
+     - ``presetn`` falling just before the edge on which a write of 0x8 to
+       ``ERR_STATUS`` completes. In a netlist with delays that edge could
+       reset some APB registers and not others, so ``OVF``, ``ERR_COUNT``
+       and ``apb_pready`` on it were undefined.
+     - medium
+     - Section 6.2: such an edge resets some registers and updates the
+       others, and the next edge is ``F``, on which every APB register is
+       reset. Nothing that the earlier edge does to an APB register
+       outlasts ``F``, and it acts further only through a record applied
+       on it (lost) and the interrupt for one cycle. In simulation without
+       delays ``F`` is the first edge after the fall.
+     - None by simulation: the runs have no delays and lower ``presetn`` in
+       the middle of a ``pclk`` cycle. The case needs a timed simulation
+       of the netlist, which the flow does not run.
+     - open

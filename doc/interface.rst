@@ -17,11 +17,30 @@ level ``vrf``. This document gives every port and register of both levels
 and the behaviour seen at them, cycle by cycle. The floorplan, clocking and
 budgets are in the Tineola-VRF Implementation Plan.
 
-This revision describes release 1.4, which differs from release 1.3 only
-in the clearing of ``ERR_COUNT`` by an APB write. Section 5.6.1 gives the
-rule and both releases' behaviour, and sections 5.5, 5.6, 6.3 and 7 refer
-to it. Every other rule, the resets of section 6.2 included, is the same
-in both releases.
+This revision describes release 1.6. Release 1.4 added the clearing of
+``ERR_COUNT`` by an APB write. Release 1.5 is release 1.4 rebuilt with
+spare cells, and it behaves exactly as release 1.4 at every port and
+register. Release 1.6 adds the count overflow bit ``OVF`` to
+``ERR_STATUS`` and ``IRQ_ENABLE`` as a metal-only change of release 1.5.
+Every other rule, the resets of section 6 included, is the same in
+releases 1.3 to 1.6. The changes and the sections that give them are
+listed below.
+
+.. table:: Releases
+
+   =======  ===========================================  ==========================
+   Release  Change from the release before               Sections
+   =======  ===========================================  ==========================
+   1.4      a write to ``ERR_COUNT`` clears it           5.5, 5.6, 5.6.1, 6.3, 7
+   1.5      none at the ports (spare cells added)        none
+   1.6      ``ERR_STATUS.OVF`` and ``IRQ_ENABLE.OVF``    5.5, 5.6, 5.6.2, 6.3, 7
+   =======  ===========================================  ==========================
+
+Each release is built from its own sources, and no parameter, port or
+register selects or reports the release. Software can tell release 1.6
+from the earlier releases by writing one to bit 3 of ``IRQ_ENABLE`` and
+reading it back. A testbench checks each build against the rules of its
+own release.
 
 All widths below are for ``NUM_SUB_BANKS`` = 8, the built size. The
 parameter may be 4 or 8. ``ROWS`` is 256 / ``NUM_SUB_BANKS``.
@@ -322,25 +341,35 @@ the next round clears the flags.
 
 The top adds the four lanes' reports at the die centre. The core side
 keeps, since its last record, the number of parity errors (16 bits,
-saturating), the first error (lowest lane, then lowest sub-bank, in the
-first cycle with an error), a write-conflict flag and an injection flag
-with its ``SEQ``. When the record channel is idle and any of these is
-present, the core side loads them into the crossing data register, raises
-the request and starts counting afresh. The APB side applies each record
-once, on the ``pclk`` edge that loads the acknowledge high (the record's
-edge). The request passes a two-stage synchronizer, so the record's edge
-is the second or third ``pclk`` edge after the request rises. With
-``ERR_STATUS.PE`` clear and ``IRQ_ENABLE.PE`` set, a record with a count
-above zero makes ``apb_err_irq`` rise on the edge after its record's edge.
-A record has these effects:
+saturating at 0xFFFF), the first error (lowest lane, then lowest sub-bank,
+in the first cycle with an error), a write-conflict flag and an injection
+flag with its ``SEQ``. The record channel is idle when the core's request
+is low and the acknowledge, as seen through the core's synchronizer, is
+low. When the channel is idle and any of these is present, the core side
+loads them into the crossing data register, raises the request on the
+same edge and starts counting afresh. The data is held until the core side
+has seen the acknowledge fall.
 
-* ``ERR_COUNT`` adds the record's count, saturating at 0xFFFFFFFF
-  (release 1.4: see 5.6.1 for a clearing write on the same edge).
+The APB side applies each record once, on the ``pclk`` edge that loads
+the acknowledge high (the record's edge). Every effect listed below takes
+place on that edge, so a record is applied whole or not at all. The
+request passes a two-stage synchronizer, so for a record raised while the
+APB domain is out of reset, the record's edge is the third ``pclk`` edge
+after the request rises, or the fourth when the first stage misses the
+rise. Section 6.3 gives the records around a reset. The record's edge can
+be seen at the ports: with ``ERR_STATUS`` clear and only ``IRQ_ENABLE.PE``
+set, a record with a count above zero raises ``apb_err_irq`` one edge
+later (5.6). A record has these effects:
+
+* ``ERR_COUNT`` adds the record's count, saturating at 0xFFFFFFFF. From
+  release 1.4 a clearing write on the same edge applies first (5.6.1).
 * With a record's count above zero, if ``ERR_STATUS.PE`` is clear, ``PE``
   is set and ``ERR_INFO`` takes the record's first error. If ``PE`` was
   already set or the record's count is above one, ``ERR_STATUS.MULTI`` is
   set. ``ERR_COUNT`` plays no part in either rule.
 * A write-conflict flag sets ``ERR_STATUS.WC``.
+* In release 1.6, a record whose count, added to ``ERR_COUNT``, exceeds
+  0xFFFFFFFF sets ``ERR_STATUS.OVF`` (5.6.2).
 * A record takes the counts and flags from before the cycle in which its
   request rises. That cycle's lane reports start the next record. Where
   several injections fall between two records, the record carries the
@@ -349,12 +378,18 @@ A record has these effects:
 * An injection flag whose ``SEQ`` equals ``PAR_INJECT.SEQ`` clears
   ``PAR_INJECT.ARM``.
 
+Errors beyond 0xFFFF between two records are lost. The lanes report at
+most 32 errors a ``clk`` cycle and a record's round trip is under 100 ns,
+so a record carries fewer than 3,000 errors while records cross. The loss
+arises only while they cannot, for example during an APB reset or with
+``pclk`` stopped.
+
 5.6 APB register block
 ----------------------
 
 The block is an APB slave on ``pclk`` with no wait states. ``apb_pready``
-is low while the APB domain is in reset and high otherwise (section 6.2). A transfer to
-an address that is not in the table below completes with
+is low while the APB domain is in reset and high otherwise (section 6.2).
+A transfer to an address that is not in the table below completes with
 ``apb_pslverr`` high, reads zero and changes nothing. Writes to read-only
 registers are ignored without error. Address bits ``[1:0]`` are ignored.
 Fields not listed read zero.
@@ -365,50 +400,63 @@ Fields not listed read zero.
    Offset  Register      Access  Reset       Fields
    ======  ============  ======  ==========  ======================================================
    0x00    ARB_PRIO      RW      0x00000000  ``[3r+2:3r]`` rank of requestor ``r`` (0 best)
-   0x04    ERR_STATUS    RW1C    0x00000000  ``[0]`` PE, ``[1]`` MULTI, ``[2]`` WC
+   0x04    ERR_STATUS    RW1C    0x00000000  ``[0]`` PE, ``[1]`` MULTI, ``[2]`` WC, ``[3]`` OVF (release 1.6)
    0x08    ERR_INFO      RO      0x00000000  ``[7:0]`` register, ``[11:8]`` element mask, ``[13:12]`` lane
    0x0C    ERR_COUNT     R/WC    0x00000000  ``[31:0]`` parity errors, saturating
    0x10    PAR_INJECT    RW      0x00000000  ``[0]`` ARM, ``[2:1]`` writer, ``[7:4]`` element mask, ``[8]`` SEQ (RO)
-   0x14    IRQ_ENABLE    RW      0x00000000  ``[0]`` PE, ``[1]`` MULTI, ``[2]`` WC
+   0x14    IRQ_ENABLE    RW      0x00000000  ``[0]`` PE, ``[1]`` MULTI, ``[2]`` WC, ``[3]`` OVF (release 1.6)
    ======  ============  ======  ==========  ======================================================
 
 Access R/WC means that a read returns the count and a write of any value
-clears it (release 1.4, section 5.6.1). In release 1.3 ``ERR_COUNT`` is
-read-only (RO).
+clears it (from release 1.4, section 5.6.1). In release 1.3 ``ERR_COUNT``
+is read-only (RO).
 
-``apb_err_irq`` is a register loaded on every ``pclk`` edge with the OR of
-``ERR_STATUS[2:0] & IRQ_ENABLE[2:0]``.
+Bit 3 (``OVF``) of ``ERR_STATUS`` and of ``IRQ_ENABLE`` is added in
+release 1.6 (5.6.2). In earlier releases this bit of both registers reads
+zero and a write to it is ignored.
 
-When an APB write and a record update one register in one ``pclk`` cycle,
+``apb_err_irq`` is a register. On every ``pclk`` edge outside the APB
+domain's reset edges it is loaded with the OR over ``i`` (0 to 3) of
+``ERR_STATUS[i] & IRQ_ENABLE[i]``, taken from the values before that edge.
+On the reset edges it is loaded with zero (6.2). It therefore follows
+every change of either register one edge later, whatever the cause of the
+change: a record, a write of one to ``ERR_STATUS``, a write to
+``IRQ_ENABLE`` or a reset. The port changes only when the OR does, so
+while one enabled bit is set, the setting of another leaves it high.
+
+When an APB write and a record update one register on one ``pclk`` edge,
 a bit that the record sets stays set (a write of one to clear it is lost),
 ``ERR_INFO`` takes a record that sets ``PE`` (5.5), ``ERR_COUNT`` follows
 section 5.6.1, and a ``PAR_INJECT`` write takes precedence over the
 record's clear of ``ARM``. "Already set" means the value before that edge,
 so a record that finds ``PE`` set sets only ``MULTI``, and a write of one
-to ``PE`` in the same cycle still clears it.
-A ``PAR_INJECT`` write with ``ARM`` = 0 changes the writer and mask and
-leaves ``SEQ`` alone. ``apb_prdata`` returns the values from before the edge
-that completes the read.
+to ``PE`` on the same edge still clears it. A ``PAR_INJECT`` write with
+``ARM`` = 0 changes the writer and mask and leaves ``SEQ`` alone.
+``apb_prdata`` returns the values from before the edge that completes the
+read.
 
 5.6.1 Clearing ERR_COUNT
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-In release 1.4 a write transfer to offset 0x0C clears ``ERR_COUNT``,
+From release 1.4 a write transfer to offset 0x0C clears ``ERR_COUNT``,
 whatever its write data, on the edge ``E`` that completes the transfer.
 The transfer completes with ``apb_pslverr`` low. ``ERR_STATUS``,
 ``ERR_INFO``, ``apb_err_irq`` and every other register are not changed by
-the clear, so ``PE`` and ``MULTI`` may remain set while the count reads
-zero. In release 1.3 the same transfer completes with ``apb_pslverr`` low
-and changes nothing.
+the clear, so ``PE``, ``MULTI`` and ``OVF`` may remain set while the count
+reads zero. In release 1.3 the same transfer completes with
+``apb_pslverr`` low and changes nothing.
 
-The table below gives ``ERR_COUNT`` after an edge outside reset, where
-``N`` is its value before the edge and ``C`` the count of a record
-applied on that edge (the record's edge, 5.5).
+On an edge outside reset, ``N`` is the value of ``ERR_COUNT`` before the
+edge and ``C`` the count of a record applied on that edge (the record's
+edge, 5.5). ``C`` is at most 0xFFFF, the largest count of the core side.
+The record adds to a base ``B``, which is zero on the edge of a clearing
+write and ``N`` on every other edge (``N`` on every edge in release 1.3).
+The table below gives ``ERR_COUNT`` after the edge.
 
 .. table:: ERR_COUNT after a pclk edge
 
    ==========================================  =================================  ==================
-   Events on the edge                          Release 1.4                        Release 1.3
+   Events on the edge                          Releases 1.4 to 1.6                Release 1.3
    ==========================================  =================================  ==================
    none                                        ``N``                              ``N``
    record                                      ``min(N + C, 0xFFFFFFFF)``         as release 1.4
@@ -418,28 +466,82 @@ applied on that edge (the record's edge, 5.5).
    ==========================================  =================================  ==================
 
 The clear applies before the record, so no error that the record carries
-is lost. ``C`` is at most 0xFFFF, so the count never saturates on that
-edge. A record on edge ``E-1`` is cleared with the rest of the count, and
-a record on edge ``E+1`` adds to zero. Errors that the lanes find before
-the clear but that reach the APB side in a later record are counted
-after the clear. A saturated count is cleared like any other and counts
-up again from zero.
+is lost. Because ``C`` is at most 0xFFFF, the count never saturates on
+that edge. A record on edge ``E-1`` is cleared with the rest of the count,
+and a record on edge ``E+1`` adds to zero. Errors that the lanes find
+before the clear but that reach the APB side in a later record are
+counted after the clear. A saturated count is cleared like any other and
+counts up again from zero.
 
-A read returns the value from before the edge that completes it. Each
-APB transfer takes a setup and an access cycle, so a read cannot complete
-on the edge of a clear. The last read before the clear completes on edge
-``E-2`` at the latest. The first read after it completes on edge ``E+2``
-at the earliest and returns the count after edge ``E+1``: zero plus the
-counts of the records on edges ``E`` and ``E+1``.
+Each APB transfer takes a setup and an access cycle, so a read cannot
+complete on the edge of a clear. The last read before the clear completes
+on edge ``E-2`` at the latest. The first read after it completes on edge
+``E+2`` at the earliest and returns the count after edge ``E+1`` (5.6):
+zero plus the counts of the records on edges ``E`` and ``E+1``.
 
-The APB domain's reset edges are those from the first ``pclk`` edge after
-``presetn`` falls to edge ``P+1`` (6.2). On these edges the count is
-reset to zero whatever else happens. A transfer that completes on the
-first of them completes with ``apb_pslverr`` low and the read data from
-before the edge, as any transfer to 0x0C, and has no other effect. The
-next transfer waits for ``apb_pready``, so the first clear can complete
-on edge ``P+3``. The record synchronizer is reset with the domain, so the
-first record's edge is ``P+4`` or later.
+The count is reset to zero on the APB domain's reset edges (6.2). The
+first clear after the reset can complete on edge ``P+3``, and the first
+record's edge is ``P+4`` or later (6.3).
+
+5.6.2 Count overflow
+^^^^^^^^^^^^^^^^^^^^
+
+In release 1.6 ``ERR_STATUS.OVF`` shows that a record's count did not fit
+in ``ERR_COUNT``. With ``B`` and ``C`` as in 5.6.1, the overflow ``V`` of
+an edge is true when a record is applied on it and ``B + C`` exceeds
+0xFFFFFFFF, the sum being taken without truncation. ``W1`` is true on an
+edge that completes a write to ``ERR_STATUS`` with bit 3 set. On every
+``pclk`` edge outside the APB domain's reset edges, ``OVF`` is loaded with
+``(OVF & ~W1) | V``, where ``OVF`` is its value before the edge. The bit
+depends on no state other than ``ERR_COUNT`` before the edge and the
+record's count, and ``ERR_COUNT`` saturates as in 5.6.1. For verification,
+a value may therefore be deposited into ``ERR_COUNT`` between two ``pclk``
+edges after the reset edges, where no transfer and no record completes on
+either edge. The block then behaves as if the count had been reached by
+records.
+
+The table below follows from the rule. Only one APB transfer completes on
+an edge, so exactly one row applies to each edge.
+
+.. table:: ERR_STATUS.OVF after a pclk edge (release 1.6)
+
+   ==========================================================  ===  ==================
+   Transfer completing on the edge                             V    OVF after the edge
+   ==========================================================  ===  ==================
+   none, or any transfer other than the two below              0    unchanged
+   none, or any transfer other than the two below              1    1
+   write to 0x04 with bit 3 one                                0    0
+   write to 0x04 with bit 3 one                                1    1
+   clearing write to 0x0C                                      0    unchanged
+   ==========================================================  ===  ==================
+
+``V`` is never true on the edge of a clear, because ``B`` is zero there
+and ``C`` is at most 0xFFFF.
+No record sets ``OVF`` while ``ERR_COUNT`` is below 0xFFFF0001 or on the
+edge after a clear, which finds a count of at most 0xFFFF. A record with
+``C`` = 0, which carries only a write-conflict or injection flag, never
+sets ``OVF``, even on a saturated count. A record on edge ``E-1`` of a
+clear adds to the count before the clear and can set ``OVF``, which the
+clear then leaves set.
+
+No read can return an overflow on the edge just before a write of one to
+bit 3. With the write completing on edge ``W``, the last read before it
+completes on ``W-2`` at the latest, so an overflow on ``W-1`` is cleared
+by the write unseen. ``ERR_COUNT`` then reads 0xFFFFFFFF, as after a
+record that fills the count exactly, and with ``IRQ_ENABLE.OVF`` set,
+``apb_err_irq`` is high only from ``W`` to ``W+1``. An overflow on ``W``
+or later leaves ``OVF`` set. Software should therefore write ones only to
+the status bits that it has read as set.
+
+To restart counting, software should clear ``ERR_COUNT`` first and then
+write one to bit 3. With the two writes back to back, no record between
+them can set ``OVF``, because the count restarts from zero. In the
+opposite order, a record between the writes can set ``OVF`` again, which
+is then left set beside a count that has just restarted.
+
+``OVF`` reports only a sum that does not fit in ``ERR_COUNT``. Errors lost
+to the saturation of the core's count (5.5) set no bit and are counted
+nowhere. Sections 6.2 and 6.3 give ``OVF`` across resets.
 
 6 Clocks and resets
 ===================
@@ -491,11 +593,40 @@ of every sub-bank on edges ``R+3`` to ``R+ROWS+2``.
                                 request accepted after the reset is delivered
    ===========================  =============================================================
 
-Let edge ``P`` be the first rising edge of ``pclk`` at which the APB
-synchronizer samples ``presetn`` high. ``apb_pready`` is a register that is
-cleared on the first ``pclk`` edge after ``presetn`` falls and set on edge
-``P+2``, so the first transfer can complete on edge ``P+3``. A transfer that
-completes on the edge that clears ``apb_pready`` has no effect.
+Let edge ``F`` be the first rising edge of ``pclk`` after ``presetn``
+falls (or the second, for a fall just before an edge, as described below),
+and edge ``P`` the first rising edge at which the APB synchronizer samples
+``presetn`` high. The APB domain's reset edges are ``F`` to ``P+1``. On
+each of them every APB register is loaded with its reset value, whatever
+transfer or record would otherwise act on it, and no record is applied
+(6.3). A transfer that completes on ``F`` completes with its usual
+``apb_pslverr`` and the read data from before the edge, and changes no
+register. The APB ports behave as below after an APB reset.
+
+.. table:: APB port behaviour after an APB reset
+
+   ===========================  =============================================================
+   Port                         Behaviour
+   ===========================  =============================================================
+   ``apb_pready``               cleared on ``F`` and set on ``P+2``, so the first transfer
+                                after the reset can complete on edge ``P+3``
+   ``apb_err_irq``              loaded with zero on ``F`` (5.6); it can rise first on ``P+5``,
+                                after a write to ``IRQ_ENABLE`` on ``P+3`` and a record on
+                                ``P+4``
+   ===========================  =============================================================
+
+``presetn`` falls asynchronously, and it reaches the APB registers through
+the synchronizer and the block's reset wiring. When it falls shortly
+before a ``pclk`` edge, the reset may reach some APB registers in time for
+that edge and others only for the next. That edge then resets some
+registers and updates the others as outside reset, and the next edge is
+``F``, on which every APB register is reset. Nothing that the earlier edge
+does to an APB register outlasts ``F``. It can act further only through
+the handshakes and the interrupt: a record applied on it is lost with the
+reset instead of being applied after it (6.3), a configuration round
+started on it completes as any round in progress, and ``apb_err_irq`` may
+be loaded on it as outside reset and hold that value until ``F``. In
+simulation without delays, ``F`` is always the first edge after the fall.
 
 6.3 One reset alone
 -------------------
@@ -503,22 +634,45 @@ completes on the edge that clears ``apb_pready`` has no effect.
 A core reset alone clears the queues, the read and permute pipelines, the
 core configuration copy (``ARB_PRIO`` zero, injection disarmed) and the
 core's error counts since the last record, then re-initializes the arrays
-to zero. Errors that the APB side has not yet taken are lost. The APB
-registers keep their values. The core handshake registers return to idle,
-so a configuration round in progress completes after the reset, and the
-next round brings the APB values. A record whose request was raised before
-the reset is taken at most once: a record whose acknowledge rose before
-``rst_n`` fell has been applied, and one whose request was raised but not
-yet acknowledged is either applied once or lost. An APB transfer during or
-after a core reset alone completes normally, so in release 1.4 a clear
-follows section 5.6.1 there too.
+to zero. Errors that the APB side has not yet taken are lost. The reset
+itself changes no APB register and leaves ``apb_err_irq`` to follow them
+(5.6). The core handshake registers return to idle, so a configuration
+round in progress completes after the reset, and the next round brings the
+APB values. A record whose request was raised before the reset is taken at
+most once: a record whose acknowledge rose before ``rst_n`` fell has been
+applied, and one whose request was raised but not yet acknowledged is
+either applied once, with all its effects (5.5, 5.6.2), or lost with all
+of them. An APB transfer during or after a core reset alone completes
+normally, so from release 1.4 a clear follows section 5.6.1 there too.
+
+After a core reset, the record request stays low for at least
+``ROWS`` + 8 ``clk`` periods (47 ns at ``ROWS`` = 32 and the ``func``
+clock), because the lanes report nothing before their initialization ends
+(6.2). The APB side sees it low and lowers any acknowledge within four
+``pclk`` edges (40 ns), and the core side raises its next request only
+once it has seen the acknowledge low (5.5). Every record raised after a
+core reset is therefore applied exactly once.
 
 An APB reset alone returns the APB registers to their reset values and
 the APB handshake registers to idle. The core side completes any round in
 progress, and the next round sends the default configuration to the
-lanes. Register contents and core traffic are not affected. A record in
-flight is taken by the APB side after its reset, so it adds to the reset
-``ERR_COUNT``. Section 5.6.1 gives the reset edges of ``ERR_COUNT``.
+lanes. Register contents and core traffic are not affected. Records around
+an APB reset are taken as follows:
+
+* A record applied on ``F-1`` or earlier has been applied and is not
+  applied again. Its acknowledge stays high for at least one ``pclk``
+  period, so the core side sees it and lowers the request within four
+  ``clk`` edges, long before ``P``.
+* No record is applied on edges ``F`` to ``P+3``. The reset edges hold
+  the acknowledge low, and the record synchronizer is reset with the
+  domain, so its output can first rise on edge ``P+3``.
+* A record whose request is high at ``F`` and that has not been applied,
+  or whose request rises during the reset, is applied once, on edge
+  ``P+4`` or later. It adds to the reset ``ERR_COUNT``, so it cannot set
+  ``OVF`` (5.6.2).
+
+While the APB domain is in reset, the lanes' reports accumulate in the
+core's count (5.5).
 
 After both resets released in any order, both sides converge within two
 rounds.
@@ -542,8 +696,12 @@ rounds.
    Parity errors in several sub-banks or lanes     all counted; the first is the lowest lane, then lowest sub-bank (5.5)
    Parity error records and APB clear of PE        a record that finds PE clear sets it; one that finds it set sets
                                                    MULTI, and the write clears PE (5.6)
-   Parity error record and APB write to ERR_COUNT  release 1.4: the count becomes the record's; release 1.3: the
-                                                   write is ignored (5.6.1)
+   Parity error record and APB write to ERR_COUNT  releases 1.4 to 1.6: the count becomes the record's and ``OVF`` is
+                                                   unchanged; release 1.3: the write is ignored (5.6.1, 5.6.2)
+   Overflowing record and APB write of one to      ``OVF`` stays set (release 1.6, 5.6.2)
+   ``ERR_STATUS.OVF``
+   Parity error record and APB reset               no record is applied on edges ``F`` to ``P+3``; one not yet
+                                                   applied is applied once, on ``P+4`` or later (6.3)
    APB access to an unmapped address               ``apb_pslverr`` high, read data zero, no effect (5.6)
    APB access during ``presetn``                   one that completes on the edge that clears ``apb_pready`` has no
                                                    effect, later ones wait (6.2)
