@@ -11,6 +11,11 @@ import re
 import sys
 from collections import defaultdict
 
+# The reader is imported without writing bytecode, so the checkout stays clean.
+sys.dont_write_bytecode = True
+
+from def_reader import Def, read_lef
+
 # Targets
 # The outline is fixed at RTL freeze, so placed and routed the lane bank
 # may fill it to the target and no further; the floor only catches a
@@ -46,84 +51,12 @@ class Faults:
 # ----------------------------------------------------------------------------
 # Readers
 # ----------------------------------------------------------------------------
-def read_lef(paths):
-    """Sizes (um) and pin directions of every macro in the LEF files."""
-    sizes, directions = {}, defaultdict(dict)
-    for path in paths:
-        macro = pin = None
-        for line in open(path, encoding="utf-8", errors="replace"):
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1]
-            elif words[0] == "SIZE" and macro:
-                sizes[macro] = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN" and macro:
-                pin = words[1]
-            elif words[0] == "DIRECTION" and macro and pin:
-                directions[macro][pin] = words[1]
-            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                macro = None
-    return sizes, directions
-
-
-def statements(text, section):
-    """The ';'-ended statements of one DEF section, as lists of words."""
-    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
-    if not match:
-        return []
-    return [chunk.split() for chunk in match.group(1).split(";") if chunk.strip()]
-
-
 def read_def(path):
-    text = open(path, encoding="utf-8").read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(v) for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
-
-    rows = []
-    for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-        x, y, count_x, count_y, step_x, step_y = (int(v) for v in match.groups())
-        rows.append((x, y, x + count_x * step_x, y + count_y * max(step_y, 1)))
-
-    components = {}
-    for words in statements(text, "COMPONENTS"):
-        if words[0] != "-":
-            continue
-        name, master = words[1], words[2]
-        place = next((i for i, w in enumerate(words) if w in ("PLACED", "FIXED", "FIRM", "COVER")), None)
-        if place is None:
-            components[name] = (master, None, None, None)
-            continue
-        components[name] = (master, int(words[place + 2]), int(words[place + 3]), words[place + 5])
-
-    pins = {}
-    for words in statements(text, "PINS"):
-        if words[0] != "-":
-            continue
-        name = words[1]
-        layers = [words[i + 1] for i, w in enumerate(words) if w == "LAYER"]
-        place = next((i for i, w in enumerate(words) if w in ("PLACED", "FIXED")), None)
-        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
-        location = (int(words[place + 2]), int(words[place + 3])) if place is not None else None
-        pins[name] = (layers, location, use)
-
-    nets = {}
-    for words in statements(text, "NETS"):
-        if words[0] != "-":
-            continue
-        members = []
-        # Members come before the first '+', routing points after it
-        head = words[:words.index("+")] if "+" in words else words
-        for i, word in enumerate(head):
-            if word == "(" and i + 3 < len(head) and head[i + 3] == ")":
-                members.append((head[i + 1], head[i + 2]))
-        routed = set(re.findall(r"\b(M\d+)\b", " ".join(words)))
-        nets[words[1]] = (members, routed)
-
-    special_layers = set(re.findall(r"\b(M\d+)\b", "\n".join(" ".join(w) for w in statements(text, "SPECIALNETS"))))
-    mouth_blockages = re.findall(r"PLACEMENT (?:\+ SOFT )?RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
-    return units, die, rows, components, pins, nets, special_layers, mouth_blockages
+    """The DEF with the sections that the checks use. A missing section
+    reads as empty, so the checks report what it lacks."""
+    layout = Def(path, required=False)
+    return layout.read("units", "die", "rows", "components", "ports", "nets", "pins", "net_layers",
+                       "special_layers", "placement_blockages")
 
 
 def unescape(name):
@@ -133,11 +66,13 @@ def unescape(name):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-def check_utilization(faults, units, rows, components, sizes, stage):
+def check_utilization(faults, layout, sizes, stage):
+    units = layout.units
+    rows = [(r.x, r.y, r.x + r.count_x * r.step_x, r.y + r.count_y * max(r.step_y, 1)) for r in layout.rows]
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
     used = 0.0
-    for master, _, _, _ in components.values():
+    for master, *_ in layout.components.values():
         if master.startswith(("FILLER", "DECAP")):
             continue
         width, height = sizes[master]
@@ -149,9 +84,10 @@ def check_utilization(faults, units, rows, components, sizes, stage):
     return core
 
 
-def macro_boxes(units, components, sizes):
+def macro_boxes(layout, sizes):
+    units = layout.units
     boxes = {}
-    for name, (master, x, y, orient) in components.items():
+    for name, (master, _, x, y, orient) in layout.components.items():
         if not master.startswith("fakeregfile"):
             continue
         width, height = sizes[master]
@@ -198,9 +134,10 @@ def check_macros(faults, boxes, die_height):
     return channels
 
 
-def check_keepouts(faults, units, components, sizes, boxes, mouth_blockages, channels):
+def check_keepouts(faults, layout, sizes, boxes, channels):
+    units = layout.units
     intruders = 0
-    for name, (master, x, y, _) in components.items():
+    for name, (master, _, x, y, _) in layout.components.items():
         if master.startswith("fakeregfile") or x is None:
             continue
         width, height = sizes[master]
@@ -214,17 +151,19 @@ def check_keepouts(faults, units, components, sizes, boxes, mouth_blockages, cha
     print(f"keep-out intruders  {intruders}")
     if intruders > 5:
         faults.add(f"{intruders} cells in all lie in macro keep-outs")
-    if len(mouth_blockages) != 6:
-        faults.add(f"expected a placement blockage at each of the 6 channel mouths, found {len(mouth_blockages)}")
+    mouths = len(layout.placement_blockages)
+    if mouths != 6:
+        faults.add(f"expected a placement blockage at each of the 6 channel mouths, found {mouths}")
 
 
-def check_pins(faults, units, die, pins):
-    width, height = die[2], die[3]
+def check_pins(faults, layout):
+    units = layout.units
+    width, height = layout.die[2], layout.die[3]
     for side, size in (("width", width), ("height", height)):
         if size % MIRROR_PITCH != MIRROR_REMAINDER:
             faults.add(f"die {side} {size / units} um puts pins off the top's tracks when mirrored")
     sides = defaultdict(int)
-    for name, (layers, location, use) in pins.items():
+    for name, (_, _, use, layers, location) in layout.ports.items():
         if use in ("POWER", "GROUND"):
             if any(int(layer[1:]) > TOP_LAYER for layer in layers):
                 faults.add(f"supply pin {name} lies above M{TOP_LAYER}")
@@ -291,20 +230,17 @@ def reach_port(net, port, by_net, on_pin, components):
     return net
 
 
-def check_chains(faults, components, pins, nets, directions):
-    on_pin = defaultdict(dict)
-    for net, (members, _) in nets.items():
-        for component, pin in members:
-            on_pin[component][pin] = net
+def check_chains(faults, layout, directions):
+    components, on_pin = layout.components, layout.pins
     by_net = defaultdict(list)
-    for net, (members, _) in nets.items():
+    for net, members in layout.nets.items():
         for component, pin in members:
             if component != "PIN":
                 by_net[net].append((component, pin))
-    port_net = {unescape(pin): net for net, (members, _) in nets.items() for c, pin in members if c == "PIN"}
+    port_net = {unescape(pin): net for net, members in layout.nets.items() for c, pin in members if c == "PIN"}
 
     # Spare flops stay out of the chains (Implementation Plan, section 10.4)
-    flops = {name for name, (master, _, _, _) in components.items() if master.startswith("SDFH")}
+    flops = {name for name, (master, *_) in components.items() if master.startswith("SDFH")}
     spares = {name for name in flops if re.match(r"spare_\d+_flop_\d+$", unescape(name))}
     flops -= spares
     print(f"spare flops         {len(spares)}")
@@ -362,7 +298,7 @@ def check_chains(faults, components, pins, nets, directions):
         faults.add(f"{foreign} scan flops are clocked from outside the clk tree")
 
 
-def check_layers(faults, pins, nets, special_layers, settings):
+def check_layers(faults, layout, settings):
     text = open(settings, encoding="utf-8").read()
     ranges = re.findall(r"set_routing_layers\s+(.*)", text)
     if not ranges:
@@ -371,11 +307,11 @@ def check_layers(faults, pins, nets, special_layers, settings):
         for low, high in re.findall(r"M(\d+)-M(\d+)", line):
             if int(high) > TOP_LAYER:
                 faults.add(f"{settings} lets routing reach M{high}")
-    used = set(special_layers)
-    for members, routed in nets.values():
+    used = set(layout.special_layers)
+    for routed in layout.net_layers.values():
         used |= routed
-    for layers, _, _ in pins.values():
-        used |= set(layers)
+    for port in layout.ports.values():
+        used |= set(port.layers)
     top = max(int(layer[1:]) for layer in used)
     print(f"top layer used      M{top}")
     if top > TOP_LAYER:
@@ -390,20 +326,21 @@ def main():
     parser.add_argument("--stage", choices=("placed", "final"), required=True)
     args = parser.parse_args()
 
-    sizes, directions = read_lef(args.lef.split())
-    units, die, rows, components, pins, nets, special_layers, mouth_blockages = read_def(args.def_file)
-    missing = {master for master, _, _, _ in components.values()} - set(sizes)
-    if missing or not rows or not components:
+    library = read_lef(args.lef.split())
+    sizes, directions = library.sizes, library.directions
+    layout = read_def(args.def_file)
+    missing = {master for master, *_ in layout.components.values()} - set(sizes)
+    if missing or not layout.rows or not layout.components:
         sys.exit(f"check_lane_bank.py: cannot judge {args.def_file}: no rows, no cells or no LEF for {sorted(missing)[:5]}")
 
     faults = Faults()
-    check_utilization(faults, units, rows, components, sizes, args.stage)
-    boxes = macro_boxes(units, components, sizes)
-    channels = check_macros(faults, boxes, die[3] / units)
-    check_keepouts(faults, units, components, sizes, boxes, mouth_blockages, channels)
-    check_pins(faults, units, die, pins)
-    check_chains(faults, components, pins, nets, directions)
-    check_layers(faults, pins, nets, special_layers, args.settings)
+    check_utilization(faults, layout, sizes, args.stage)
+    boxes = macro_boxes(layout, sizes)
+    channels = check_macros(faults, boxes, layout.die[3] / layout.units)
+    check_keepouts(faults, layout, sizes, boxes, channels)
+    check_pins(faults, layout)
+    check_chains(faults, layout, directions)
+    check_layers(faults, layout, args.settings)
 
     if faults.items:
         print(f"check_lane_bank.py: {len(faults.items)} faults")

@@ -8,11 +8,17 @@ FIXED in two abutting rows, are tied and clocked as planned, and lie within
 reach of every standard-cell site."""
 
 import argparse
+import csv
 import fnmatch
 import math
 import re
 import sys
 from collections import Counter, defaultdict
+
+# The reader is imported without writing bytecode, so the checkout stays clean.
+sys.dont_write_bytecode = True
+
+from def_reader import Def, read_lef
 
 try:
     import numpy
@@ -119,108 +125,22 @@ def read_plan(path, level):
 
 
 # ----------------------------------------------------------------------------
-# LEF and DEF
+# Layout
 # ----------------------------------------------------------------------------
-def read_lef(paths):
-    """Sizes of macros and sites, and pin directions of every macro."""
-    sizes, directions = {}, defaultdict(dict)
-    for path in paths:
-        macro = pin = site = None
-        for line in open(path, encoding="utf-8", errors="replace"):
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "SITE" and len(words) == 2:
-                site = words[1]
-            elif site and words[0] == "SIZE":
-                sizes["site " + site] = (float(words[1]), float(words[3]))
-            elif words[0] == "MACRO":
-                macro, pin = words[1], None
-            elif macro and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]), float(words[3]))
-            elif macro and words[0] == "PIN":
-                pin = words[1]
-            elif macro and pin and words[0] == "DIRECTION":
-                directions[macro][pin] = words[1]
-            elif words[0] == "END" and len(words) > 1:
-                if words[1] == site:
-                    site = None
-                elif words[1] == pin:
-                    pin = None
-                elif words[1] == macro:
-                    macro = None
-    return sizes, directions
-
-
-def statements(text, name, required=True):
-    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
-    if not match:
-        if required:
-            raise InputError(f"no {name} section")
-        return None
-    return [chunk.strip() for chunk in match.group(1).split(";") if chunk.strip().startswith("-")]
-
-
-def boxes_of(statement):
-    points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)]
-    return [(min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1]))
-            for a, b in zip(points[0::2], points[1::2])]
-
-
-class Layout:
-    def __init__(self, path, level):
-        text = open(path, encoding="utf-8").read()
-        units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-        die = re.search(r"^DIEAREA (.*?);", text, re.M)
-        if not units or not die:
-            raise InputError(f"{path} has no {'UNITS' if not units else 'DIEAREA'}")
-        self.units = int(units.group(1))
-        self.die = boxes_of(die.group(1))[0]
-
-        self.rows = []
-        pattern = r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+) ;"
-        for match in re.finditer(pattern, text, re.M):
-            name, site, x, y, orient, count_x, count_y, step_x, _ = match.groups()
-            if int(count_y) != 1:
-                raise InputError(f"row {name} is not a single row")
-            self.rows.append((name, site, int(x), int(y), orient, int(count_x), int(step_x)))
-        if not self.rows:
-            raise InputError(f"{path} has no ROW")
-
-        self.components = {}
-        for statement in statements(text, "COMPONENTS"):
-            words = statement.split()
-            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
-            status = (place.group(1), int(place.group(2)), int(place.group(3)), place.group(4)) if place \
-                else ("UNPLACED", None, None, None)
-            self.components[words[1]] = (words[2],) + status
-
-        self.ports = {}
-        for statement in statements(text, "PINS"):
-            words = statement.split()
-            net = re.search(r"\+ NET (\S+)", statement)
-            direction = re.search(r"\+ DIRECTION (\S+)", statement)
-            self.ports[words[1]] = (net.group(1) if net else None, direction.group(1) if direction else "INPUT")
-
-        self.nets = {}
-        self.pins = defaultdict(dict)
-        for statement in statements(text, "NETS"):
-            head = statement.split(" + ")[0]
-            name = head.split()[1]
-            self.nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-            for component, pin in self.nets[name]:
-                if component != "PIN":
-                    self.pins[component][pin] = name
-
-        # Unit regions matter only in the top
-        self.regions, self.groups = {}, {}
-        if level == "vrf":
-            for statement in statements(text, "REGIONS"):
-                self.regions[statement.split()[1]] = boxes_of(statement.split("+")[0])
-            for statement in statements(text, "GROUPS"):
-                head, _, tail = statement.partition("+ REGION")
-                words = head.split()
-                self.groups[words[1]] = (tail.split()[0] if tail.strip() else None, words[2:])
+def read_layout(path, level):
+    """The DEF with every section that the checks use read at once, so a
+    missing one is reported as an input that cannot be read."""
+    layout = Def(path).read("units", "die", "rows")
+    for row in layout.rows:
+        if row.count_y != 1:
+            raise InputError(f"row {row.name} is not a single row")
+    if not layout.rows:
+        raise InputError(f"{path} has no ROW")
+    layout.read("components", "ports", "nets", "pins")
+    # Unit regions matter only in the top
+    if level == "vrf":
+        layout.read("regions", "groups")
+    return layout
 
 
 # ----------------------------------------------------------------------------
@@ -262,7 +182,7 @@ def check_groups(faults, layout, sizes, mix, expected, site_height):
 
     rows_at = defaultdict(list)
     for row in layout.rows:
-        rows_at[row[3]].append(row)
+        rows_at[row.y].append(row)
 
     centres, full_centres = {}, {}
     for number, cells in sorted(groups.items()):
@@ -283,13 +203,14 @@ def check_groups(faults, layout, sizes, mix, expected, site_height):
             box = cell_box(layout, sizes, name)
             if not inside(box, layout.die):
                 faults.add(f"{name} lies outside the die")
-            row = [r for r in rows_at[y] if r[2] <= x and box[2] <= r[2] + r[5] * r[6] and (x - r[2]) % r[6] == 0]
+            row = [r for r in rows_at[y]
+                   if r.x <= x and box[2] <= r.x + r.count_x * r.step_x and (x - r.x) % r.step_x == 0]
             if not row:
                 faults.add(f"{name} at ({x / layout.units:.3f}, {y / layout.units:.3f}) is on no row site")
                 continue
             used.add(y)
-            if orient != row[0][4]:
-                faults.add(f"{name} is {orient} in row {row[0][0]}, which is {row[0][4]}")
+            if orient != row[0].orient:
+                faults.add(f"{name} is {orient} in row {row[0].name}, which is {row[0].orient}")
         if len(used) != 2 or max(used) - min(used) != site_height:
             faults.add(f"spare group {number} lies in {len(used)} rows"
                        f"{'' if len(used) != 2 else ' that do not abut'}, not two abutting rows")
@@ -307,7 +228,7 @@ def check_groups(faults, layout, sizes, mix, expected, site_height):
 # ----------------------------------------------------------------------------
 # Ties and open outputs
 # ----------------------------------------------------------------------------
-def check_ties(faults, layout, directions, groups, fanout):
+def check_ties(faults, layout, directions, groups, fanout, used):
     loads_seen = []
     for net, members in sorted(layout.nets.items()):
         match = TIE.match(net)
@@ -330,6 +251,11 @@ def check_ties(faults, layout, directions, groups, fanout):
             master = layout.components[name][0]
             for pin, direction in sorted(directions[master].items()):
                 net = layout.pins[name].get(pin)
+                if name in used:
+                    # A used spare reads design nets, and its output drives one.
+                    if direction in ("INPUT", "OUTPUT") and not net:
+                        faults.add(f"{name} {pin} of a used spare is on no net")
+                    continue
                 if direction == "INPUT" and not (kind == "flop" and pin == "CLK"):
                     tie = TIE.match(net or "")
                     if not tie or int(tie.group(1)) != number:
@@ -349,9 +275,9 @@ def tracer(layout, directions):
     """A function giving the port a net comes from through buffers and
     inverters, with the clock gate passed on the way, if any."""
     drivers = defaultdict(list)
-    for port, (net, direction) in layout.ports.items():
-        if net and direction == "INPUT":
-            drivers[net].append(("PIN", port))
+    for name, port in layout.ports.items():
+        if port.net and port.direction == "INPUT":
+            drivers[port.net].append(("PIN", name))
     for net, members in layout.nets.items():
         for component, pin in members:
             if component != "PIN" and directions[layout.components[component][0]].get(pin) == "OUTPUT":
@@ -473,8 +399,9 @@ def worst_reach(layout, height_site, centres, boxes=None):
         cx = numpy.array([p[0] for p in points])
         cy = numpy.array([p[1] for p in points])
     worst = (-1.0, None, None, None)
-    for name, _, x, y, _, count, step in layout.rows:
-        centre_y = y + height_site / 2
+    for row in layout.rows:
+        x, count, step = row.x, row.count_x, row.step_x
+        centre_y = row.y + height_site / 2
         spans = [(0, count - 1)]
         if boxes is not None:
             spans = []
@@ -494,8 +421,17 @@ def worst_reach(layout, height_site, centres, boxes=None):
             else:
                 value, where = worst_on_segment(start, step, last - first + 1, centre_y, points)
             if value > worst[0]:
-                worst = (value, where, centre_y, name)
+                worst = (value, where, centre_y, row.name)
     return worst if worst[1] is not None else None
+
+
+def read_used(path):
+    """Spares that a fix's binding table names."""
+    with open(path) as table:
+        rows = list(csv.DictReader(table))
+    if not rows or "cell" not in rows[0] or "group" not in rows[0]:
+        raise InputError(f"{path} is not a binding table")
+    return {row["cell"] for row in rows if row["group"].strip()}
 
 
 def main():
@@ -504,22 +440,25 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True, help="LEF files, space separated")
     parser.add_argument("--plan", default="doc/plan.rst")
+    parser.add_argument("--used", help="binding table of a fix; its spares are checked as used")
     args = parser.parse_args()
 
     level = args.level
     faults = Faults()
     try:
         mix, expected, fanout, reach = read_plan(args.plan, level)
-        sizes, directions = read_lef(args.lef.split())
-        layout = Layout(args.def_file, level)
+        library = read_lef(args.lef.split())
+        sizes, directions = library.sizes, library.directions
+        layout = read_layout(args.def_file, level)
         unknown = {master for master, *_ in layout.components.values()} - set(sizes)
         if unknown:
             raise InputError(f"no LEF for {', '.join(sorted(unknown)[:5])}")
         if "site " + SITE not in sizes:
             raise InputError(f"no LEF site {SITE}")
-        if any(row[1] != SITE for row in layout.rows):
+        if any(row.site != SITE for row in layout.rows):
             raise InputError(f"rows of a site other than {SITE}")
-    except (InputError, OSError, ValueError, IndexError) as error:
+        used = read_used(args.used) if args.used else set()
+    except (InputError, OSError, ValueError, IndexError, KeyError) as error:
         faults.add(f"cannot read the inputs: {error}")
         print(f"spares: FAIL ({len(faults.items)} faults)")
         sys.exit(1)
@@ -527,13 +466,19 @@ def main():
     units = layout.units
     site_height = round(sizes["site " + SITE][1] * units)
     groups, full, centres, full_centres = check_groups(faults, layout, sizes, mix, expected, site_height)
-    most, busiest = check_ties(faults, layout, directions, groups, fanout)
+    spares = {name for cells in groups.values() for name in cells}
+    groups_of = {name: number for number, cells in groups.items() for name in cells}
+    for name in sorted(used - spares):
+        faults.add(f"{name} of the binding table is not a spare of this level")
+    most, busiest = check_ties(faults, layout, directions, groups, fanout, used)
     west = check_regions(faults, layout, sizes, groups, full, centres) if level == "vrf" else set()
     clocks = check_clocks(faults, level, layout, directions, groups, full, west)
 
     worst = worst_reach(layout, site_height, centres)
-    unit_boxes = [b for name in UNIT_REGIONS for b in layout.regions.get(name, [])]
-    worst_unit = worst_reach(layout, site_height, full_centres, unit_boxes) if level == "vrf" else None
+    worst_unit = None
+    if level == "vrf":
+        unit_boxes = [b for name in UNIT_REGIONS for b in layout.regions.get(name, [])]
+        worst_unit = worst_reach(layout, site_height, full_centres, unit_boxes)
     for label, result in (("any group", worst), ("a full group in a unit region", worst_unit)):
         if result and result[0] / units > reach + 1e-9:
             value, x, y, row = result
@@ -557,6 +502,16 @@ def main():
     print(f"{'largest tie fanout':<40} {most:6d}    on {busiest}, bound {fanout}")
     by_clock = ", ".join(f"{port} {count}" for port, count in sorted(clocks.items())) or "none"
     print(f"{'flops by clock':<40} {by_clock}")
+    if args.used:
+        groups_used = sorted({groups_of[name] for name in used & spares})
+        print(f"{'used spares':<40} {len(used & spares):6d}    in groups {', '.join(map(str, groups_used))}")
+        if level == "vrf":
+            left = Counter(kind for number in west for name, (kind, _) in groups[number].items()
+                           if name not in used and kind not in ("tielo", "tiehi"))
+            untouched = [number for number in sorted(west) if not set(groups[number]) & used]
+            print(f"{'west groups left whole':<40} {len(untouched):6d}    of {len(west)}")
+            print(f"{'west cells left':<40} " + ", ".join(f"{kind} {left[kind]}" for kind, _ in KINDS
+                                                           if left[kind]))
     if faults.items:
         print(f"spares: FAIL ({len(faults.items)} faults)")
         sys.exit(1)

@@ -15,6 +15,7 @@ from collections import defaultdict
 # The reader is imported without writing bytecode, so the checkout stays clean.
 sys.dont_write_bytecode = True
 
+from def_reader import Def, read_lef
 from scan_chains import ChainError, Module, trace
 
 # Targets
@@ -53,89 +54,17 @@ def row(name, value, target, verdict):
 
 
 # ----------------------------------------------------------------------------
-# Readers
+# Layouts
 # ----------------------------------------------------------------------------
-def read_lef(paths):
-    """Size, class and pin directions of every macro in the LEF files."""
-    sizes, classes, directions = {}, {}, defaultdict(dict)
-    for path in paths:
-        macro = pin = site = None
-        for line in open(path, encoding="utf-8", errors="replace"):
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "SITE" and len(words) == 2:
-                site = words[1]
-            elif site and words[0] == "SIZE":
-                sizes["site " + site] = (float(words[1]), float(words[3]))
-                site = None
-            elif words[0] == "MACRO":
-                macro, pin = words[1], None
-            elif macro and words[0] == "CLASS" and pin is None:
-                classes[macro] = " ".join(words[1:]).rstrip(" ;")
-            elif macro and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]), float(words[3]))
-            elif macro and words[0] == "PIN":
-                pin = words[1]
-            elif macro and pin and words[0] == "DIRECTION":
-                directions[macro][pin] = words[1]
-            elif words[0] == "END" and len(words) > 1 and words[1] in (macro, pin):
-                if words[1] == pin:
-                    pin = None
-                else:
-                    macro = None
-    return sizes, classes, directions
-
-
-def section(text, name):
-    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
-    if not match:
-        raise ChainError(f"no {name} section")
-    return [chunk.strip() for chunk in match.group(1).split(";") if chunk.strip().startswith("-")]
-
-
-class Design:
+class Design(Def):
     def __init__(self, path):
-        text = open(path, encoding="utf-8").read()
-        self.path = path
-        self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-        self.rows = []
-        pattern = r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)"
-        for match in re.finditer(pattern, text, re.M):
-            site = match.group(1)
-            x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups()[1:])
-            self.rows.append((site, x, y, (count_x - 1) * step_x, (count_y - 1) * step_y))
-
-        self.components = {}
-        for statement in section(text, "COMPONENTS"):
-            words = statement.split()
-            place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
-            location = (int(place.group(1)), int(place.group(2)), place.group(3)) if place else None
-            self.components[words[1]] = (words[2], location)
-
-        self.ports = {}
-        for statement in section(text, "PINS"):
-            words = statement.split()
-            net = re.search(r"\+ NET (\S+)", statement)
-            direction = re.search(r"\+ DIRECTION (\S+)", statement)
-            self.ports[words[1]] = (net.group(1) if net else None, direction.group(1) if direction else "INPUT")
-
-        self.nets = {}
-        for statement in section(text, "NETS"):
-            head = statement.split(" + ")[0]
-            name = head.split()[1]
-            self.nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-
-        self.pins = defaultdict(dict)
-        for net, members in self.nets.items():
-            for component, pin in members:
-                if component != "PIN":
-                    self.pins[component][pin] = net
+        super().__init__(path)
+        self.read("units", "rows", "components", "ports", "nets", "pins")
 
     def module(self, name, lane=None):
         """The design as a netlist model for the chain tracer."""
         module = Module(name)
-        for port, (net, _) in self.ports.items():
+        for port, (net, *_) in self.ports.items():
             if net:
                 module.parent[port] = "net " + net
             match = re.match(r"(.+)\[(\d+)\]$", port)
@@ -143,7 +72,7 @@ class Design:
                 base, index = match.group(1), int(match.group(2))
                 high, low = module.range.get(base, (index, index))
                 module.range[base] = (max(high, index), min(low, index))
-        for component, (master, _) in self.components.items():
+        for component, (master, *_) in self.components.items():
             pins = {pin: ["net " + net] for pin, net in self.pins[component].items()}
             if lane and master == lane.name:
                 for base in ("scan_in", "scan_out"):
@@ -162,14 +91,17 @@ def utilization(faults, design, sizes, classes):
     # Core, as the rows cover it, each row ending one site beyond its last step
     units = design.units
     boxes = []
-    for site, x, y, span_x, span_y in design.rows:
-        width, height = sizes["site " + site]
+    for core_row in design.rows:
+        x, y = core_row.x, core_row.y
+        span_x = (core_row.count_x - 1) * core_row.step_x
+        span_y = (core_row.count_y - 1) * core_row.step_y
+        width, height = sizes["site " + core_row.site]
         boxes.append((x / units, y / units, x / units + span_x / units + width, y / units + span_y / units + height))
     x0, y0 = min(box[0] for box in boxes), min(box[1] for box in boxes)
     x1, y1 = max(box[2] for box in boxes), max(box[3] for box in boxes)
     core = (x1 - x0) * (y1 - y0)
     cells = macros = 0.0
-    for master, _ in design.components.values():
+    for master, *_ in design.components.values():
         if master.startswith(NOT_PLACED) or classes[master].startswith("CORE SPACER"):
             continue
         width, height = sizes[master]
@@ -189,13 +121,12 @@ def utilization(faults, design, sizes, classes):
 def channels(faults, design, sizes):
     units = design.units
     boxes = {}
-    for name, (master, location) in design.components.items():
+    for name, (master, _, x, y, orient) in design.components.items():
         if master != LANE_MASTER:
             continue
-        if location is None:
+        if x is None:
             faults.add(f"{name} is not placed")
             continue
-        x, y, orient = location
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
@@ -225,7 +156,7 @@ def channels(faults, design, sizes):
 
 
 def slvt(faults, level, design, classes):
-    cells = [master for master, _ in design.components.values()
+    cells = [master for master, *_ in design.components.values()
              if not classes[master].startswith("BLOCK") and not master.startswith(PHYSICAL)]
     if not cells:
         faults.add(f"{level} has no standard cells")
@@ -243,9 +174,9 @@ def slvt(faults, level, design, classes):
 def clock_sources(design, directions):
     """A function giving the port that clocks a pin, through the tree."""
     drivers, port_nets = {}, {}
-    for port, (net, direction) in design.ports.items():
-        if net and direction == "INPUT":
-            port_nets[net] = port
+    for name, port in design.ports.items():
+        if port.net and port.direction == "INPUT":
+            port_nets[port.net] = name
     for net, members in design.nets.items():
         for component, pin in members:
             if component != "PIN" and directions.get(design.components[component][0], {}).get(pin) == "OUTPUT":
@@ -358,11 +289,12 @@ def main():
 
     faults = Faults()
     try:
-        sizes, classes, directions = read_lef(args.lef.split())
+        library = read_lef(args.lef.split())
+        sizes, classes, directions = library.sizes, library.classes, library.directions
         lane_design = Design(args.lane_bank_def)
         top_design = Design(args.top_def)
         for design in (lane_design, top_design):
-            unknown = {master for master, _ in design.components.values()} - set(sizes)
+            unknown = {master for master, *_ in design.components.values()} - set(sizes)
             if unknown:
                 raise ChainError(f"{design.path}: no LEF for {', '.join(sorted(unknown)[:5])}")
 

@@ -51,13 +51,16 @@ check-landing:
 	    --layout signoff/lane_bank_layout.toml
 	python3 scripts/check_sources.py --layout signoff/vrf_layout.toml --flow $(VRF_REPORTS)/power_sources.toml
 
-# Both levels run, and the target fails if either does
+# Both levels run, and the target fails if either does. On a fix's top
+# SPARES_USED names its binding table.
+SPARES_USED       ?=
+
 check-spares:
 	@status=0; \
 	python3 scripts/check_spares.py --level lane_bank --def $(CHECK_LB_DEF) --lef '$(CHECK_LEFS)' --plan doc/plan.rst \
 	    || status=1; \
 	python3 scripts/check_spares.py --level vrf --def $(CHECK_VRF_DEF) --lef '$(CHECK_LEFS)' --plan doc/plan.rst \
-	    || status=1; \
+	    $(if $(SPARES_USED),--used $(SPARES_USED)) || status=1; \
 	exit $$status
 
 check-faults:
