@@ -84,7 +84,8 @@
       "+test=reset_apb",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2 +verilator+rand+reset+2",
-      "+test=overwrite"
+      "+test=overwrite",
+      "+test=ovf"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,2 @@
+0001-bench-seed26-survivors.patch
+0002-ovf.patch
