@@ -1324,6 +1324,20 @@ runs, each checker failing once on a bad input, and the random-start runs.
    vrf        9       load enable of queue entry 5 inverted         ``never_six``
    =========  ======  ============================================  =======================
 
+The top-level draw of seed 26 on release 1.5 (run 036) left six survivors.
+The testbench patch of release 1.6 catches two of them, an accumulator bit
+of ``vrf_err_send`` that flips while a record is held and bit 3 of a lane's
+injection record (run 037). Two others fall under the arguments above: the
+clock gate of entry 5 of a queue (``never_six``) and a macro output bit
+that flips on idle edges (``loads_after_read``). The last two rest on
+arguments that no checker states. The report count of ``vrf_err_combine``
+without its reset differs only on the first two edges of a core reset,
+while the error accumulator that reads it is held in reset for at least six
+edges under the shortest core reset of the Interface Specification, section
+6.3. The configuration receiver's copy flag stuck at one changes a lane's
+injection mask only between a core reset and the first configuration copy,
+when injection is disarmed and the mask is not used.
+
 8 RTL freeze
 ============
 
