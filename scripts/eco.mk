@@ -12,7 +12,7 @@ ECO_SERIES      := eco/series
 ECO_PATCHES     := $(addprefix eco/,$(shell cat $(ECO_SERIES)))
 ECO_COPIED      := $(sort $(shell find rtl tb model -type f))
 
-.PHONY: eco eco-src eco-test eco-synth eco-registers eco-binding eco-metal eco-final eco-gds
+.PHONY: eco eco-src eco-test eco-synth eco-registers eco-binding eco-metal eco-final eco-gds eco-layers
 
 # Patched sources
 # A copy of the frozen RTL, testbench and model with the series applied in
@@ -130,6 +130,17 @@ $(ECO)/eco_spares.png: $(ECO)/final.def $(ECO)/binding.csv $(ECO)/rerouted.txt f
 	@env LEF_FILES='$(filter-out %tech_1x_201209.lef,$(VRF_LEFS))' IN_DEF=$< \
 	    BINDING=$(ECO)/binding.csv REROUTED=$(ECO)/rerouted.txt OUT_PNG=$@ \
 	    $(ECO_PYTHON) flow/vrf_eco/picture.py > $(ECO)/picture_spares.log 2>&1 || (tail -20 $(ECO)/picture_spares.log; exit 1)
+
+# Layers whose masks change, from a compare of the release's GDS and the
+# fix's; it fails if a base layer or a cell differs
+$(ECO)/layers.txt: $(VRF)/final.gds $(ECO)/final.gds scripts/gds_compare.py
+	@echo "eco: layer compare"
+	@$(ECO_PYTHON) scripts/gds_compare.py $(VRF)/final.gds $(ECO)/final.gds --platform $(VRF_PLATFORM) \
+	    --threads 4 > $(ECO)/layers.log 2>&1 || (tail -20 $(ECO)/layers.log; exit 1)
+	@mv $(ECO)/layers.log $@
+	@grep -E "^(base layers|layers that differ|differ)" $@ || tail -3 $@
+
+eco-layers: $(ECO)/layers.txt
 
 eco-metal: $(ECO)/metal.odb
 eco-final: $(ECO)/final.odb
