@@ -290,7 +290,7 @@ $(LB)/reports/checks.ok: $(LB)/stamps/checks
 
 # Floorplan and scan targets of the placed block and the flow's settings
 $(LB)/stamps/targets: FORCE $(LB)/3_3_place.def
-	@$(STAMP) $@ -- scripts/check_lane_bank.py flow/lane_bank/settings.tcl $(LB)/3_3_place.def
+	@$(STAMP) $@ -- scripts/check_lane_bank.py scripts/def_reader.py flow/lane_bank/settings.tcl $(LB)/3_3_place.def
 
 $(LB)/reports/targets.ok: $(LB)/stamps/targets
 	@echo "lane_bank: floorplan and scan targets"
@@ -301,7 +301,7 @@ $(LB)/reports/targets.ok: $(LB)/stamps/targets
 
 # The same targets on the routed block, which may fill the outline to 53%
 $(LB)/stamps/final_targets: FORCE $(LB)/6_final.def
-	@$(STAMP) $@ -- scripts/check_lane_bank.py flow/lane_bank/settings.tcl $(LB)/6_final.def
+	@$(STAMP) $@ -- scripts/check_lane_bank.py scripts/def_reader.py flow/lane_bank/settings.tcl $(LB)/6_final.def
 
 $(LB)/reports/final_targets.ok: $(LB)/stamps/final_targets
 	@echo "lane_bank: floorplan and scan targets, routed"
