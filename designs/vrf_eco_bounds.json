@@ -84,8 +84,7 @@
       "+test=reset_apb",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2 +verilator+rand+reset+2",
-      "+test=overwrite",
-      "+test=ovf"
+      "+test=overwrite"
     ]
   },
   "spec": "doc/interface.rst",

@@ -468,10 +468,9 @@ complete. Covers on the final layout come in the first full pass.
        change) and a table of the sections each one changes. The ``OVF``
        table of 5.6.2 has no release 1.5 column, and the note under the
        register map says that bit 3 reads zero before release 1.6.
-     - ``+test=apb``: ``IRQ_ENABLE`` written with 0xFFFFFFFF reads 0xF in
-       the patched bench (``make eco-test``) and 0x7 in the base bench
-       (``make test``).
-     - open
+     - ``+test=apb`` of the patched bench: ``IRQ_ENABLE`` written with
+       0xFFFFFFFF reads 0xF, and the OVF checks of the run pass.
+     - pass (``make eco-test``)
    * - 43
      - Nothing selected or reported the release of a build, so a release
        1.6 build with ``OVF`` stuck at zero passed every check written
@@ -483,10 +482,9 @@ complete. Covers on the final layout come in the first full pass.
        release, that software tells release 1.6 by reading back bit 3 of
        ``IRQ_ENABLE``, and that each build is checked against its own
        release.
-     - ``+test=ovf`` in the patched bench, which fails a build whose
-       ``OVF`` never sets; ``+test=apb`` reads back bit 3 of ``IRQ_ENABLE``
-       in each bench.
-     - open
+     - ``+test=apb`` of the patched bench, which fails on release 1.5's RTL
+       (bit 3 of ``IRQ_ENABLE`` reads zero there).
+     - pass (``make eco-test``); fails on release 1.5's RTL
    * - 44
      - ``OVF`` needs ``ERR_COUNT`` at 0xFFFF0001 or more, that is at least
        4,294,901,761 errors through records (1.34e8 ``clk`` cycles at 32
@@ -499,12 +497,13 @@ complete. Covers on the final layout come in the first full pass.
        into ``ERR_COUNT`` for verification, between two edges after the
        reset edges on which no transfer and no record completes. Access
        R/WC at 0x0C is unchanged.
-     - ``+test=ovf`` in the bounds build of the patched bench: four errors
-       on 0xFFFFFFFB fill the count with ``OVF`` clear, one error on
-       0xFFFFFFFF and four on 0xFFFFFFFC set it, and a record with only a
-       write conflict leaves it clear on a saturated count. The case of
-       0xFFFF0000 with a record of 0xFFFF is still to be added.
-     - open
+     - OVF checks of ``+test=apb``, bounds build: ``presetn`` held low
+       through a flood of poisoned reads, then a deposit between ``P+2``
+       and ``P+3`` that leaves the count 0xFFFF0000 or 0xFFFF0001 when the
+       saturated record of 0xFFFF lands (the first record of 28 errors goes
+       ahead of it, so the deposit is 28 lower).
+     - pass: ``OVF`` 0 at 0xFFFF0000 and 1 at 0xFFFF0001 (``make eco-
+       test``)
    * - 45
      - With ``ERR_COUNT`` at 0xFFFFFFF8, a clear and a record of 0x10 on one
        edge matched two rows of the ``OVF`` table (1 and unchanged). A
@@ -514,13 +513,9 @@ complete. Covers on the final layout come in the first full pass.
      - Section 5.6.2 gives the rule once, ``(OVF & ~W1) | V``, with ``V``
        taken from the base ``B`` of 5.6.1 (zero on a clear's edge), and a
        table that follows from it with exactly one row for each edge.
-     - ``+test=ovf``: the clear swept over an overflowing record on
-       0xFFFFFFFE (``OVF`` set only by a record before the clear's edge,
-       with ``E-1``, ``E`` and ``E+1`` each met), and a write of one to
-       ``OVF`` on an overflowing record's edge with ``OVF`` clear and set
-       before (``ERR_STATUS`` 0x9). A write of one with a record that fits
-       on its edge is still to be added.
-     - open
+     - OVF checks of ``+test=apb``, bounds build: a write of one to ``OVF``
+       moved onto the edge of a record that fits.
+     - pass: ``OVF`` 0, count 0x11 (``make eco-test``)
    * - 46
      - ``ERR_COUNT`` at 0xFFFFFFF0 and a record of 0x20 in flight when
        ``rst_n`` falls. Section 5.6.2 said that a core reset changes
@@ -531,12 +526,10 @@ complete. Covers on the final layout come in the first full pass.
        edge. Section 6.3 states that a record in flight across a core
        reset is applied with all its effects or lost with all of them, and
        that the reset itself changes no APB register.
-     - ``+test=reset_min`` (``rst_n`` swept across a four-error record, the
-       count before or after it, ``ERR_STATUS`` and ``ERR_INFO`` against
-       the model) and ``+test=ovf`` (``OVF``, ``IRQ_ENABLE.OVF`` and the
-       interrupt through a long ``rst_n`` alone). The sweep on a count
-       deposited near saturation is still to be added.
-     - open
+     - OVF checks of ``+test=apb``, bounds build: ``rst_n`` swept over 11
+       positions across an overflowing record; only the two whole outcomes
+       pass, and both must occur.
+     - pass: 4 lost, 7 applied (``make eco-test``)
    * - 47
      - After ``rst_n``, a core that took the channel as idle while the APB
        acknowledge was still high could raise a record that the APB side
@@ -549,11 +542,12 @@ complete. Covers on the final layout come in the first full pass.
        shows that the request stays low for at least ``ROWS`` + 8 ``clk``
        periods (47 ns) after a core reset, longer than the 40 ns that the
        APB side needs, so every later record is applied exactly once.
-     - ``+test=reset_core`` and ``+test=reset_min``, which compare every
-       later record with the model after each core reset. A directed case
-       (``rst_n`` released while an acknowledge is high, then a known
-       number of poisoned reads) is still to be added.
-     - open
+     - ``+test=reset_min``, both seeds and both builds: ``rst_n`` 0 to 16
+       cycles after a record, then 8 reads of a four-lane poisoned register
+       raise the count by exactly 32; in the bounds build ``OVF`` rises
+       once, after the eighth record. The first edge of the window cannot
+       be swept, since the ports show a record one edge after it lands.
+     - pass (``make eco-test``)
    * - 48
      - Records around ``presetn``: one applied on ``F-1`` whose request was
        still high could be read as in flight and applied twice, one due on
@@ -568,12 +562,11 @@ complete. Covers on the final layout come in the first full pass.
        rises (the fourth when the first synchronizer stage misses it), as
        the two stages and the acknowledge register give. The text said the
        second or third.
-     - ``+test=reset_min`` (``presetn`` swept across a four-error record,
-       ``ERR_COUNT`` 0 or 4 and the status against the model) and
-       ``+test=reset_apb`` (first record on ``P+4`` or later). The sweep on
-       a count deposited near saturation with ``OVF`` enabled is still to
-       be added.
-     - open
+     - OVF checks of ``+test=apb``, bounds build: ``presetn`` swept over 21
+       positions across an overflowing record, with the interrupt recorded
+       on every edge.
+     - pass: records on ``F-2``, ``F-1`` and ``P+4`` met, none from ``F``
+       to ``P+3``, ``OVF`` never set (``make eco-test``)
    * - 49
      - ``IRQ_ENABLE`` at 0x8 and an overflow on ``F-1``. Read literally,
        ``apb_err_irq`` loaded one on ``F``, a pulse of one cycle inside
@@ -584,11 +577,10 @@ complete. Covers on the final layout come in the first full pass.
        section 6.2 gives the APB ports after a reset (zero from ``F``,
        first rise on ``P+5``). A core reset alone changes no APB register
        (6.3).
-     - ``+test=ovf``: the interrupt low after ``presetn`` with ``OVF`` set
-       and enabled, and high through a long ``rst_n`` alone. A check on
-       every edge from ``F``, with an overflow on ``F-1``, is still to be
-       added.
-     - open
+     - OVF checks of ``+test=apb``, bounds build: the interrupt high up to
+       ``F`` and low on every edge from ``F`` to ``P+6``, and never high
+       with an overflow on ``F-1``; first rise on ``P+5``.
+     - pass (``make eco-test``)
    * - 50
      - With ``PE`` set, ``IRQ_ENABLE`` at 0x9 and an overflow, the
        interrupt cannot rise on the edge after, as 5.5 and 5.6.2 said. The
@@ -600,14 +592,11 @@ complete. Covers on the final layout come in the first full pass.
        of ``ERR_STATUS[i] & IRQ_ENABLE[i]`` from before the edge, so the
        port follows every change one edge later. Sections 5.5 and 5.6.2
        refer to it.
-     - The bench's interrupt check compares ``apb_err_irq`` on every
-       ``pclk`` edge with no record in flight against the model's level
-       from two edges before, which covers the writes to ``IRQ_ENABLE``
-       and ``ERR_STATUS`` in every run. ``+test=ovf`` steps ``IRQ_ENABLE``
-       through 0 to 15 with ``OVF`` alone set and sees the rise one edge
-       after an overflow. The case with ``PE`` set, ``IRQ_ENABLE`` at 0x9
-       and an overflow is still to be added.
-     - open
+     - OVF checks of ``+test=apb``, bounds build: ``PE`` set,
+       ``IRQ_ENABLE`` at 0x9, an overflow, then writes of 0x1 and 0x8 to
+       ``ERR_STATUS``.
+     - pass: no low edge across the overflow or the write of 0x1, low one
+       edge after the write of 0x8 (``make eco-test``)
    * - 51
      - A write of 0xF to ``ERR_STATUS`` on ``W`` and an overflow on
        ``W-1``: ``OVF`` is cleared before any read can return it,
@@ -617,10 +606,11 @@ complete. Covers on the final layout come in the first full pass.
      - Section 5.6.2 states the case, the interrupt from ``W`` to ``W+1``,
        that an overflow on ``W`` or later stays set, and that software
        should write ones only to the bits that it has read as set.
-     - ``+test=ovf``: a write of one to ``OVF`` moved towards an
-       overflowing record, every landing replayed on the model. A directed
-       case with the overflow on ``W-1`` is still to be added.
-     - open
+     - OVF checks of ``+test=apb``, bounds build: an overflow landed on
+       ``W-1``, ``W`` and ``W+1`` of a write of 0xF, and on ``W`` of a
+       write of 0x7.
+     - pass: 0x0 with the interrupt high on ``W`` only for ``W-1``, 0x9
+       otherwise (``make eco-test``)
    * - 52
      - ``OVF`` set and ``ERR_COUNT`` at 0xFFFFFFF0. A write of one to
        ``OVF``, then a clear of ``ERR_COUNT`` two edges later, with a
@@ -629,10 +619,10 @@ complete. Covers on the final layout come in the first full pass.
      - low
      - Section 5.6.2 gives the order: clear ``ERR_COUNT`` first, then write
        one to ``OVF``.
-     - ``+test=ovf``: the clear sweep (records on ``E-1``, ``E`` and
-       ``E+1``). Both orders with a record between the writes are still to
-       be added.
-     - open
+     - OVF checks of ``+test=apb``, bounds build: both orders of the two
+       clears, with a record on the edge between them.
+     - pass: count 0 with status 0xB, and count 4 with status 0x3 (``make
+       eco-test``)
    * - 53
      - ``presetn`` held low for 3,000 ``clk`` cycles with 32 errors a
        cycle: the core's 16-bit count saturates after about 2,048 cycles,
@@ -643,9 +633,12 @@ complete. Covers on the final layout come in the first full pass.
        states that errors beyond 0xFFFF between two records are lost and
        when that can happen, and section 5.6.2 that ``OVF`` does not
        report them.
-     - ``+test=ovf``: still to be added (``presetn`` held low while poisoned
-       reads saturate the core's count).
-     - open
+     - OVF checks of ``+test=apb``, both builds: ``presetn`` held low while
+       poisoned reads saturate the core's count. The reference model keeps
+       the pending errors as one count, so the bench hands it the two
+       records that section 5.5 gives.
+     - pass: count steps by 28 and then by exactly 0xFFFF (65,563 of 72,800
+       errors), no ``OVF`` (``make eco-test``)
    * - 54
      - The ERR_COUNT row of section 7 named only releases 1.4 and 1.3 and
        left ``OVF`` out, and no row covered an overflowing record meeting
@@ -654,10 +647,9 @@ complete. Covers on the final layout come in the first full pass.
      - Section 7: the ERR_COUNT row covers releases 1.4 to 1.6 with ``OVF``
        unchanged, and new rows give an overflowing record with a write of
        one to ``OVF`` and a record meeting an APB reset.
-     - ``+test=ovf``: the clear sweep (``OVF`` unchanged by a record on the
-       clear's edge) and the write of one to ``OVF`` on an overflowing
-       record's edge.
-     - open
+     - OVF checks of ``+test=apb``: the clear sweep, with ``OVF`` unchanged
+       by a clear and set by a record on ``E-1`` only.
+     - pass (``make eco-test``)
    * - 55
      - Nine rules stood in two to four places each, in different words:
        the interrupt's timing, the clear leaving ``OVF``, the count on a

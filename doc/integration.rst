@@ -291,9 +291,23 @@ an 8-bit byte address. It holds six registers from offset 0x00 to 0x14
 Tineola-VRF Interface Specification, section 5.6. ``apb_err_irq`` is a
 registered level in the ``pclk`` domain.
 
-The register map is that of release 1.4, which release 1.5 keeps with the
-change below in its RTL. Release 1.4 changed one register as software sees
-it. ``ERR_COUNT``
+Release 1.6 adds one field to two registers (Tineola-VRF Interface
+Specification, section 5.6.2). ``ERR_STATUS[3]`` (``OVF``, write one to
+clear) is set on the edge of an error record whose count does not fit in
+``ERR_COUNT``, that is when the count after a clear on that edge plus the
+record's count exceeds 0xFFFFFFFF, and it stays set until a write of one to
+bit 3 or the APB domain's reset. ``IRQ_ENABLE[3]`` enables it onto
+``apb_err_irq``, which becomes the OR of ``ERR_STATUS[3:0] &
+IRQ_ENABLE[3:0]``. Both reset to zero, and a core reset alone leaves them.
+A saturated count no longer hides lost errors: software that finds ``OVF``
+set knows that some errors were not counted. It should clear ``ERR_COUNT``
+before writing one to ``OVF``. In releases 1.5 and earlier bit 3 of both
+registers reads zero and ignores writes, so software can tell the releases
+apart by writing one to ``IRQ_ENABLE[3]`` and reading it back. No other
+register, field or port changes.
+
+The register map is otherwise that of release 1.4. Release 1.4 changed one
+register as software sees it. ``ERR_COUNT``
 (offset 0x0C) becomes R/WC: a write of any data to 0x0C to 0x0F clears the
 count on the edge that completes the transfer, with ``apb_pslverr`` low.
 A parity error record applied on the same edge is counted after the
