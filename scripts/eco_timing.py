@@ -53,6 +53,7 @@ def main():
 
     worst_new = {}
     worst_other = {}
+    worst_base = {}
     moved = []
     try:
         for mode in MODES:
@@ -66,7 +67,9 @@ def main():
                             worst_new[key] = (value, endpoint, start)
                         continue
                     key = (mode, corner, kind)
-                    before_worst = min(v for (k, e), (v, _) in base.items() if k == kind)
+                    if key not in worst_base:
+                        worst_base[key] = min(v for (k, _), (v, _) in base.items() if k == kind)
+                    before_worst = worst_base[key]
                     if key not in worst_other or value < worst_other[key][1]:
                         worst_other[key] = (before_worst, value, endpoint)
                     if (kind, endpoint) in base:
