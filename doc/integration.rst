@@ -457,7 +457,9 @@ finding 16), and the ``fill_in`` and ``sched_`` inputs.
 ================
 
 ``make handoff`` packs the views of a finished build (both levels routed and
-through sign-off) into ``build/handoff/``. It takes the netlists and
+through sign-off) into ``build/handoff/``. From release 1.6 the top's views
+are those of the fix's top (section 9), and ``make handoff-1.5`` packs
+release 1.5's top from the same build into ``build/handoff_1.5/``. It takes the netlists and
 parasitics that sign-off read, fails when a view is missing or empty or
 when a flow output differs from the file that sign-off read, prints each
 file with its size, and writes a ``README.txt`` that lists them.
@@ -498,12 +500,17 @@ in place, and the clocks are propagated.
 7 Sign-off status
 =================
 
-Release 1.5 is a new base: release 1.4's function in its RTL, built at both
-levels with the spare cells of section 8, checked by run 036. The sign-off
-command gives SIGNOFF PASS for the lane bank and for the top, also under
-``--release``, and ``signoff/pending`` is empty. The lane bank's abstract,
-pin order and pin budgets and the top's pin order lists are those of
-release 1.4.
+Release 1.6 is release 1.5 with the metal-only fix of section 9, checked by
+run 037. The sign-off command gives SIGNOFF PASS for the lane bank, for
+release 1.5's top (``vrf``) and for the fix's top (``vrf_eco``), also under
+``--release``, and ``signoff/pending`` is empty. Release 1.5 is a new base:
+release 1.4's function in its RTL, built at both levels with the spare
+cells of section 8, and run 037 rebuilt it unchanged. The lane bank's
+abstract, pin order and pin budgets and the top's pin order lists are those
+of release 1.4. The figures below are those of run 037, which equal run
+036's for release 1.5's top. The fix's top keeps them, except its worst
+setup path (+157.4 ps at SS) and the least room of the top's side of the
+lane bank crossings (11.7 ps).
 
 Function, timing at SS and FF in both modes, clocks, electrical rules,
 routing, DRC, LVS, equivalence, structure, crossings, power and static drop
@@ -569,3 +576,35 @@ of the group's inverters. The HB4xp67 cells correct hold on a short new
 path. Fixes to port registers, to the reset synchronizers and to anything
 that needs a larger drive than the group's cells are out of reach of the
 spares.
+
+9 Release 1.6 fix
+=================
+
+Release 1.6 is release 1.5 with the ``OVF`` change of section 4.5 made in
+the metal and via layers alone (Tineola-VRF Implementation Plan, section
+11). The lane bank and its views do not change. In the top, fifteen spares
+of the west groups 49 and 56 take the new logic: both groups' ``pclk``
+flops hold ``ERR_STATUS.OVF`` and ``IRQ_ENABLE.OVF``, with two NAND2, four
+NOR2, three inverters, one AOI22 and three AO22. Two pins of the release
+move to new nets: D of the interrupt register and the input of the
+``apb_prdata[3]`` output buffer. No cell is added, removed, moved or
+resized, the fill is unchanged, and 35 nets are routed again, all in the
+west strip.
+
+The masks that change are those of metal layers M2 to M7 and via layers V1
+to V6, from a layer-by-layer compare of the two GDS files (``make
+eco-layers``). Every other layer, M1 and the base layers among them, is
+unchanged.
+
+The hand-off views that change are the top's: ``vrf.gds``, ``vrf.v``, the
+top's parasitics and its constraints, which name the two spare flops by the
+registers that they hold (``set err_ovf_register`` and ``set
+irq_enable_register``). The lane bank's LEF, Liberty, netlist, parasitics,
+constraints and pin budgets, and the top's pin order lists, are those of
+release 1.5.
+
+After the fix the west strip keeps seven of its nine full groups whole,
+with 16 flops (7 on ``pclk``), 16 NAND2, 14 NOR2, 24 inverters, 8 AOI22,
+9 OAI22, 18 XOR2, 15 AO22, 18 BUFx2 and 18 HB4xp67 free. The spine's
+twelve full groups and the 37 logic groups are all free.
+

@@ -34,3 +34,21 @@ vrf,setup_slack_ns,0.158035
 vrf,synth_cells,9282
 vrf,timed_endpoints,22918
 vrf,wire_length_um,262709
+vrf_eco,bench_permutes_per_cycle,1
+vrf_eco,bench_reads_per_cycle,8
+vrf_eco,bench_window_end_ns,2009.8
+vrf_eco,bench_window_start_ns,245.8
+vrf_eco,bench_writes_per_cycle,4
+vrf_eco,cell_area_um2,2546.18
+vrf_eco,core_area_um2,58684.5
+vrf_eco,die_area_um2,58868.8
+vrf_eco,excepted_endpoints,748
+vrf_eco,exceptions,12
+vrf_eco,hold_slack_ns,0.009793
+vrf_eco,max_delays_ns,1.176
+vrf_eco,period_ns,1.176
+vrf_eco,power_mw,257.302
+vrf_eco,setup_slack_ns,0.157386
+vrf_eco,synth_cells,9198
+vrf_eco,timed_endpoints,22922
+vrf_eco,wire_length_um,262894

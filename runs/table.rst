@@ -47,6 +47,7 @@ standard cells with taps, and utilization adds the macros, over the core.
    034  034-release-1.3              sign-off   0       0       7.0      19        0    3425.1    51.4 %
    035  035-release-1.4              sign-off   0       0       7.0      19        0    3425.1    51.4 %
    036  036-release-1.5              sign-off   0       0       7.5      18        0    3481.4    51.9 %
+   037  037-release-1.6              sign-off   0       0       7.5      18        0    3481.4    51.9 %
    ===  ===========================  =========  ======  ======  =======  ========  ===  ========  ===========
 
 Up to run 011 the hold figures are from ideal clocks, before the clock tree
@@ -99,4 +100,5 @@ placeholder lane bank views, run 015 the views of the placed lane bank.
    034  034-release-1.3              sign-off      0        0        8.1      n/a       0    2397.3    n/a
    035  035-release-1.4              sign-off      0        0        8.1      n/a       0    2401.8    n/a
    036  036-release-1.5              sign-off      0        0        9.8      n/a       0    2546.2    n/a
+   037  037-release-1.6              fix sign-off  0        0        9.8      n/a       0    2546.2    n/a
    ===  ===========================  ============  =======  =======  =======  ========  ===  ========  ===========
