@@ -394,8 +394,15 @@ those of run 036, since neither layout changed.
 9 CI
 ====
 
-``.ci/run`` on a clean checkout of commit 16714e4, with ``HOME`` unset and
-8 threads, passed in 994 s (16.6 minutes), with its steps side by side:
+``.ci/run`` on a clean checkout of commit a86cf5e, which holds this record,
+with ``HOME`` unset and 8 threads, on an otherwise idle machine, passed in
+843 s (14.1 minutes), with its steps side by side: the testbench 38 s, the
+documents 19 s, the testbench with the series applied 64 s, the lane bank
+flow 207 s, the top flow 347 s, the sign-off function of ``lane_bank``
+682 s and of ``vrf`` 631 s, and the bench sign-off of ``vrf_eco`` 289 s.
+
+Earlier, on a clean checkout of commit 16714e4, it passed in 994 s (16.6
+minutes):
 the testbench 48 s, the documents 27 s, the testbench with the series
 applied 75 s, the lane bank flow 276 s, the top flow 442 s, the sign-off
 function of ``lane_bank`` 736 s and of ``vrf`` 691 s, and the bench
@@ -403,4 +410,5 @@ sign-off of ``vrf_eco`` 275 s. It ran at low priority beside the release
 runs of this record, so the machine was not idle and the figure is
 pessimistic. An earlier run of the same script on a loaded machine, before
 the series held its final patches, took 946 s. Commits after 16714e4
-change only documents, records and the timing compare script.
+change only documents, records and the timing compare script, and the
+commit after a86cf5e only this section and the README.

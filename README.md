@@ -117,8 +117,8 @@ Closed:
 - the hand-off: the lane bank's views and the top's pin order lists equal
   release 1.5's, and `make handoff-1.5` gives release 1.5's views again
   (run 037, section 2.1);
-- CI within 20 minutes: 994 s on a clean checkout of 16714e4 (run 037,
-  section 9).
+- CI within 20 minutes: 843 s on a clean checkout of a86cf5e on an
+  otherwise idle machine (run 037, section 9).
 
 Open: nothing fails. Noted, not failing:
 
@@ -129,8 +129,6 @@ Open: nothing fails. Noted, not failing:
   needs a timed simulation, which was not run;
 - no mutant of the fix's draw fell in `set_ovf` or the `err_ovf` register,
   so their cover rests on the directed checks;
-- CI's 994 s were measured while the release ran beside it, not on an idle
-  machine;
 - the port register spread stays at 27.0 ps at SS (limit 30 ps), and the
   lane bank's side of the `perm_wr_` hold crossing keeps 5.7 ps at FF;
 - hold buffers: lane bank 777 against release 1.3's 610, top 1,662 against
