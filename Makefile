@@ -45,6 +45,13 @@ LIBS_FF        := $(call corner_libs,FF)
 
 STAMP          := scripts/stamp.sh
 
+# Speed grade of the layout
+# One layout serves both grades, and the flow builds it to the constraints
+# of the faster one (constraints/grade.sdc). Sign-off and the project checks
+# time it at each grade.
+LAYOUT_GRADE   := 950
+GRADES         := 850 950
+
 # ----------------------------------------------------------------------------
 # Lane bank
 # ----------------------------------------------------------------------------
@@ -53,14 +60,14 @@ LB_RTL         := $(sort $(wildcard rtl/lane_bank/*.sv)) rtl/lib/vrf_sram.sv
 LB_SYNTH_RTL   := $(LB_RTL) flow/common/clock_gate.sv
 LB_SDC         := constraints/lane_bank_func.sdc
 LB_SDC_ALL     := constraints/lane_bank_func.sdc constraints/lane_bank_shift.sdc \
-                  constraints/lane_bank_common.sdc /opt/signoff/sdc.tcl
+                  constraints/lane_bank_common.sdc constraints/grade.sdc /opt/signoff/sdc.tcl
 LB_NETLIST     := $(LB)/synth/lane_bank.v
 
 # Environment of every layout stage: before the tree with the planned macro
 # clock, for the tree with the tool's own options, and behind the tree with
 # the SS and FF corners and the clocks propagated
 LB_ENV_BASE     = PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES='$(LEF_FILES)' LIB_FILES='$(LIBS_SS)' \
-                  TOP=lane_bank SDC_FILE=$(LB_SDC) OUT_DIR=$(LB) SETTINGS=flow/lane_bank/settings.tcl
+                  GRADE=$(LAYOUT_GRADE) TOP=lane_bank SDC_FILE=$(LB_SDC) OUT_DIR=$(LB) SETTINGS=flow/lane_bank/settings.tcl
 LB_ENV          = $(LB_ENV_BASE) CLOCK_PLAN=flow/lane_bank/clock_plan.tcl
 LB_ENV_TREE     = $(LB_ENV_BASE) PNR_HOOKS=$(PNR_HOOKS)
 LB_ENV_BUILT    = $(LB_ENV_TREE) CLOCK_TREE_BUILT=1 FAST_LIB_FILES='$(LIBS_FF)'
@@ -75,12 +82,12 @@ lane_bank: lane_bank-place lane_bank-picture lane_bank-check lane_bank-route lan
 
 # Synthesis
 $(LB)/stamps/synth: FORCE
-	@$(STAMP) $@ '$(SYNTH)' '$(LIBS_SS)' -- $(LB_SYNTH_RTL) $(LB_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk
+	@$(STAMP) $@ '$(SYNTH)' '$(LIBS_SS)' 'GRADE=$(LAYOUT_GRADE)' -- $(LB_SYNTH_RTL) $(LB_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk
 
 $(LB_NETLIST): $(LB)/stamps/synth
 	@mkdir -p $(LB)/synth
 	@echo "lane_bank: synthesis"
-	@env SYNTH_TOP=lane_bank SYNTH_FILES='$(LB_SYNTH_RTL)' SYNTH_LIBS='$(LIBS_SS)' \
+	@env GRADE=$(LAYOUT_GRADE) SYNTH_TOP=lane_bank SYNTH_FILES='$(LB_SYNTH_RTL)' SYNTH_LIBS='$(LIBS_SS)' \
 	    SYNTH_SDC=$(LB_SDC) SYNTH_OUT=$(LB)/synth \
 	    $(SYNTH) > $(LB)/synth/synth.log 2>&1 || (tail -20 $(LB)/synth/synth.log; exit 1)
 	@grep -E '$(SYNTH_SUMMARY)' $(LB)/synth/synth.log
@@ -231,7 +238,7 @@ lane_bank-picture: $(LB)/lane_bank.png
 LB_VIEWS       := $(LB)/views
 
 $(LB)/stamps/views_sdc: FORCE
-	@$(STAMP) $@ -- $(LB_SDC)
+	@$(STAMP) $@ 'GRADE=$(LAYOUT_GRADE)' -- $(LB_SDC)
 
 $(LB_VIEWS)/lane_bank_views.sdc: $(LB)/stamps/views_sdc
 	@mkdir -p $(LB_VIEWS)

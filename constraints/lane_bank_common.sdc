@@ -26,49 +26,61 @@ set_load 10 [all_outputs]
 # Budgets are in ps at SS, count from the mean register clock arrival and
 # hold in all four placements of the lane bank. Inputs from top registers
 # hold at least the delay given as -min, and every other pin 0 ps unless a
-# -min is given. The estimates below set the first budgets. Where flat
-# timing of both levels found the top's side of a group with less room than
-# 20 ps in setup or 10 ps in hold (one delay stage of the top's clock
-# balance at SS and at FF, rounded up), the budget was moved by what the top
-# needs (scripts/budget_split.py): wb_, ld_ and scan_ setup, and wb_, ld_,
-# scan_in, cfg_, rst_n, perm_wr_ and opnd_ hold.
+# -min is given. Each budget follows the grade's period (grade.sdc, read by
+# the mode file first): a tenth of the period is held back, and the rest is
+# shared as below. Where flat timing of both levels found one side of a
+# group with too little room, the grade's move (grade.sdc) shifts the
+# budget by what that side needs (scripts/budget_split.py).
 #
 # Pins that face a top port take the port delay, 55 ps for the top's edge
-# buffer and 4 um of wire, and 10% of the period (118 ps) held back. The
-# scan ports face top ports at 40% of the period, which gives
-# 0.5 x period + 55 in either mode.
+# buffer and 4 um of wire, and the share held back. The scan ports face top
+# ports at 40% of the period, which gives 0.5 x period + 55 in either mode.
 #
-#   group      port   buffer  held back  delay  moved
-#   opnd_      470    55      118        643    643 out, -min -5
-#   wb_        470    55      118        643    710 in, -min -10
-#   ld_        590    55      118        763    810 in, -min -10
-#   st_        590    55      118        763    763 out
-#   scan_      470    55      118        643    680 in and out (5055 in shift), -min -10 in
+#   group      port   buffer  delay
+#   opnd_      470    55      470 + 55 + held back + move, -min -5
+#   wb_        470    55      470 + 55 + held back + move, -min -10
+#   ld_        590    55      590 + 55 + held back + move, -min -10
+#   st_        590    55      590 + 55 + held back + move
+#   scan_      0.4 P  55      0.5 x period + 55 + move (5055 in shift), -min -10 in
 #
 # Pins that meet a top register in the channel or the spine share the
-# period less 10% (1176 - 118 = 1058) in proportion to the delay estimated
-# on each side. The lane bank's share L sets the delay outside, 1176 - L.
+# period less the share held back in proportion to the delay estimated on
+# each side. The lane bank's share L sets the delay outside, period - L.
 #
-#   group      top (ps)                          lane (ps)                     L    delay
-#   sched_     60 clk-q, 180 channel, 30 fanout  150 queue entry select        378  798 in, -min 40
-#   cfg_       270 as the broadcast              600 arbitration, read address 730  446 in, -min 25
-#   rst_n      270 as the broadcast              250 reset fan-out             509  667 in, -min 75
-#   perm_wr_   60 clk-q, 60 spine wire           50 port register              311  865 in, -min -10
-#   nfull      60 centre OR, 180 channel, 50     90 clk-q, wire to pin         251  925 out
-#   err_ inj_  300 sum, first error, set-up      90 clk-q, wire to pin         244  932 out
-#   perm_out_  80 spine wire, set-up             90 clk-q, wire to pin         560  616 out
+#   group      top (ps)                          lane (ps)                     delay
+#   sched_     60 clk-q, 180 channel, 30 fanout  150 queue entry select        in, -min 40
+#   cfg_       270 as the broadcast              600 arbitration, read address in, -min 25
+#   rst_n      270 as the broadcast              250 reset fan-out             in, -min 75
+#   perm_wr_   60 clk-q, 60 spine wire           50 port register              in, -min -10
+#   nfull      60 centre OR, 180 channel, 50     90 clk-q, wire to pin         out
+#   err_ inj_  300 sum, first error, set-up      90 clk-q, wire to pin         out
+#   perm_out_  80 spine wire, set-up             90 clk-q, wire to pin         out
+#
+# At 850 MHz (period 1176, 118 held back) this gives opnd_ 643, wb_ 710,
+# ld_ 810, st_ 763, scan_ 680, sched_ 798, cfg_ 446, rst_n 667, perm_wr_ 865,
+# nfull 925, err_ and inj_ 932 and perm_out_ 616.
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+set shared [expr {$period - $held_back}]
+foreach {group port} {opnd_ 470 wb_ 470 ld_ 590 st_ 590} {
+    set budget($group) [expr {round($port + 55 + $held_back + [dict get $budget_move $group])}]
+}
+foreach {group top lane} {sched_ 270 150  cfg_ 270 600  rst_n 270 250  perm_wr_ 120 50
+                          nfull 290 90  err_ 300 90  perm_out_ 80 90} {
+    set lane_share [expr {round($shared * $lane / double($top + $lane))}]
+    set budget($group) [expr {$period - $lane_share + [dict get $budget_move $group]}]
+}
+
 # Execution interface
-set_input_delay  {*}$outside -max 710 [get_ports {wb_fma0_* wb_fma1_*}]
+set_input_delay  {*}$outside -max $budget(wb_) [get_ports {wb_fma0_* wb_fma1_*}]
 set_input_delay  {*}$outside -min -10 [get_ports {wb_fma0_* wb_fma1_*}]
-set_input_delay  {*}$outside -max 810 [get_ports {ld_*}]
+set_input_delay  {*}$outside -max $budget(ld_) [get_ports {ld_*}]
 set_input_delay  {*}$outside -min -10 [get_ports {ld_*}]
-set_output_delay {*}$outside -max 643 [get_ports {opnd_*}]
+set_output_delay {*}$outside -max $budget(opnd_) [get_ports {opnd_*}]
 set_output_delay {*}$outside -min -5  [get_ports {opnd_*}]
-set_output_delay {*}$outside -max 763 [get_ports {st_*}]
+set_output_delay {*}$outside -max $budget(st_) [get_ports {st_*}]
 set_output_delay {*}$outside -min 0   [get_ports {st_*}]
 
 # Scan ports
@@ -81,21 +93,21 @@ set_output_delay {*}$outside -max $scan_delay [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0            [get_ports {scan_out*}]
 
 # Scheduler broadcast, configuration and reset
-set_input_delay  {*}$outside -max 798 [get_ports {sched_*}]
+set_input_delay  {*}$outside -max $budget(sched_) [get_ports {sched_*}]
 set_input_delay  {*}$outside -min 40  [get_ports {sched_*}]
-set_input_delay  {*}$outside -max 446 [get_ports {cfg_*}]
+set_input_delay  {*}$outside -max $budget(cfg_) [get_ports {cfg_*}]
 set_input_delay  {*}$outside -min 25  [get_ports {cfg_*}]
-set_input_delay  {*}$outside -max 667 [get_ports {rst_n}]
+set_input_delay  {*}$outside -max $budget(rst_n) [get_ports {rst_n}]
 set_input_delay  {*}$outside -min 75  [get_ports {rst_n}]
 
 # Stall and error reports
-set_output_delay {*}$outside -max 925 [get_ports {nfull*}]
+set_output_delay {*}$outside -max $budget(nfull) [get_ports {nfull*}]
 set_output_delay {*}$outside -min 0   [get_ports {nfull*}]
-set_output_delay {*}$outside -max 932 [get_ports {err_* inj_*}]
+set_output_delay {*}$outside -max $budget(err_) [get_ports {err_* inj_*}]
 set_output_delay {*}$outside -min 0   [get_ports {err_* inj_*}]
 
 # Permute
-set_output_delay {*}$outside -max 616 [get_ports {perm_out_*}]
+set_output_delay {*}$outside -max $budget(perm_out_) [get_ports {perm_out_*}]
 set_output_delay {*}$outside -min 0   [get_ports {perm_out_*}]
-set_input_delay  {*}$outside -max 865 [get_ports {perm_wr_*}]
+set_input_delay  {*}$outside -max $budget(perm_wr_) [get_ports {perm_wr_*}]
 set_input_delay  {*}$outside -min -10 [get_ports {perm_wr_*}]

@@ -2,6 +2,10 @@
 # lane_bank_shift.sdc  Lane bank scan shift mode
 # ============================================================================
 
+# Grade
+# The port budgets of the speed grade, which shift mode keeps
+source constraints/grade.sdc
+
 # Clock
 create_clock -name clk -period 10000 [get_ports clk]
 

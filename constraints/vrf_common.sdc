@@ -98,8 +98,9 @@ set_output_delay {*}$apb  -min 0            [get_ports {scan_out[36]}]
 # -----------------------------------------------------------------------------
 # Resets
 # -----------------------------------------------------------------------------
-# One functional core period bounds every bounded path below, in both modes.
-set bound 1176
+# One functional core period of the grade bounds every bounded path below,
+# in both modes.
+set bound $period
 
 # rst_n and presetn assert asynchronously and are released through their
 # synchronizers (bypassed in scan mode), so they carry no input delay. The

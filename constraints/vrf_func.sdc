@@ -5,7 +5,9 @@
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
-create_clock -name clk  -period 1176  [get_ports clk]
+# The core clock's period is the speed grade's.
+source [file join [file dirname [info script]] grade.sdc]
+create_clock -name clk  -period $period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 # -----------------------------------------------------------------------------

@@ -5,6 +5,8 @@
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
+# The bounds below follow the speed grade's functional period.
+source [file join [file dirname [info script]] grade.sdc]
 create_clock -name clk  -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 

@@ -1,2 +1,0 @@
-0001-bench-seed26-survivors.patch
-0002-ovf.patch

@@ -2,9 +2,15 @@
 # checks.mk  Project checks beside the sign-off command
 # ============================================================================
 
-CHECKS            := build/checks
-LB_FINAL          := build/signoff/lane_bank
-VRF_FINAL         := build/signoff/vrf
+# Speed grade of the checks: each grade reads its own sign-off runs and
+# limits, and times the layout with its own constraints (constraints/grade.sdc)
+CHECK_GRADE       ?= 850
+GRADE_SUFFIX       = $(if $(filter 850,$(CHECK_GRADE)),,_$(CHECK_GRADE))
+CHECKS            ?= build/checks/$(CHECK_GRADE)
+LB_FINAL          ?= build/signoff/lane_bank$(GRADE_SUFFIX)
+VRF_FINAL         ?= build/signoff/vrf$(GRADE_SUFFIX)
+LB_LIMITS          = signoff/lane_bank$(GRADE_SUFFIX).limits.toml
+VRF_LIMITS         = signoff/vrf$(GRADE_SUFFIX).limits.toml
 CHECK_LB_NETLIST  ?= $(LB_FINAL)/layout/final.v
 CHECK_VRF_NETLIST ?= $(VRF_FINAL)/layout/final.v
 CHECK_LB_SPEF     ?= $(LB_FINAL)/parasitics
@@ -23,7 +29,7 @@ CHECK_ARRIVALS     = $(foreach mode,func shift,$(foreach corner,SS FF,$(CHECKS)/
 checks: check-flat check-scan check-targets check-ir-standin check-ir check-landing check-spares
 
 check-flat:
-	python3 scripts/flat_timing.py --tool '$(CHECK_STA)' --threads $(CHECK_THREADS) --clocks $(CHECK_CLOCKS) \
+	env GRADE=$(CHECK_GRADE) python3 scripts/flat_timing.py --tool '$(CHECK_STA)' --threads $(CHECK_THREADS) --clocks $(CHECK_CLOCKS) \
 	    --top-netlist $(CHECK_VRF_NETLIST) --lane-bank-netlist $(CHECK_LB_NETLIST) \
 	    --top-parasitics $(CHECK_VRF_SPEF) --lane-bank-parasitics $(CHECK_LB_SPEF) \
 	    --libs SS='$(LIBS_SS)' --libs FF='$(LIBS_FF)' \
@@ -64,7 +70,7 @@ check-spares:
 	exit $$status
 
 check-faults:
-	python3 tests/checks/show_faults.py --sta '$(CHECK_STA)' --sim '$(CHECK_SIM)' --clocks $(CHECK_CLOCKS) \
+	env GRADE=$(CHECK_GRADE) python3 tests/checks/show_faults.py --sta '$(CHECK_STA)' --sim '$(CHECK_SIM)' --clocks $(CHECK_CLOCKS) \
 	    --lane-bank-netlist $(CHECK_LB_NETLIST) --top-netlist $(CHECK_VRF_NETLIST) \
 	    --lane-bank-parasitics $(CHECK_LB_SPEF) --top-parasitics $(CHECK_VRF_SPEF) \
 	    --lane-bank-def $(CHECK_LB_DEF) --top-def $(CHECK_VRF_DEF) --lef '$(CHECK_LEFS)' --libs '$(LIBS_SS)' \
@@ -83,10 +89,13 @@ check-standin:
 
 # Static IR drop of each level from the workload's instance powers, and
 # both summed, with every register file macro at the 1.5 mW that the
-# specification assumes, where the sign-off command counts the model's
-# 4.7 mW. Every step runs, and the target fails if any fails.
+# specification assumes at 850 MHz (1.5 x 950/850 at 950 MHz), where the
+# sign-off command counts the model's 4.7 mW. Every step runs, and the
+# target fails if any fails.
 IR_STANDIN        := $(CHECKS)/ir_standin
-IR_MACRO_MW       ?= fakeregfile_32x46=1.5
+MACRO_MW_850      := 1.5
+MACRO_MW_950      := 1.676471
+IR_MACRO_MW       ?= fakeregfile_32x46=$(MACRO_MW_$(CHECK_GRADE))
 IR_LB_DB          ?= $(LB)/6_final.odb
 IR_VRF_DB         ?= $(VRF)/final.odb
 IR_LB_INSTANCES   ?= $(LB_FINAL)/power/instances.tsv
@@ -99,10 +108,10 @@ IR_LEVEL           = python3 scripts/ir_drop.py level --tool '$(CHECK_STA)' --th
 check-ir-standin:
 	@status=0; \
 	$(IR_LEVEL) --level lane_bank --db $(IR_LB_DB) --instances $(IR_LB_INSTANCES) \
-	    --limits signoff/lane_bank.limits.toml --layout $(IR_LB_LAYOUT) --out $(IR_STANDIN)/lane_bank || status=1; \
+	    --limits $(LB_LIMITS) --layout $(IR_LB_LAYOUT) --out $(IR_STANDIN)/lane_bank || status=1; \
 	$(IR_LEVEL) --level vrf --db $(IR_VRF_DB) --instances $(IR_VRF_INSTANCES) \
-	    --limits signoff/vrf.limits.toml --layout $(IR_VRF_LAYOUT) --block-cell lane_bank \
-	    --block-instances $(IR_LB_INSTANCES) --block-limits signoff/lane_bank.limits.toml \
+	    --limits $(VRF_LIMITS) --layout $(IR_VRF_LAYOUT) --block-cell lane_bank \
+	    --block-instances $(IR_LB_INSTANCES) --block-limits $(LB_LIMITS) \
 	    --out $(IR_STANDIN)/vrf || status=1; \
 	python3 scripts/ir_drop.py sum $(IR_STANDIN)/lane_bank/result.json $(IR_STANDIN)/vrf/result.json || status=1; \
 	exit $$status
@@ -129,7 +138,7 @@ spread-compare:
 	    ln -sf $(abspath $(LB)/6_final.spef) $(FLOW_SPEF)/lane_bank/$$corner.spef; \
 	    ln -sf $(abspath $(VRF)/final.spef) $(FLOW_SPEF)/vrf/$$corner.spef; \
 	done
-	python3 scripts/flat_timing.py --tool '$(CHECK_STA)' --threads $(CHECK_THREADS) --clocks $(CHECK_CLOCKS) \
+	env GRADE=$(CHECK_GRADE) python3 scripts/flat_timing.py --tool '$(CHECK_STA)' --threads $(CHECK_THREADS) --clocks $(CHECK_CLOCKS) \
 	    --top-netlist $(CHECK_VRF_NETLIST) --lane-bank-netlist $(CHECK_LB_NETLIST) \
 	    --top-parasitics $(FLOW_SPEF)/vrf --lane-bank-parasitics $(FLOW_SPEF)/lane_bank \
 	    --libs SS='$(LIBS_SS)' --libs FF='$(LIBS_FF)' \

@@ -3,8 +3,9 @@
 # ============================================================================
 # A base release has an empty series and none of the ECO's own files. An
 # ECO adds its patches to eco/series, its bench descriptions
-# (designs/vrf_eco.json, designs/vrf_eco_bounds.json) and its sign-off
-# configuration (signoff/vrf_eco.toml), as release 1.4 did.
+# (designs/vrf_eco.json, designs/vrf_eco_bounds.json), its constraints
+# (constraints/vrf_eco_*.sdc) and its sign-off configuration
+# (signoff/vrf_eco.toml), as releases 1.4 and 1.6 did.
 
 ECO             := build/eco
 ECO_SRC         := $(ECO)/src

@@ -2,19 +2,17 @@
 # handoff.mk  Hand-off views of both levels
 # ============================================================================
 
-.PHONY: handoff handoff-1.5 pin-orders
+.PHONY: handoff pin-orders
 
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
 # The views are taken from a finished build: both levels routed to GDS and
 # both levels through sign-off. Nothing here starts the flow.
-# The top's views are those of the release 1.6 fix; make handoff-1.5
-# packages release 1.5's top instead.
 HANDOFF_BUILD       ?= build
-HANDOFF_TOP_LAYOUT  ?= eco
-HANDOFF_TOP_RUN     ?= vrf_eco
-HANDOFF_TOP_SDC     ?= vrf_eco
+HANDOFF_TOP_LAYOUT  ?= vrf
+HANDOFF_TOP_RUN     ?= vrf
+HANDOFF_TOP_SDC     ?= vrf
 HANDOFF             ?= build/handoff
 HANDOFF_WORK        := build/handoff_work
 HANDOFF_STAGE       := $(HANDOFF_WORK)/stage
@@ -156,7 +154,7 @@ Tineola-VRF hand-off views
 
 Packaged by make handoff (scripts/handoff.mk) from the build in
 $(HANDOFF_BUILD), with the top's views from $(HANDOFF_TOP_LAYOUT) and its
-sign-off run $(HANDOFF_TOP_RUN) (vrf_eco: release 1.6; vrf: release 1.5).
+sign-off run $(HANDOFF_TOP_RUN).
 The constraints and CSV lists come from the checkout.
 Integration rules are in the Tineola-VRF Integration Notes.
 
@@ -288,11 +286,6 @@ handoff:
 	exit $$empty
 	@mv $(HANDOFF_STAGE) $(HANDOFF)
 	@echo "hand-off: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
-
-# Release 1.5's top, from the same build
-handoff-1.5:
-	$(MAKE) --no-print-directory handoff HANDOFF_TOP_LAYOUT=vrf HANDOFF_TOP_RUN=vrf HANDOFF_TOP_SDC=vrf \
-	    HANDOFF=build/handoff_1.5
 
 # Pin order lists in doc/generated, from the top's layout
 pin-orders:

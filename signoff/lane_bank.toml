@@ -1,9 +1,13 @@
 # =============================================================================
-# lane_bank.toml  Sign-off configuration of the lane bank
+# lane_bank.toml  Sign-off configuration of the lane bank, 850 MHz grade
 # =============================================================================
 
 include = ["signoff/lane_bank.limits.toml", "signoff/lane_bank_layout.toml"]
 design  = "designs/lane_bank.json"
+
+# The speed grade that the constraints take (constraints/grade.sdc)
+[vars]
+grade = "850"
 
 # -----------------------------------------------------------------------------
 # Function

@@ -1,9 +1,15 @@
 # =============================================================================
-# vrf.toml  Sign-off configuration of the top level
+# vrf.toml  Sign-off configuration of the top level, 850 MHz grade
 # =============================================================================
 
 include = ["signoff/vrf.limits.toml", "signoff/vrf_layout.toml", "signoff/vrf_modes.toml"]
 design  = "designs/vrf.json"
+
+# The speed grade that the constraints take (constraints/grade.sdc), and the
+# lane bank's sign-off at that grade
+[vars]
+grade    = "850"
+lane_run = "lane_bank"
 
 [files]
 synth = "build/vrf/synth/vrf.v"

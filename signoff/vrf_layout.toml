@@ -14,6 +14,8 @@ name = "lane_bank"
 lef  = "$lane_views/lane_bank.lef"
 gds  = "$lane_gds"
 lib  = { slow = "$lane_views/lane_bank_SS.lib", typical = "$lane_views/lane_bank_TT.lib", fast = "$lane_views/lane_bank_FF.lib" }
+# The lane bank's own sign-off at the same grade
+report = "build/signoff/$lane_run/report.json"
 
 # The kit's own model of the register file ORs writes and lacks ports.
 [[macro]]

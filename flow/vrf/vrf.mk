@@ -12,7 +12,8 @@ VRF_THREADS     ?= 4
 VRF_RTL         := flow/common/clock_gate.sv rtl/lib/sync_2ff.sv rtl/lib/reset_sync.sv \
                    $(sort $(wildcard rtl/top/*.sv))
 VRF_SDC         := constraints/vrf_func.sdc
-VRF_SDC_ALL     := constraints/vrf_func.sdc constraints/vrf_shift.sdc constraints/vrf_common.sdc
+VRF_SDC_ALL     := constraints/vrf_func.sdc constraints/vrf_shift.sdc constraints/vrf_common.sdc \
+                   constraints/grade.sdc
 VRF_NETLIST     := $(VRF)/synth/vrf.v
 
 LANE_BANK_VIEWS ?= build/lane_bank/views
@@ -25,11 +26,15 @@ VRF_PLATFORM    := $(FLOW_HOME)/platforms/asap7
 VRF_CELL_LIBS   := $(addprefix $(VRF_PLATFORM)/lib/NLDM/asap7sc7p5t_, \
                      AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
                      OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz \
-                     SEQ_LVT_SS_nldm_220123.lib)
+                     SEQ_LVT_SS_nldm_220123.lib \
+                     AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz \
+                     OA_SLVT_SS_nldm_211120.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+                     SEQ_SLVT_SS_nldm_220123.lib)
 VRF_LIBS        := $(VRF_CELL_LIBS) $(LANE_BANK_SS)
 VRF_FAST_LIBS   := $(subst _SS_,_FF_,$(VRF_CELL_LIBS)) $(LANE_BANK_FF)
 VRF_LEFS        := $(VRF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                    $(VRF_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(VRF_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                    $(LANE_BANK_LEF)
 
 # -----------------------------------------------------------------------------
@@ -39,6 +44,7 @@ VRF_ENV          = PLATFORM_DIR=$(VRF_PLATFORM) \
                    LEF_FILES='$(VRF_LEFS)' \
                    LIB_FILES='$(VRF_LIBS)' \
                    FAST_LIB_FILES='$(VRF_FAST_LIBS)' \
+                   GRADE=$(LAYOUT_GRADE) \
                    TOP=vrf \
                    NETLIST=$(VRF_NETLIST) \
                    SDC_FILE=$(VRF_SDC) \
@@ -86,7 +92,7 @@ vrf-gds:       $(VRF)/final.gds
 $(VRF_NETLIST): $(VRF_RTL) $(VRF_SDC_ALL) $(LANE_BANK_SS) tools/synth.tcl
 	@mkdir -p $(VRF)/synth $(VRF_REPORTS)
 	@echo "vrf: synthesis"
-	@env SYNTH_TOP=vrf SYNTH_FILES='$(VRF_RTL)' SYNTH_BLACKBOX=lane_bank \
+	@env GRADE=$(LAYOUT_GRADE) SYNTH_TOP=vrf SYNTH_FILES='$(VRF_RTL)' SYNTH_BLACKBOX=lane_bank \
 	    SYNTH_LIBS='$(VRF_LIBS)' SYNTH_SDC=$(VRF_SDC) SYNTH_OUT=$(VRF)/synth \
 	    $(SYNTH) > $(VRF)/synth/synth.log 2>&1 || (tail -20 $(VRF)/synth/synth.log; exit 1)
 
@@ -124,7 +130,7 @@ $(eval $(call vrf_stage,final,flow/vrf/finish.tcl,$(VRF)/trim.odb,$(VRF_ROUTED_E
 $(VRF)/final.def $(VRF)/final.v $(VRF)/final.spef: $(VRF)/final.odb ;
 
 # GDS: the top's DEF streamed with the cells' and the lane banks' layouts
-VRF_CELL_GDS    := $(VRF_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+VRF_CELL_GDS    := $(VRF_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(VRF_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 $(VRF)/final.gds: $(VRF)/final.def flow/vrf/gds.py $(LANE_BANK_GDS)
 	@echo "vrf: gds"

@@ -42,11 +42,12 @@ module vrf_apb_regs (
   logic [5:0]  word;
   logic        mapped;
   logic        write;
-  logic [2:0]  status_clear;
+  logic [3:0]  status_clear;
   logic        rec_error;
   logic        set_pe;
   logic        set_multi;
   logic        set_wc;
+  logic        set_ovf;
   logic        inj_confirmed;
   logic        count_clear;
   logic [31:0] count_base;
@@ -56,11 +57,12 @@ module vrf_apb_regs (
   logic        err_pe;
   logic        err_multi;
   logic        err_wc;
+  logic        err_ovf;
   logic [1:0]  info_lane;
   logic [7:0]  info_reg;
   logic [3:0]  info_elem;
   logic [31:0] err_count;
-  logic [2:0]  irq_enable;
+  logic [3:0]  irq_enable;
 
   // ----------------------------------------------------------------------------
   // Decode
@@ -93,6 +95,7 @@ module vrf_apb_regs (
   assign count_clear   = write && word == ErrCount;
   assign count_base    = count_clear ? 32'h00000000 : err_count;
   assign count_sum     = 33'(count_base) + 33'(rec_count);
+  assign set_ovf       = rec_take & count_sum[32];
 
   // ----------------------------------------------------------------------------
   // Registers
@@ -108,17 +111,19 @@ module vrf_apb_regs (
   end
 
   // ERR_STATUS (a record's set wins over a write-one-to-clear)
-  assign status_clear = (write && word == ErrStatus) ? pwdata[2:0] : 3'b000;
+  assign status_clear = (write && word == ErrStatus) ? pwdata[3:0] : 4'b0000;
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       err_pe    <= 1'b0;
       err_multi <= 1'b0;
       err_wc    <= 1'b0;
+      err_ovf   <= 1'b0;
     end else begin
       err_pe    <= (err_pe & ~status_clear[0]) | set_pe;
       err_multi <= (err_multi & ~status_clear[1]) | set_multi;
       err_wc    <= (err_wc & ~status_clear[2]) | set_wc;
+      err_ovf   <= (err_ovf & ~status_clear[3]) | set_ovf;
     end
   end
 
@@ -166,9 +171,9 @@ module vrf_apb_regs (
   // IRQ_ENABLE
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      irq_enable <= 3'b000;
+      irq_enable <= 4'b0000;
     end else if (write && word == IrqEnable) begin
-      irq_enable <= pwdata[2:0];
+      irq_enable <= pwdata[3:0];
     end
   end
 
@@ -177,7 +182,7 @@ module vrf_apb_regs (
     if (!rst_n) begin
       err_irq <= 1'b0;
     end else begin
-      err_irq <= |({err_wc, err_multi, err_pe} & irq_enable);
+      err_irq <= |({err_ovf, err_wc, err_multi, err_pe} & irq_enable);
     end
   end
 
@@ -188,11 +193,11 @@ module vrf_apb_regs (
   always_comb begin
     case (word)
       ArbPrio:   read_value = {8'h00, arb_prio};
-      ErrStatus: read_value = {29'h0, err_wc, err_multi, err_pe};
+      ErrStatus: read_value = {28'h0, err_ovf, err_wc, err_multi, err_pe};
       ErrInfo:   read_value = {18'h0, info_lane, info_elem, info_reg};
       ErrCount:  read_value = err_count;
       ParInject: read_value = {23'h0, inj_seq, inj_mask, 1'b0, inj_writer, inj_arm};
-      IrqEnable: read_value = {29'h0, irq_enable};
+      IrqEnable: read_value = {28'h0, irq_enable};
       default:   read_value = 32'h00000000;
     endcase
   end
