@@ -1788,3 +1788,243 @@ release's last stage does. Every site of the release is filled, so the fill
 step places nothing, and the base has no metal fill. The stage fails if a
 cell was added, removed, moved or sized, or if a new net lacks a driver or
 a load.
+
+12 Release 1.7: the 950 MHz grade
+=================================
+
+12.1 Grades and one layout
+--------------------------
+
+Release 1.7 adds a 950 MHz part (1,052 ps) to the 850 MHz part (1,176 ps).
+Both are sorted from one silicon, so one layout of each level is signed off
+at both grades: ``lane_bank_950`` and ``vrf_950`` at 950 MHz, ``lane_bank``
+and ``vrf`` at 850 MHz, on the same DEF, netlists and GDS. The corner,
+OCV, uncertainties, port delays of the neighbours, the APB clock, scan
+shift at 100 MHz, the latencies in cycles, the throughput, the lane bank
+outline, the channels, the Vt mix and the 2.5% summed drop are those of the
+850 MHz grade. The functional period is the only timing difference, so the
+layout is built to the 950 MHz constraints and the 850 MHz grade follows
+with more room on every path (section 12.4).
+
+Both grades come from one set of constraint files. ``constraints/grade.sdc``
+holds, for the grade named by the variable ``GRADE``, the period and the
+settings from which the lane bank's port budgets are derived; every mode
+file reads it first. The sign-off configurations set ``GRADE`` in each mode,
+and the flow and the project checks set it in the environment. The flow
+builds at ``GRADE`` 950.
+
+The RTL is that of release 1.6 with its series folded in: ``OVF`` and
+``IRQ_ENABLE[3]`` are ordinary scan flops of the APB block. Function is
+frozen (Tineola-VRF Interface Specification); an RTL change is allowed only
+in structure where a timing report shows a path that the layout cannot
+close.
+
+12.2 Stage budgets at 1,052 ps
+------------------------------
+
+Every stage of section 4 loses 124 ps. The table gives, for each stage, the
+slack of the section 4 estimate at 1,052 ps, the slack that release 1.6's
+sign-off and flat timing measured at 1,176 ps (run 037) less 124 ps, and
+what the stage needs. A stage whose measured slack stays above 50 ps (5% of
+the period) needs no work beyond the flow's own repair; a stage below it
+needs layout work (placement, sizing, buffering) and, within the Vt plan of
+section 12.3, SLVT cells on its path. A stage that the layout cannot close
+would need an RTL change under the rule of section 12.1; none is planned.
+
+.. list-table:: Stage budgets at 1,052 ps (ps)
+   :header-rows: 1
+   :widths: 34 12 14 40
+
+   * - Stage
+     - Estimate
+     - Release 1.6 less 124
+     - Needs
+   * - ``sched_`` port to port register (edge 1)
+     - 369
+     - lane side of ``sched_`` 50.7 - 40 = 10.7 (lane share falls by 40)
+     - layout: SLVT on the queue entry enable
+   * - configuration register to macro read address (edge 3)
+     - 103
+     - flat 185.3 - 124 = 61.3; top side 32.2 and lane side 72.9 on
+       different pins, which at the derived budget leave -15 and -4
+     - both sides: the top's broadcast (414 ps measured against the 256
+       estimated) buffered and sized, the lane bank's arbitration path on
+       SLVT; budget split from the trial (section 12.4)
+   * - queue head to macro read address (edge 3)
+     - 312
+     - above 100 (not among the worst in run 037)
+     - none
+   * - macro to sub-bank read register (edge 4)
+     - 784
+     - above 100
+     - none
+   * - read register to operand and shuffle registers (edge 5)
+     - 575 to 626
+     - above 100
+     - none
+   * - read register to error report register (edge 5)
+     - 209
+     - 123.8 - 124 = -0.2 (parity count)
+     - layout: SLVT and sizing on the parity check and count
+   * - error report to the centre register (top)
+     - 607
+     - top side 518.9 at 1,176 less 124
+     - none
+   * - record crossing into ``ERR_COUNT`` (bound of one period)
+     - none in section 4
+     - 158.0 - 124 = 34.0
+     - layout: the bound falls with the period
+   * - arbitration (queue head select)
+     - within edge 3
+     - within edge 3
+     - none
+   * - ``wb_`` and ``ld_`` to writer port register (edge 1)
+     - 459 and 339
+     - lane side of ``ld_`` 84.8 - 111 = -26; ``wb_`` 133.7 - 111 = 23
+     - budget: the top's side has 114 and 134 ps at 1,176 and keeps its
+       absolute room, so the budget moves toward the top's measured delay
+   * - writer port register to macro write (edge 2)
+     - 272
+     - 164.7 - 124 = 40.7
+     - layout
+   * - shuffle operand register to ``perm_out_`` (edge 6)
+     - 715
+     - lane side 303.6 - 111 = 193
+     - none
+   * - permute from the far corner of each lane bank (edges 7 to 9)
+     - 648 to 839
+     - top side of ``perm_out_`` 460.9 - 13, of ``perm_wr_`` 598.8 - 13
+     - none
+   * - ``perm_wr_`` register to macro write (edge 10)
+     - 217
+     - lane side of ``perm_wr_`` 63.6 - 33 = 30.6
+     - layout
+   * - fill bus, ``fill_in`` to south stage
+     - 343
+     - above 100
+     - none
+   * - fill bus, south to north stage
+     - 792
+     - above 100
+     - none
+   * - fill bus, north stage to ``fill_out``
+     - 296
+     - above 100
+     - none
+   * - stall loop, ``nfull`` to stall register and stall to port
+     - 618 and 356
+     - top side of ``nfull`` 749.4 - 25, lane side 44.5 - 25 = 19.5
+     - none
+   * - ``rst_n`` and ``cfg_`` fan-out in the lane bank
+     - within edge 3
+     - lane side of ``rst_n`` 82.6 - 54 = 28.6
+     - layout
+
+The configuration path is the one stage that needs work on both sides of
+the boundary. Its top side was not repaired at 850 MHz, where it had room,
+and its delay of 414 ps from the configuration register to the lane bank
+pin is well above the 256 ps of section 4.2: the flow's repair shortens it
+once the 950 MHz period makes the whole path short.
+
+12.3 Vt plan
+------------
+
+The specification allows at most 35% SLVT cells at each level. Synthesis
+maps each level with the LVT and SLVT libraries, and the flow's repair
+swaps a cell to SLVT only on a path that misses its slack target; there is
+no blanket swap. The share is thus set by path class, from the slack at
+placement: every path class of section 12.2 with a measured slack under
+50 ps may take SLVT on the cells of its failing paths, and every other
+class keeps LVT. The top, which used only LVT in release 1.6, now reads the
+SLVT libraries as well. The target check reads the share of each level on
+the routed DEF and fails above 35%.
+
+Release 1.6 had 5.2% SLVT in the lane bank and none in the top. The first
+950 MHz trial of the lane bank had 2.4% after synthesis, 8.2% at placement
+and 10.4% routed. The SLVT cells leak about ten times as much as the LVT
+ones (INVx2 at TT: 10.1 nW against 0.97 nW), so even 35% of the lane bank's
+23,000 cells would add some 0.2 mW of leakage at TT, against the 2.0 mW of
+room under the 24.0 mW that the lane bank's own cells may draw at 850 MHz.
+
+12.4 Lane bank port budgets at both grades
+------------------------------------------
+
+The budgets keep the rules of section 4.6 with the grade's period: a tenth
+of the period is held back (105 ps at 950 MHz), pins that face a top port
+take the port delay and 55 ps for the top's edge buffer, and pins that meet
+a top register share the period less the share held back in proportion to
+the estimated delays. The moves of section 4.7 shift a group's budget by
+what flat timing measured on one side.
+
+The top's side of a pin that faces a top port is the same absolute delay
+at both grades, since the port delays do not change, so the whole cut of
+the period falls on the lane bank's side. At 1,052 ps the lane bank's side
+of ``ld_`` would be 26 ps short with the 850 MHz move of +47 ps, while the
+top's side kept 101 ps. The moves at 950 MHz are therefore taken from the
+measured sides of the 950 MHz trial, with the top keeping 20 ps in setup
+and 10 ps in hold as in section 4.7; ``scripts/budget_split.py`` gives
+them from flat timing. One set of moves serves both grades.
+
+The 850 MHz budgets follow on the same layout from the same formulas and
+moves at 1,176 ps. Each side then has at least as much room as at
+950 MHz on every pin: for a pin that faces a top port the lane bank's share
+grows by 124 - 13 = 111 ps and the budget by the 13 ps held back; for a pin
+that meets a top register the lane bank's share grows by 111 ps times its
+fraction f and the budget by 124 - 111 f, which is at least 13 ps. Hold
+budgets do not depend on the period and are the same at both grades. The
+per-pin budget table (``make pin-budgets``) is written for each grade.
+
+12.5 Power and drop
+-------------------
+
+The top counts each lane bank at 60 mW at 850 MHz and at 68 mW at
+950 MHz: 24 macros at 1.5 mW (36 mW), or at 1.5 x 950/850 mW (40.2 mW), and
+the lane bank's own cells. On one layout the 850 MHz figure binds first:
+the lane bank's own cells may draw at most 24.0 mW at 850 MHz (release 1.6:
+about 22.0 mW), which is 26.8 mW at 950 MHz and 67.1 mW in all. The Vt plan
+adds at most about 0.2 mW of leakage (section 12.3), and repair at
+1,052 ps adds buffers and upsized cells: the trial's routed lane bank has
+22,772 cells against release 1.6's 23,234 counted the same way, so the
+dynamic power should stay within 1 mW of release 1.6's. Both grades' sign-off
+runs measure the lane bank's power in the workload at their own period.
+
+The drop shares are 0.7% for the lane bank and 1.8% for the top at
+850 MHz, and 0.75% and 1.75% at 950 MHz. At 950 MHz the current of every
+cell and macro rises by 950/850 (11.8%). Release 1.6 measured the top at
+1.426% (VDD) and 1.497% (VSS) against 1.8%; scaled, 1.594% and 1.673%
+against 1.75%. The lane bank's own check with the macros at 1.5 mW read
+0.294% and 0.340%; scaled, 0.329% and 0.380% against 0.75%. The sign-off
+command's own lane bank figure counts the macro model's 4.7 mW at both
+grades and read 0.641% and 0.632% at 850 MHz; at 950 MHz the cells'
+share of it rises by 11.8%, about 0.66% at most, against 0.75%. No grid
+change is planned; the summed drop, 1.720% and 1.837% at 850 MHz, scales to
+about 1.92% and 2.05% at 950 MHz against 2.5%.
+
+12.6 Hold, hold buffers and the clock tree
+------------------------------------------
+
+Hold does not depend on the period, but SLVT cells are faster at FF and
+shorten the shortest paths. Repair puts SLVT only on setup-critical cells,
+whose paths are long, so the hold buffer count should stay near release
+1.5's 777 (lane bank) and 1,662 (top); the run record gives both counts
+against these. The clock tree keeps its LVT buffers (the first Vt of the
+synthesis libraries gives the tree's cells), so its insertion and the
+spread of the port registers do not change with the Vt plan; the spread
+must stay within 30 ps at SS and FF with more room than release 1.5's 3 ps
+(27.0 ps at SS in run 037).
+
+12.7 Trial and closure
+----------------------
+
+Both levels are synthesized and placed at 950 MHz with scan, clock gates,
+OCV, uncertainty and the spare cells of section 10 at their count, mix and
+reach. The worst paths are read by class at placement and fixed at their
+cause. A level is routed only when placed timing at SS is within about 5%
+of the period (52 ps) and global routing has no overflow. If 950 MHz cannot
+be closed after three different, well-founded attempts, each at a different
+cause, its misses stay listed as open items of the 950 MHz configurations
+with their best figures and causes, and the 850 MHz grade is signed off on
+the same layout.
+
+A first trial of the lane bank at 950 MHz (synthesis to routing) ran before
+this section was written, and its figures are quoted above where marked.
