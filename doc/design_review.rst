@@ -25,9 +25,14 @@ section 10), made before the flow changed by a reader given only the
 requirements and the revised plan. Findings 42 to 57 come from a review of
 the specification's revision for release 1.6 (``OVF``), made before its
 RTL was written by a reader given only the requirements and the revised
-text. Each finding is listed below with its failing case, its fix and the
+text. Findings 58 to 79 come from a review of the plan's revision for
+release 1.7 (Tineola-VRF Implementation Plan, section 12, the 950 MHz
+grade), made after the first trial of the lane bank and before closure by a
+reader given only the requirements with the new grade and the revised
+plan. Each finding is listed below with its failing case, its fix and the
 test or run that covers it. Section numbers refer to the Tineola-VRF
-Interface Specification. Results are entered as the covering runs
+Interface Specification, and for findings 26 to 41 and 58 to 79 to the
+Implementation Plan. Results are entered as the covering runs
 complete. Covers on the final layout come in the first full pass.
 
 .. list-table:: Review findings
@@ -692,3 +697,200 @@ complete. Covers on the final layout come in the first full pass.
        the middle of a ``pclk`` cycle. The case needs a timed simulation
        of the netlist, which the flow does not run.
      - open
+   * - 58
+     - Edge 10, the permute write from the far corner, had no figure of its
+       own: the row quoted the lane side of the ``perm_wr_`` pin (edge 9), and
+       edge 10 loses the whole 124 ps.
+     - high
+     - Plan 12.2 gives edges 2 and 10 together from sign-off timing of the
+       writer port registers to the macro write inputs (run 037 less 124 ps;
+       run 038).
+     - ``lane_bank_950`` sign-off timing at SS, worst path from the
+       ``perm_wr_`` port register to a macro write input.
+     - pending
+   * - 59
+     - The period cuts of the top's side of ``perm_out_``, ``perm_wr_`` and
+       ``nfull`` were 13 and 25 ps where the formula gives 65, 91 and 98 ps,
+       and edge 6 took the cut of a port-facing pin.
+     - medium
+     - Plan 12.2: a table of f and of the cut of each side per group; every
+       figure labelled top, lane or whole stage.
+     - ``make pin-budgets`` at both grades: the differences of each group's
+       budget equal the table to 1 ps.
+     - pending
+   * - 60
+     - Rows under 50 ps were marked as needing nothing (``nfull`` lane side 18
+       ps), and ``perm_wr_`` and ``rst_n`` were sent to layout work where the
+       top's side had hundreds of ps.
+     - medium
+     - Plan 12.2 and 12.4: one threshold (52 ps); budget moves toward the lane
+       bank for ``ld_``, ``perm_wr_``, ``sched_`` and ``rst_n``; ``nfull`` and
+       ``err_`` marked for layout.
+     - ``make check-flat`` at 950 MHz: lane side at least 0 ps and top side at
+       least 20 ps (setup) and 10 ps (hold) for these groups in all four
+       placements.
+     - pending
+   * - 61
+     - The ``sched_`` row mixed edge 1 (top only) with the lane side of edge 2
+       and left out the top's side of ``sched_``.
+     - medium
+     - Plan 12.2: edge 1 and both sides of edge 2 in rows of their own.
+     - Top sign-off timing at 950 MHz for edge 1; ``make check-flat`` at 950
+       MHz for both sides of ``sched_``.
+     - pending
+   * - 62
+     - Stages and groups were missing from the table (``opnd_``, ``st_``,
+       ``scan_`` in ``func``, the lane side of ``err_`` and ``inj_``, the top
+       sides of ``rst_n`` and ``sched_``, the crossings and reset bounds), and
+       several rows gave "above 100" in place of a figure.
+     - low
+     - Plan 12.2 adds the rows with their figures; the crossings and bounds
+       are in 12.1.
+     - ``make check-flat`` at 950 MHz on every group; ``vrf_950`` sign-off
+       timing of the bounded paths.
+     - pending
+   * - 63
+     - Values other than the period follow it (the top's scan ports at 40%,
+       the one-period bounds), and a missing ``GRADE`` could have fallen back
+       to 850 MHz silently.
+     - medium
+     - Plan 12.1 lists every value that follows the grade.
+       ``constraints/grade.sdc`` stops with an error when ``GRADE`` is unset,
+       empty or neither 850 nor 950.
+     - Constraints read with ``GRADE`` unset and empty (error); sign-off's
+       effective SDC at both grades against the list.
+     - pending
+   * - 64
+     - The 950 MHz moves were to come from a trial of the lane bank alone,
+       with no order of builds, and ``cfg_`` could not be split by one move
+       since its two sides were short on different pins.
+     - medium
+     - Plan 12.4: the order of moves and builds; ``cfg_`` closed by the top's
+       repair against its budget rather than by a move.
+     - ``make check-flat`` at both grades on the final build, with the moves
+       table of plan 12.4.
+     - pending
+   * - 65
+     - Setup work and hold budgets meet on the same short paths (``cfg_``,
+       ``ld_``, ``wb_``), so shortening them at SS could bring hold buffers
+       back at FF, and the 414 ps of the top's ``cfg_`` side was not broken
+       down.
+     - high
+     - Plan 12.2 breaks the 414 ps down; the top's repair closes setup against
+       the budget and hold against the hold budget in the same stages.
+     - ``make check-flat`` at 950 MHz: top side of ``cfg_``, ``ld_``, ``wb_``,
+       ``sched_``, ``rst_n`` at least 20 ps in setup at SS and 10 ps in hold
+       at FF; hold buffer counts against plan 12.6.
+     - pending
+   * - 66
+     - Nothing kept SLVT out of flops, clock gates and the clock trees; the
+       first trial had 208 SLVT flops and 42 SLVT clock gates, which move the
+       spread and shorten hold paths.
+     - high
+     - Plan 12.3: flops, clock gates and clock cells stay LVT, barred in
+       synthesis and repair; the target check fails on any SLVT flop, clock
+       gate or clock buffer.
+     - Target check at both grades (zero such cells); ``make check-faults``
+       case with SLVT cells swapped in.
+     - pending
+   * - 67
+     - The spread goal (within 30 ps with more room than 3 ps) was stated,
+       while the plan expected the spread to stay at 27.0 ps, which leaves
+       exactly 3 ps.
+     - high
+     - Plan 12.6: the spread must be under 27.0 ps at SS and FF; clock cells
+       LVT.
+     - Flat timing's port register spread at SS and FF at both grades.
+     - pending
+   * - 68
+     - The hold buffer count had no bound.
+     - low
+     - Plan 12.6: at most 855 (lane bank) and 1,828 (top) after the trim, 10%
+       over release 1.5.
+     - Hold buffer count of each routed level in the run record.
+     - pending
+   * - 69
+     - The top's drop was scaled by 950/850 where the top counts the lane
+       banks at 68 mW against 60 mW, which leaves 0.05% against 1.75%.
+     - medium
+     - Plan 12.5 scales by 68/60 and names the grid change if it misses.
+     - ``vrf_950`` sign-off ir at most 1.75% on both rails; ``make check-ir``
+       at 950 MHz.
+     - pending
+   * - 70
+     - The lane bank's own-cell limit at 950 MHz, the leakage corner and the
+       dynamic power were not stated or were argued from cell counts.
+     - medium
+     - Plan 12.5: own cells at most 24.0 mW at 850 MHz and 26.8 mW at 950 MHz,
+       measured in the workload at TT by both grades' sign-off runs.
+     - Workload power of ``lane_bank`` and ``lane_bank_950`` in the run record
+       against both limits.
+     - pending
+   * - 71
+     - Utilization of the fixed outline (53%) was not addressed for a build
+       that repairs harder.
+     - low
+     - Plan 12.8 lists it; the trial's routed lane bank was at 52.0%.
+     - Target check: lane bank utilization at most 53% on the final layout.
+     - pending
+   * - 72
+     - The path-class rule for SLVT had no check, and the threshold was 50 ps
+       in one place and 52 ps in another.
+     - low
+     - Plan 12.3 keeps only checkable rules; one threshold of 52 ps.
+     - Target check: SLVT share of each level at most 35%.
+     - pending
+   * - 73
+     - The arbitration loop (grant to wait counts, queue valid, nearly-full)
+       had no figure.
+     - low
+     - Plan 12.2 gives it from the trial (51.0, 72.2 and 65.4 ps from
+       ``cfg_``).
+     - ``lane_bank_950`` sign-off timing at SS to those endpoints.
+     - pending
+   * - 74
+     - No fallback was named for stages at or under zero.
+     - medium
+     - Plan 12.7 names three attempts per class: budgets and repair, a smaller
+       macro clock lead, and structural copies.
+     - The run record names the attempts made and their results.
+     - pending
+   * - 75
+     - The trial's figures and the gate for routing were not given.
+     - low
+     - Plan 12.2 quotes run 038; 12.7 defines the gate as placed worst setup
+       at SS after repair of at least -52 ps.
+     - Run 038.
+     - pending
+   * - 76
+     - Sign-off and hand-off at both grades were not planned in full.
+     - medium
+     - Plan 12.8: targets per grade, the checks of each grade and the hand-off
+       views per grade.
+     - ``make signoff`` (four configurations, checks at both grades) and
+       ``make handoff``.
+     - pending
+   * - 77
+     - Metal-only fixes on the 950 MHz layout were not planned: the spares are
+       LVT and fixed in size.
+     - low
+     - Plan 12.7: a fix is signed off at both grades with the same frozen
+       table.
+     - None in this release: no fix is made. Stays open for the next fix.
+     - pending
+   * - 78
+     - A 950 MHz change could cost the 850 MHz grade a target, and a second
+       layout is not allowed.
+     - medium
+     - Plan 12.1 and 12.7: every attempt's build is signed off at 850 MHz as
+       well.
+     - Sign-off of ``lane_bank`` and ``vrf`` on each build in the run record.
+     - pending
+   * - 79
+     - Editorial: the order of the ``wb_`` and ``ld_`` figures, "keeps its
+       absolute room", "the whole cut", 50 ps as 5% of the period, and macro
+       paths not marked as estimates.
+     - low
+     - Plan 12.2 and 12.4 corrected.
+     - None: editorial. Only ``make docs-check`` read the text.
+     - pending

@@ -1798,233 +1798,408 @@ a load.
 Release 1.7 adds a 950 MHz part (1,052 ps) to the 850 MHz part (1,176 ps).
 Both are sorted from one silicon, so one layout of each level is signed off
 at both grades: ``lane_bank_950`` and ``vrf_950`` at 950 MHz, ``lane_bank``
-and ``vrf`` at 850 MHz, on the same DEF, netlists and GDS. The corner,
-OCV, uncertainties, port delays of the neighbours, the APB clock, scan
-shift at 100 MHz, the latencies in cycles, the throughput, the lane bank
-outline, the channels, the Vt mix and the 2.5% summed drop are those of the
-850 MHz grade. The functional period is the only timing difference, so the
-layout is built to the 950 MHz constraints and the 850 MHz grade follows
-with more room on every path (section 12.4).
+and ``vrf`` at 850 MHz, on the same DEF, netlists and GDS. The corner, OCV,
+uncertainties, the neighbours' port delays, the APB clock, scan shift at
+100 MHz, the latencies in cycles, the throughput, the lane bank outline, the
+channels, the Vt mix and the 2.5% summed drop are those of the 850 MHz
+grade. The layout is built to the 950 MHz constraints, and every 950 MHz
+change is signed off at 850 MHz as well before the next one, so that work
+for the faster grade never costs the slower one a target.
 
 Both grades come from one set of constraint files. ``constraints/grade.sdc``
-holds, for the grade named by the variable ``GRADE``, the period and the
-settings from which the lane bank's port budgets are derived; every mode
-file reads it first. The sign-off configurations set ``GRADE`` in each mode,
-and the flow and the project checks set it in the environment. The flow
-builds at ``GRADE`` 950.
+holds the settings of the grade named by the variable ``GRADE`` and stops
+with an error when ``GRADE`` is unset or is neither 850 nor 950. The
+sign-off configurations set ``GRADE`` in each mode, and the flow and the
+project checks set it in the environment. The flow builds at 950. The table
+lists every value that follows the grade.
+
+.. table:: Values that follow the grade
+
+   ==========================================  =================  =================
+   Value                                       850 MHz            950 MHz
+   ==========================================  =================  =================
+   core clock period, ``func``                 1,176 ps           1,052 ps
+   share held back from the lane bank budgets  118 ps             105 ps
+   lane bank port budgets                      section 12.4       section 12.4
+   top scan ports in ``func`` (40%)            470 ps             421 ps
+   bound of the resets and crossings           1,176 ps           1,052 ps
+   clock's minimum period in the timing views  as the period      as the period
+   ==========================================  =================  =================
+
+The bound of the reset inputs and of the ``clk``/``pclk`` crossings is one
+core period at each grade. Each crossing's data is held by its handshake
+for far longer, so the bound only keeps the wires short, and the tighter
+bound at 950 MHz costs the record crossing into ``ERR_COUNT`` 124 ps of
+its 158 ps (run 037). The neighbours' port delays, the APB budgets (40% of
+``pclk``) and scan shift (``shift``, 10 ns) do not change.
 
 The RTL is that of release 1.6 with its series folded in: ``OVF`` and
 ``IRQ_ENABLE[3]`` are ordinary scan flops of the APB block. Function is
-frozen (Tineola-VRF Interface Specification); an RTL change is allowed only
-in structure where a timing report shows a path that the layout cannot
-close.
+frozen (Tineola-VRF Interface Specification). An RTL change is allowed
+only in structure, where a timing report shows a path that the layout
+cannot close.
 
 12.2 Stage budgets at 1,052 ps
 ------------------------------
 
-Every stage of section 4 loses 124 ps. The table gives, for each stage, the
-slack of the section 4 estimate at 1,052 ps, the slack that release 1.6's
-sign-off and flat timing measured at 1,176 ps (run 037) less 124 ps, and
-what the stage needs. A stage whose measured slack stays above 50 ps (5% of
-the period) needs no work beyond the flow's own repair; a stage below it
-needs layout work (placement, sizing, buffering) and, within the Vt plan of
-section 12.3, SLVT cells on its path. A stage that the layout cannot close
-would need an RTL change under the rule of section 12.1; none is planned.
+Every register to register stage loses 124 ps. A stage that crosses the
+lane bank boundary is split by its budget, and its two sides lose different
+shares. For a pin that faces a top port, the lane bank's side loses 111 ps
+and the top's side the 13 ps that are no longer held back. For a pin that
+meets a top register, with f the lane bank's fraction of the estimated
+delay, the lane bank's side loses 0.9 x 124 x f = 111.6 f ps and the top's
+side 124 - 111.6 f ps.
+
+.. table:: Cut of each side of a boundary group at 1,052 ps
+
+   ===============  =====  ===============  =============
+   Group            f      Lane bank side   Top side
+   ===============  =====  ===============  =============
+   ``sched_``       0.357  40               84
+   ``cfg_``         0.690  77               47
+   ``rst_n``        0.481  54               70
+   ``perm_wr_``     0.294  33               91
+   ``nfull``        0.237  26               98
+   ``err_ inj_``    0.231  26               98
+   ``perm_out_``    0.529  59               65
+   ``opnd_ st_``    port   111              13
+   ``wb_ ld_``      port   111              13
+   ``scan_``        port   62               13
+   ===============  =====  ===============  =============
+
+The lane bank's scan budget is half the period plus 55 ps, and the top's
+scan ports 40% of the period, so the lane bank's side of ``scan_`` loses
+62 ps and the top's side 13 ps.
+
+The table below gives each stage three ways: the estimate of section 4 at
+1,052 ps, the release 1.6 figure (run 037, at 1,176 ps) less its cut, and
+the first 950 MHz trial of the lane bank (run 038, sign-off timing at SS,
+before the moves of section 12.4). A figure marked "top" or "lane" is that
+side of a boundary group; the others are whole register to register
+stages. Figures of paths that end or start at a macro rest on the macro's
+typical-only view and are estimates. A stage whose figure is under 52 ps
+(5% of the period) needs work: a budget move where the other side has room,
+layout work and SLVT cells within section 12.3 otherwise.
 
 .. list-table:: Stage budgets at 1,052 ps (ps)
    :header-rows: 1
-   :widths: 34 12 14 40
+   :widths: 30 10 24 14 22
 
    * - Stage
      - Estimate
-     - Release 1.6 less 124
+     - Release 1.6 less its cut
+     - Trial, run 038
      - Needs
-   * - ``sched_`` port to port register (edge 1)
+   * - ``sched_`` port to top port register (edge 1, top)
      - 369
-     - lane side of ``sched_`` 50.7 - 40 = 10.7 (lane share falls by 40)
-     - layout: SLVT on the queue entry enable
-   * - configuration register to macro read address (edge 3)
-     - 103
-     - flat 185.3 - 124 = 61.3; top side 32.2 and lane side 72.9 on
-       different pins, which at the derived budget leave -15 and -4
-     - both sides: the top's broadcast (414 ps measured against the 256
-       estimated) buffered and sized, the lane bank's arbitration path on
-       SLVT; budget split from the trial (section 12.4)
+     - top path, above 300
+     - not built
+     - none
+   * - port register to queue entry (edge 2)
+     - 591
+     - top 230.9 - 84 = 147; lane 50.7 - 40 = 11
+     - lane 22.4
+     - budget move toward the lane bank (section 12.4)
    * - queue head to macro read address (edge 3)
      - 312
-     - above 100 (not among the worst in run 037)
+     - not among the worst
+     - above 140
      - none
+   * - configuration register to macro read address (edge 3)
+     - 103
+     - top 32.2 - 47 = -15; lane 72.9 - 77 = -4; flat 185.3 - 124 = 61
+     - lane 23.1
+     - the top's side repaired against its budget (section 12.4)
+   * - arbitration loop (grant to wait counts, queue valid and
+       nearly-full registers)
+     - within edge 3
+     - not among the worst
+     - ``cfg_`` to wait counts 51.0, to queue valid 72.2, to
+       nearly-full 65.4
+     - none beyond ``cfg_``
    * - macro to sub-bank read register (edge 4)
      - 784
-     - above 100
+     - not among the worst
+     - above 140
      - none
    * - read register to operand and shuffle registers (edge 5)
      - 575 to 626
-     - above 100
+     - not among the worst
+     - above 140
      - none
    * - read register to error report register (edge 5)
      - 209
-     - 123.8 - 124 = -0.2 (parity count)
-     - layout: SLVT and sizing on the parity check and count
-   * - error report to the centre register (top)
+     - 123.8 - 124 = -0.2
+     - 76.5 (parity count)
+     - none
+   * - error report to the top's centre register
      - 607
-     - top side 518.9 at 1,176 less 124
+     - lane 28.5 - 26 = 3; top 518.9 - 98 = 421
+     - lane 41.9 (``err_``), 56.7 (``inj_``)
+     - layout
+   * - record crossing into ``ERR_COUNT`` (bound)
      - none
-   * - record crossing into ``ERR_COUNT`` (bound of one period)
-     - none in section 4
-     - 158.0 - 124 = 34.0
-     - layout: the bound falls with the period
-   * - arbitration (queue head select)
-     - within edge 3
-     - within edge 3
+     - 158.0 - 124 = 34
+     - not built
+     - layout
+   * - operand register to ``opnd_`` (out)
+     - 415
+     - lane 249.8 - 111 = 139; top 87.5 - 13 = 75
+     - lane 163.2
      - none
-   * - ``wb_`` and ``ld_`` to writer port register (edge 1)
-     - 459 and 339
-     - lane side of ``ld_`` 84.8 - 111 = -26; ``wb_`` 133.7 - 111 = 23
-     - budget: the top's side has 114 and 134 ps at 1,176 and keeps its
-       absolute room, so the budget moves toward the top's measured delay
+   * - store register to ``st_`` (out)
+     - 289
+     - lane 174.5 - 111 = 64; top 79.6 - 13 = 67
+     - lane 83.4
+     - none
+   * - ``wb_`` to writer port register (edge 1)
+     - 459
+     - lane 133.7 - 111 = 23; top 134.2 - 13 = 121
+     - lane 56.6
+     - none
+   * - ``ld_`` to writer port register (edge 1)
+     - 339
+     - lane 84.8 - 111 = -26; top 113.8 - 13 = 101
+     - lane -12.8
+     - budget move toward the lane bank
    * - writer port register to macro write (edge 2)
      - 272
-     - 164.7 - 124 = 40.7
-     - layout
+     - 164.7 - 124 = 41, with edge 10
+     - 144.9
+     - none
    * - shuffle operand register to ``perm_out_`` (edge 6)
      - 715
-     - lane side 303.6 - 111 = 193
+     - lane 303.6 - 59 = 245
+     - lane 245.7
      - none
-   * - permute from the far corner of each lane bank (edges 7 to 9)
-     - 648 to 839
-     - top side of ``perm_out_`` 460.9 - 13, of ``perm_wr_`` 598.8 - 13
+   * - ``perm_out_`` to the top's permute input register (edge 7)
+     - 839
+     - top 460.9 - 65 = 396
+     - not built
      - none
-   * - ``perm_wr_`` register to macro write (edge 10)
+   * - permute input to permute result (edge 8, top)
+     - 648
+     - not among the worst
+     - not built
+     - none
+   * - permute result to ``perm_wr_`` register (edge 9)
+     - 839
+     - top 598.8 - 91 = 508; lane 63.6 - 33 = 31
+     - lane 4.2
+     - budget move toward the lane bank
+   * - ``perm_wr_`` register to macro write from the far corner (edge 10)
      - 217
-     - lane side of ``perm_wr_`` 63.6 - 33 = 30.6
+     - 164.7 - 124 = 41, the worst of edges 2 and 10 together
+     - 144.9 (worst of edges 2 and 10)
+     - none
+   * - fill bus, ``fill_in`` to south stage, south to north, north to
+       ``fill_out``
+     - 343, 792, 296
+     - not among the worst
+     - not built
+     - none
+   * - ``nfull`` to the top's stall register
+     - 618
+     - lane 44.5 - 26 = 18; top 749.4 - 98 = 651
+     - lane 47.6
      - layout
-   * - fill bus, ``fill_in`` to south stage
-     - 343
-     - above 100
+   * - stall register to ``sched_rd_stall``
+     - 356
+     - not among the worst
+     - not built
      - none
-   * - fill bus, south to north stage
-     - 792
-     - above 100
-     - none
-   * - fill bus, north stage to ``fill_out``
-     - 296
-     - above 100
-     - none
-   * - stall loop, ``nfull`` to stall register and stall to port
-     - 618 and 356
-     - top side of ``nfull`` 749.4 - 25, lane side 44.5 - 25 = 19.5
-     - none
-   * - ``rst_n`` and ``cfg_`` fan-out in the lane bank
+   * - ``rst_n`` fan-out in the lane bank
      - within edge 3
-     - lane side of ``rst_n`` 82.6 - 54 = 28.6
-     - layout
+     - lane 82.6 - 54 = 29; top 294.1 - 70 = 224
+     - lane 20.8
+     - budget move toward the lane bank
+   * - ``scan_`` in ``func``
+     - above 300
+     - lane 252.9 - 62 = 191; top 105.0 - 13 = 92
+     - lane 187.9
+     - none
 
-The configuration path is the one stage that needs work on both sides of
-the boundary. Its top side was not repaired at 850 MHz, where it had room,
-and its delay of 414 ps from the configuration register to the lane bank
-pin is well above the 256 ps of section 4.2: the flow's repair shortens it
-once the 950 MHz period makes the whole path short.
+The configuration path is the one stage whose two sides are both short at
+the derived budget, on different pins. Its top side took 414 ps from the
+mean clock arrival of the lane bank registers in run 037: the west strip's
+registers are clocked 528 ps after the source, balanced to the lane banks,
+and the data then passes an 81 ps clock to output, an inverter, three
+repeaters of the repair (175 ps over about 200 um to the far lane banks)
+and the lane bank's 57 ps input buffer. The flow's repair left that side
+alone, because the lane bank's timing view asks only what the lane bank
+needs inside and the whole path had room at 850 MHz. At 950 MHz the top
+repairs its side against the budget (section 12.4). A hold budget of
+25 ps applies to the same pins, and the top holds them to it at FF in the
+same stages, so setup and hold are closed together there.
 
 12.3 Vt plan
 ------------
 
-The specification allows at most 35% SLVT cells at each level. Synthesis
-maps each level with the LVT and SLVT libraries, and the flow's repair
-swaps a cell to SLVT only on a path that misses its slack target; there is
-no blanket swap. The share is thus set by path class, from the slack at
-placement: every path class of section 12.2 with a measured slack under
-50 ps may take SLVT on the cells of its failing paths, and every other
-class keeps LVT. The top, which used only LVT in release 1.6, now reads the
-SLVT libraries as well. The target check reads the share of each level on
-the routed DEF and fails above 35%.
+The specification allows at most 35% SLVT cells at each level. Two rules
+hold, and the target check reads both on the routed DEF of each level:
 
-Release 1.6 had 5.2% SLVT in the lane bank and none in the top. The first
-950 MHz trial of the lane bank had 2.4% after synthesis, 8.2% at placement
-and 10.4% routed. The SLVT cells leak about ten times as much as the LVT
-ones (INVx2 at TT: 10.1 nW against 0.97 nW), so even 35% of the lane bank's
-23,000 cells would add some 0.2 mW of leakage at TT, against the 2.0 mW of
-room under the 24.0 mW that the lane bank's own cells may draw at 850 MHz.
+* the SLVT share of the standard cells is at most 35%;
+* flops, clock gates and the cells of the clock trees are LVT.
+
+The second rule keeps the clock arrivals, the port register spread and the
+shortest paths at FF independent of the Vt mix: an SLVT clock gate would
+advance the registers behind it by different amounts at SS and FF, and an
+SLVT flop shortens every hold path that starts at it. Synthesis and the
+layout flow's repair bar the SLVT flops and clock gates, and the clock
+trees are built from named LVT buffers. Every other cell may be SLVT where
+synthesis or repair picks it, which they do only on paths short of their
+slack target, so the share follows from the slack at placement and there
+is no blanket swap.
+
+The first trial of the lane bank (run 038), before the rule, had 10.4%
+SLVT, of them 208 flops and 42 clock gates. The top of release 1.6 used
+only LVT, and at 950 MHz reads the SLVT libraries as well. Leakage is read
+at the sign-off power corner (TT). There an SLVT cell leaks about ten times
+its LVT twin (INVx2: 10.1 nW against 0.97 nW), so 35% of the lane bank's
+23,000 cells would add at most about 0.1 mW for small cells and a few
+tenths of a milliwatt with the larger ones, against the 2.0 mW between
+release 1.6's 22.0 mW and the 24.0 mW of section 12.5. The run record gives
+the measured leakage of each level.
 
 12.4 Lane bank port budgets at both grades
 ------------------------------------------
 
-The budgets keep the rules of section 4.6 with the grade's period: a tenth
-of the period is held back (105 ps at 950 MHz), pins that face a top port
-take the port delay and 55 ps for the top's edge buffer, and pins that meet
-a top register share the period less the share held back in proportion to
-the estimated delays. The moves of section 4.7 shift a group's budget by
-what flat timing measured on one side.
+The budgets keep the rules of section 4.6 with the grade's period, and one
+set of moves (section 4.7) serves both grades. The moves are taken in this
+order:
 
-The top's side of a pin that faces a top port is the same absolute delay
-at both grades, since the port delays do not change, so the whole cut of
-the period falls on the lane bank's side. At 1,052 ps the lane bank's side
-of ``ld_`` would be 26 ps short with the 850 MHz move of +47 ps, while the
-top's side kept 101 ps. The moves at 950 MHz are therefore taken from the
-measured sides of the 950 MHz trial, with the top keeping 20 ps in setup
-and 10 ps in hold as in section 4.7; ``scripts/budget_split.py`` gives
-them from flat timing. One set of moves serves both grades.
+#. The formula at 1,052 ps with the 850 MHz moves, for the first trial.
+#. Groups whose lane bank side misses the 52 ps of section 12.2 while the
+   top's side has room move toward the lane bank, leaving the top at least
+   20 ps at its release 1.6 delay: ``ld_`` from +47 to -25 ps,
+   ``perm_wr_`` -40, ``sched_`` -30 and ``rst_n`` -30.
+#. Both levels are built, flat timing (``make check-flat`` at 950 MHz)
+   reads both sides of every group in all four placements at SS and FF, and
+   ``scripts/budget_split.py`` gives any further move that the top's side
+   needs.
+#. The moves are frozen before sign-off, and both grades are checked on the
+   same build.
+
+The ``cfg_`` budget stays at the formula's 399 ps. The lane bank's side had
+23.1 ps at it in the trial, and the top's side needs 35 ps less delay than
+in release 1.6 to keep its 20 ps. The top flow therefore replaces, in the
+clock tree and ECO stages, the setup check of the lane bank's timing view at
+each ``cfg_``, ``sched_``, ``rst_n`` and ``perm_wr_`` pin by one that asks
+the data at the pin by the budget after the lane bank's mean register
+arrival, and setup repair closes the top's side against it with its 20 ps
+margin. This is the setup twin of the hold budgets of section 4.7.
 
 The 850 MHz budgets follow on the same layout from the same formulas and
-moves at 1,176 ps. Each side then has at least as much room as at
-950 MHz on every pin: for a pin that faces a top port the lane bank's share
-grows by 124 - 13 = 111 ps and the budget by the 13 ps held back; for a pin
-that meets a top register the lane bank's share grows by 111 ps times its
-fraction f and the budget by 124 - 111 f, which is at least 13 ps. Hold
-budgets do not depend on the period and are the same at both grades. The
-per-pin budget table (``make pin-budgets``) is written for each grade.
+moves at 1,176 ps, and each side has at least as much room as at 950 MHz on
+every pin: for a pin that faces a top port the lane bank's share grows by
+111 ps and the budget by 13 ps, and for a pin that meets a top register the
+lane bank's share grows by 111.6 f ps and the budget by 124 - 111.6 f ps,
+at least 13 ps. Hold budgets do not depend on the period. The per-pin budget
+table is written for each grade, and ``make check-flat`` runs at each
+grade.
 
 12.5 Power and drop
 -------------------
 
 The top counts each lane bank at 60 mW at 850 MHz and at 68 mW at
-950 MHz: 24 macros at 1.5 mW (36 mW), or at 1.5 x 950/850 mW (40.2 mW), and
-the lane bank's own cells. On one layout the 850 MHz figure binds first:
-the lane bank's own cells may draw at most 24.0 mW at 850 MHz (release 1.6:
-about 22.0 mW), which is 26.8 mW at 950 MHz and 67.1 mW in all. The Vt plan
-adds at most about 0.2 mW of leakage (section 12.3), and repair at
-1,052 ps adds buffers and upsized cells: the trial's routed lane bank has
-22,772 cells against release 1.6's 23,234 counted the same way, so the
-dynamic power should stay within 1 mW of release 1.6's. Both grades' sign-off
-runs measure the lane bank's power in the workload at their own period.
+950 MHz: 24 macros at 1.5 mW (36 mW), or at 1.5 x 950/850 mW (40.2 mW),
+and the lane bank's own cells. On one layout the 850 MHz figure binds: the
+lane bank's own cells may draw at most 24.0 mW at 850 MHz in the workload
+(release 1.6: about 22.0 mW), and so at most 24.0 x 950/850 = 26.8 mW at
+950 MHz, within the 27.8 mW that 68 mW would leave. Both grades' sign-off
+runs measure the lane bank's power in the workload at their own period, at
+TT, and the run record gives it against these limits with the top's own
+power.
 
-The drop shares are 0.7% for the lane bank and 1.8% for the top at
-850 MHz, and 0.75% and 1.75% at 950 MHz. At 950 MHz the current of every
-cell and macro rises by 950/850 (11.8%). Release 1.6 measured the top at
-1.426% (VDD) and 1.497% (VSS) against 1.8%; scaled, 1.594% and 1.673%
-against 1.75%. The lane bank's own check with the macros at 1.5 mW read
-0.294% and 0.340%; scaled, 0.329% and 0.380% against 0.75%. The sign-off
-command's own lane bank figure counts the macro model's 4.7 mW at both
-grades and read 0.641% and 0.632% at 850 MHz; at 950 MHz the cells'
-share of it rises by 11.8%, about 0.66% at most, against 0.75%. No grid
-change is planned; the summed drop, 1.720% and 1.837% at 850 MHz, scales to
-about 1.92% and 2.05% at 950 MHz against 2.5%.
+The drop shares are 0.7% (lane bank) and 1.8% (top) at 850 MHz, and 0.75%
+and 1.75% at 950 MHz. The top's current is nearly all the lane banks', which
+it counts at 68 mW against 60 mW, so its drop scales by 68/60. Release 1.6
+measured 1.426% (VDD) and 1.497% (VSS), which scale to 1.616% and 1.697%
+against 1.75%, a margin of 0.05% before the top's own cells grow. The lane
+bank's own check with the macros at 1.5 mW read 0.294% and 0.340%, which
+scale by 950/850 to 0.329% and 0.380% against 0.75%. The sign-off command's
+lane bank figure counts the macro model's 4.7 mW and read 0.641% and
+0.632%; if the whole of it followed the clock it would reach 0.716% and
+0.706% against 0.75%. The summed drop scales to about 2.0% and 2.1%
+against 2.5%. No grid change is planned; a miss of the top's 1.75% would be
+met with a denser M8 and M9 feed over the macro bands.
 
-12.6 Hold, hold buffers and the clock tree
-------------------------------------------
+12.6 Hold, hold buffers, the clock tree and the spread
+------------------------------------------------------
 
-Hold does not depend on the period, but SLVT cells are faster at FF and
-shorten the shortest paths. Repair puts SLVT only on setup-critical cells,
-whose paths are long, so the hold buffer count should stay near release
-1.5's 777 (lane bank) and 1,662 (top); the run record gives both counts
-against these. The clock tree keeps its LVT buffers (the first Vt of the
-synthesis libraries gives the tree's cells), so its insertion and the
-spread of the port registers do not change with the Vt plan; the spread
-must stay within 30 ps at SS and FF with more room than release 1.5's 3 ps
-(27.0 ps at SS in run 037).
+Hold does not depend on the period. With flops and clock cells LVT
+(section 12.3) the shortest paths keep the clock to output of section 4.5,
+and only the setup repair at 1,052 ps, which speeds up long paths, changes
+what hold repair sees. The hold buffers of each level must stay within 10%
+of release 1.5's 777 (lane bank) and 1,662 (top), that is at most 855 and
+1,828 after the trim; above that the SLVT cells on short paths and the clock
+arrivals are looked at first. The first trial's lane bank had 729 after its
+trim.
+
+The port register spread must stay within 30 ps at SS and FF with more room
+than release 1.5's 3 ps, so under 27.0 ps at both corners. The clock trees
+keep their LVT buffers and their balance (section 3.2), and the spread is
+read by flat timing at both grades on the final layout, where it is the same
+at both.
 
 12.7 Trial and closure
 ----------------------
 
 Both levels are synthesized and placed at 950 MHz with scan, clock gates,
 OCV, uncertainty and the spare cells of section 10 at their count, mix and
-reach. The worst paths are read by class at placement and fixed at their
-cause. A level is routed only when placed timing at SS is within about 5%
-of the period (52 ps) and global routing has no overflow. If 950 MHz cannot
-be closed after three different, well-founded attempts, each at a different
-cause, its misses stay listed as open items of the 950 MHz configurations
-with their best figures and causes, and the 850 MHz grade is signed off on
-the same layout.
+reach, and the worst paths are read by class at placement. A level is
+routed only when its placed worst setup slack at SS after repair is at least
+-52 ps (5% of the period) and global routing leaves no overflow that
+detailed routing has not closed on an earlier build of the same floorplan.
 
-A first trial of the lane bank at 950 MHz (synthesis to routing) ran before
-this section was written, and its figures are quoted above where marked.
+If a class of paths misses at 950 MHz, three attempts are made at it, each
+at a different cause, and each attempt's build is signed off at 850 MHz as
+well:
+
+#. budgets and repair: the moves of section 12.4 and the top's repair
+   against its budget;
+#. clock: a smaller lead of the macro clock branch (section 3.3), 45 ps in
+   place of 60 ps, which gives 15 ps to every path into a macro at a cost
+   to the macro read paths, which have over 700 ps;
+#. structure: for the configuration path a copy of the arbitration ranks
+   near each pair of lane banks, loaded on the same edge from the
+   crossing's held data, and for the error report a parity count split
+   over its existing register, each checked by equivalence and the
+   unchanged testbench.
+
+A class still short after three attempts stays listed as an open item of
+the 950 MHz configurations with its best figure and cause, and the 850 MHz
+grade is signed off on the same layout. A metal-only fix on this layout
+(section 10.7) is signed off at both grades with the same frozen table,
+and a fix that passes only at 850 MHz is listed the same way.
+
+12.8 Targets and checks at each grade
+-------------------------------------
+
+The table gives the targets of each grade. The same DEF, netlists and GDS
+are judged at both.
+
+.. table:: Targets at each grade
+
+   ======================================  ====================  ====================
+   Target                                  850 MHz               950 MHz
+   ======================================  ====================  ====================
+   setup at SS, hold at SS and FF          1,176 ps              1,052 ps
+   lane bank drop, sign-off command        0.7%                  0.75%
+   top drop, lane banks counted at         1.8%, 60 mW           1.75%, 68 mW
+   summed drop, macros at                  2.5%, 1.5 mW          2.5%, 1.68 mW
+   lane bank's own cells in the workload   24.0 mW               26.8 mW
+   SLVT share, each level                  35%                   35%
+   lane bank utilization                   53%                   53%
+   longest scan chain                      600 flops             600 flops
+   port register spread                    under 27.0 ps         under 27.0 ps
+   ======================================  ====================  ====================
+
+``make signoff`` signs off ``lane_bank``, ``vrf``, ``lane_bank_950`` and
+``vrf_950`` and runs every project check at both grades: flat timing with
+the budget split, scan shift, the target check, the own and summed drop,
+the landing check and the spare check. The checks that read timing or power
+take the grade's sign-off run and constraints. ``make handoff`` packs one
+GDS, LEF and netlist of each level, and for each grade the Liberty views,
+the constraints, the parasitics of both corners and the per-pin budgets,
+with the same pin orders.
