@@ -273,8 +273,27 @@ $(LB_VIEWS)/lane_bank_%.lib: $(LB)/stamps/view_%
 	    OUT_CLOCK=$(LB_VIEWS)/lane_bank_$*_clock.txt \
 	    $(PNR) flow/lane_bank/timing_view.tcl > $(LB_VIEWS)/timing_$*.log 2>&1 || (tail -20 $(LB_VIEWS)/timing_$*.log; exit 1)
 
+# The timing views carry the grade's period as the clock's minimum period,
+# so the 850 MHz grade has its own, written from the same block
+LB_VIEWS_850   := $(LB)/views_850
+
+$(LB)/stamps/view_850_%: FORCE $(LB)/6_final.odb $(LB)/6_final.spef $(LB_VIEWS)/lane_bank_views.sdc
+	@$(STAMP) $@ '$(PNR)' '$(LIBS_$*)' GRADE=850 -- flow/lane_bank/timing_view.tcl $(LB)/6_final.odb $(LB)/6_final.spef \
+	    $(LB_VIEWS)/lane_bank_views.sdc constraints/lane_bank_common.sdc $(LB_OPEN)
+
+.PRECIOUS: $(LB)/stamps/view_850_%
+
+$(LB_VIEWS_850)/lane_bank_%.lib: $(LB)/stamps/view_850_%
+	@mkdir -p $(LB_VIEWS_850)
+	@echo "lane_bank: timing view $*, 850 MHz"
+	@env $(LB_ENV_TREE) GRADE=850 LIB_FILES='$(LIBS_$*)' SDC_FILE=$(LB_VIEWS)/lane_bank_views.sdc CORNER=$* \
+	    CLOCK_TREE_BUILT=1 IN_DB=$(LB)/6_final.odb IN_SPEF=$(LB)/6_final.spef OUT_LIB=$@ \
+	    OUT_CLOCK=$(LB_VIEWS_850)/lane_bank_$*_clock.txt \
+	    $(PNR) flow/lane_bank/timing_view.tcl > $(LB_VIEWS_850)/timing_$*.log 2>&1 || (tail -20 $(LB_VIEWS_850)/timing_$*.log; exit 1)
+
 lane_bank-views: $(LB_VIEWS)/lane_bank.lef $(LB_VIEWS)/lane_bank_SS.lib $(LB_VIEWS)/lane_bank_TT.lib \
-                 $(LB_VIEWS)/lane_bank_FF.lib
+                 $(LB_VIEWS)/lane_bank_FF.lib $(LB_VIEWS_850)/lane_bank_SS.lib $(LB_VIEWS_850)/lane_bank_TT.lib \
+                 $(LB_VIEWS_850)/lane_bank_FF.lib
 
 # ----------------------------------------------------------------------------
 # Checks

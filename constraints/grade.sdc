@@ -10,39 +10,51 @@
 # the APB clock and scan shift at 100 MHz are the same at both grades.
 
 if {[info exists ::GRADE]} {
-    set grade $::GRADE
+    set grade_name $::GRADE
 } elseif {[info exists ::env(GRADE)]} {
-    set grade $::env(GRADE)
+    set grade_name $::env(GRADE)
 } else {
     error "grade.sdc: GRADE is not set (850 or 950)"
 }
 
 # Functional period of the core clock, ps
-switch -- $grade {
-    850     { set period 1176 }
-    950     { set period 1052 }
-    default { error "grade.sdc: unknown grade '$grade' (850 or 950)" }
+switch -- $grade_name {
+    850     { set grade_period 1176 }
+    950     { set grade_period 1052 }
+    default { error "grade.sdc: unknown grade '$grade_name' (850 or 950)" }
 }
 
 # ----------------------------------------------------------------------------
 # Lane bank port budgets
 # ----------------------------------------------------------------------------
 # Each budget is the delay outside the lane bank, in ps at SS from the mean
-# register clock arrival, and follows the period by the rules of
-# lane_bank_common.sdc: a share of the period is held back, pins that face
-# a top port take the port delay and the top's edge buffer, and pins that
-# meet a top register in the channel or the spine share the rest in
-# proportion to the delay estimated on each side. The moves below shift a
-# budget by what flat timing of both levels measured on one side (Tineola-
-# VRF Implementation Plan, sections 4.7 and 12.4); a positive move gives the
-# top more time.
-set held_back [expr {round(0.1 * $period)}]
-
-# One set of moves serves both grades: on the one layout each side of every
-# pin then has at least as much room at 850 MHz as at 950 MHz (Tineola-VRF
-# Implementation Plan, section 12.4).
-set budget_move {
-    opnd_ 0  wb_ 67  ld_ 47  st_ 0  scan_ 37
-    sched_ 0  cfg_ 0  rst_n 0  perm_wr_ 0
-    nfull 0  err_ 0  perm_out_ 0
-}
+# register clock arrival. A tenth of the period is held back. Pins that face
+# a top port take the port delay and 55 ps for the top's edge buffer and
+# 4 um of wire; pins that meet a top register share the rest of the period
+# in proportion to the delay estimated on each side (lane_bank_common.sdc).
+# A move shifts a budget by what flat timing of both levels measured on one
+# side (Tineola-VRF Implementation Plan, sections 4.7 and 12.4); a positive
+# move gives the top more time. One set of moves serves both grades, so on
+# the one layout each side of every pin has at least as much room at
+# 850 MHz as at 950 MHz. The budgets are worked out in a procedure of their
+# own, so that only grade_name, grade_period and grade_budget are left behind.
+set grade_budget [apply {{period} {
+    set move {
+        opnd_ 0  wb_ 67  ld_ -25  st_ 0  scan_ 37
+        sched_ -30  cfg_ 0  rst_n -30  perm_wr_ -40
+        nfull 0  err_ 0  perm_out_ 0
+    }
+    set held_back [expr {round(0.1 * $period)}]
+    set shared [expr {$period - $held_back}]
+    set budget {}
+    foreach {group port} {opnd_ 470 wb_ 470 ld_ 590 st_ 590} {
+        dict set budget $group [expr {round($port + 55 + $held_back + [dict get $move $group])}]
+    }
+    foreach {group top lane} {sched_ 270 150  cfg_ 270 600  rst_n 270 250  perm_wr_ 120 50
+                              nfull 290 90  err_ 300 90  perm_out_ 80 90} {
+        set lane_share [expr {round($shared * $lane / double($top + $lane))}]
+        dict set budget $group [expr {$period - $lane_share + [dict get $move $group]}]
+    }
+    dict set budget scan_ [expr {round(0.5 * $period + 55 + [dict get $move scan_])}]
+    return $budget
+}} $grade_period]

@@ -26,10 +26,10 @@ set_load 10 [all_outputs]
 # Budgets are in ps at SS, count from the mean register clock arrival and
 # hold in all four placements of the lane bank. Inputs from top registers
 # hold at least the delay given as -min, and every other pin 0 ps unless a
-# -min is given. Each budget follows the grade's period (grade.sdc, read by
-# the mode file first): a tenth of the period is held back, and the rest is
-# shared as below. Where flat timing of both levels found one side of a
-# group with too little room, the grade's move (grade.sdc) shifts the
+# -min is given. Each budget follows the grade's period and is set in
+# grade.sdc, which the mode file reads first: a tenth of the period is
+# held back, and the rest is shared as below. Where flat timing of both
+# levels found one side of a group with too little room, a move shifts the
 # budget by what that side needs (scripts/budget_split.py).
 #
 # Pins that face a top port take the port delay, 55 ps for the top's edge
@@ -56,31 +56,21 @@ set_load 10 [all_outputs]
 #   err_ inj_  300 sum, first error, set-up      90 clk-q, wire to pin         out
 #   perm_out_  80 spine wire, set-up             90 clk-q, wire to pin         out
 #
-# At 850 MHz (period 1176, 118 held back) this gives opnd_ 643, wb_ 710,
-# ld_ 810, st_ 763, scan_ 680, sched_ 798, cfg_ 446, rst_n 667, perm_wr_ 865,
-# nfull 925, err_ and inj_ 932 and perm_out_ 616.
+# Release 1.6 had, at 850 MHz, opnd_ 643, wb_ 710, ld_ 810, st_ 763,
+# scan_ 680, sched_ 798, cfg_ 446, rst_n 667, perm_wr_ 865, nfull 925, err_
+# and inj_ 932 and perm_out_ 616.
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set shared [expr {$period - $held_back}]
-foreach {group port} {opnd_ 470 wb_ 470 ld_ 590 st_ 590} {
-    set budget($group) [expr {round($port + 55 + $held_back + [dict get $budget_move $group])}]
-}
-foreach {group top lane} {sched_ 270 150  cfg_ 270 600  rst_n 270 250  perm_wr_ 120 50
-                          nfull 290 90  err_ 300 90  perm_out_ 80 90} {
-    set lane_share [expr {round($shared * $lane / double($top + $lane))}]
-    set budget($group) [expr {$period - $lane_share + [dict get $budget_move $group]}]
-}
-
 # Execution interface
-set_input_delay  {*}$outside -max $budget(wb_) [get_ports {wb_fma0_* wb_fma1_*}]
+set_input_delay  {*}$outside -max [dict get $grade_budget wb_] [get_ports {wb_fma0_* wb_fma1_*}]
 set_input_delay  {*}$outside -min -10 [get_ports {wb_fma0_* wb_fma1_*}]
-set_input_delay  {*}$outside -max $budget(ld_) [get_ports {ld_*}]
+set_input_delay  {*}$outside -max [dict get $grade_budget ld_] [get_ports {ld_*}]
 set_input_delay  {*}$outside -min -10 [get_ports {ld_*}]
-set_output_delay {*}$outside -max $budget(opnd_) [get_ports {opnd_*}]
+set_output_delay {*}$outside -max [dict get $grade_budget opnd_] [get_ports {opnd_*}]
 set_output_delay {*}$outside -min -5  [get_ports {opnd_*}]
-set_output_delay {*}$outside -max $budget(st_) [get_ports {st_*}]
+set_output_delay {*}$outside -max [dict get $grade_budget st_] [get_ports {st_*}]
 set_output_delay {*}$outside -min 0   [get_ports {st_*}]
 
 # Scan ports
@@ -93,21 +83,21 @@ set_output_delay {*}$outside -max $scan_delay [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0            [get_ports {scan_out*}]
 
 # Scheduler broadcast, configuration and reset
-set_input_delay  {*}$outside -max $budget(sched_) [get_ports {sched_*}]
+set_input_delay  {*}$outside -max [dict get $grade_budget sched_] [get_ports {sched_*}]
 set_input_delay  {*}$outside -min 40  [get_ports {sched_*}]
-set_input_delay  {*}$outside -max $budget(cfg_) [get_ports {cfg_*}]
+set_input_delay  {*}$outside -max [dict get $grade_budget cfg_] [get_ports {cfg_*}]
 set_input_delay  {*}$outside -min 25  [get_ports {cfg_*}]
-set_input_delay  {*}$outside -max $budget(rst_n) [get_ports {rst_n}]
+set_input_delay  {*}$outside -max [dict get $grade_budget rst_n] [get_ports {rst_n}]
 set_input_delay  {*}$outside -min 75  [get_ports {rst_n}]
 
 # Stall and error reports
-set_output_delay {*}$outside -max $budget(nfull) [get_ports {nfull*}]
+set_output_delay {*}$outside -max [dict get $grade_budget nfull] [get_ports {nfull*}]
 set_output_delay {*}$outside -min 0   [get_ports {nfull*}]
-set_output_delay {*}$outside -max $budget(err_) [get_ports {err_* inj_*}]
+set_output_delay {*}$outside -max [dict get $grade_budget err_] [get_ports {err_* inj_*}]
 set_output_delay {*}$outside -min 0   [get_ports {err_* inj_*}]
 
 # Permute
-set_output_delay {*}$outside -max $budget(perm_out_) [get_ports {perm_out_*}]
+set_output_delay {*}$outside -max [dict get $grade_budget perm_out_] [get_ports {perm_out_*}]
 set_output_delay {*}$outside -min 0   [get_ports {perm_out_*}]
-set_input_delay  {*}$outside -max $budget(perm_wr_) [get_ports {perm_wr_*}]
+set_input_delay  {*}$outside -max [dict get $grade_budget perm_wr_] [get_ports {perm_wr_*}]
 set_input_delay  {*}$outside -min -10 [get_ports {perm_wr_*}]

@@ -7,7 +7,7 @@
 source constraints/grade.sdc
 
 # Clock
-create_clock -name clk -period $period [get_ports clk]
+create_clock -name clk -period $grade_period [get_ports clk]
 
 # Scan off
 # Functional mode holds the scan shift enable low, so the flops take their
@@ -17,7 +17,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Shared constraints
 # Scan ports face top ports at 40% of the period: 0.5 x period + 55, moved
 # by the grade's move to the top's measured side (680 at 850 MHz)
-set scan_delay [expr {round(0.5 * $period + 55 + [dict get $budget_move scan_])}]
+set scan_delay [dict get $grade_budget scan_]
 source constraints/lane_bank_common.sdc
 
 # Port drivers

@@ -100,7 +100,7 @@ set_output_delay {*}$apb  -min 0            [get_ports {scan_out[36]}]
 # -----------------------------------------------------------------------------
 # One functional core period of the grade bounds every bounded path below,
 # in both modes.
-set bound $period
+set bound $grade_period
 
 # rst_n and presetn assert asynchronously and are released through their
 # synchronizers (bypassed in scan mode), so they carry no input delay. The

@@ -7,7 +7,7 @@
 # -----------------------------------------------------------------------------
 # The core clock's period is the speed grade's.
 source [file join [file dirname [info script]] grade.sdc]
-create_clock -name clk  -period $period [get_ports clk]
+create_clock -name clk  -period $grade_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 # -----------------------------------------------------------------------------

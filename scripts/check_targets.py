@@ -37,6 +37,8 @@ LANE_MASTER = "lane_bank"
 NOT_PLACED = ("FILLER", "DECAP")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 SLVT = re.compile(r"_ASAP7_75t_SL$")
+SEQUENTIAL = re.compile(r"(SDF|DFF|ICG|DHL|DLL)")
+CLOCK_NAME = re.compile(r"(clkbuf_|clock_|macro_clock_)")
 CLOCK_REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
@@ -166,6 +168,15 @@ def slvt(faults, level, design, classes):
     row(f"{level} SLVT share", f"{share:.1f} %", f"at most {SLVT_LIMIT} %", verdict)
     if verdict != "pass":
         faults.add(f"{level} has {share:.1f}% SLVT cells")
+
+    # Flops, clock gates and the clock tree stay LVT, so that the clock
+    # arrivals and the shortest paths at FF do not follow the Vt mix.
+    clock_cells = [name for name, (master, *_) in design.components.items()
+                   if SLVT.search(master) and (SEQUENTIAL.match(master) or CLOCK_NAME.match(name))]
+    verdict = "pass" if not clock_cells else "FAIL"
+    row(f"{level} SLVT flops, clock gates, clock buffers", f"{len(clock_cells)}", "none", verdict)
+    if clock_cells:
+        faults.add(f"{level} has {len(clock_cells)} SLVT sequential or clock cells, such as {clock_cells[0]}")
 
 
 # ----------------------------------------------------------------------------

@@ -24,7 +24,7 @@ CHECK_LEFS         = $(LEF_FILES) $(LANE_BANK_LEF)
 CHECK_ARRIVALS     = $(foreach mode,func shift,$(foreach corner,SS FF,$(CHECKS)/flat/$(mode)/$(corner)/clock_arrivals.tsv))
 
 .PHONY: checks check-flat check-scan check-targets check-ir check-landing check-spares check-faults \
-        check-standin check-ir-standin
+        check-standin check-ir-standin check-reset
 
 checks: check-flat check-scan check-targets check-ir-standin check-ir check-landing check-spares
 
@@ -68,6 +68,17 @@ check-spares:
 	python3 scripts/check_spares.py --level vrf --def $(CHECK_VRF_DEF) --lef '$(CHECK_LEFS)' --plan doc/plan.rst \
 	    $(if $(SPARES_USED),--used $(SPARES_USED)) || status=1; \
 	exit $$status
+
+# Reset assertion from each reset port through its synchronizer's clear to
+# the registers of its domain, at SS. Sign-off's timer stops at the clear
+# pins, so this check times the whole path.
+check-reset:
+	@mkdir -p $(CHECKS)
+	env GRADE=$(CHECK_GRADE) THREADS=$(CHECK_THREADS) LIB_FILES='$(VRF_LIBS)' NETLIST=$(CHECK_VRF_NETLIST) \
+	    SPEF=$(CHECK_VRF_SPEF)/SS.spef SDC_FILE=constraints/vrf_func.sdc OUT_DIR=$(CHECKS)/reset \
+	    $(CHECK_STA) tests/checks/reset_paths.tcl > $(CHECKS)/reset.log 2>&1 \
+	    || { grep '^reset paths' $(CHECKS)/reset.log; tail -3 $(CHECKS)/reset.log; exit 1; }
+	@grep '^reset paths' $(CHECKS)/reset.log
 
 check-faults:
 	env GRADE=$(CHECK_GRADE) python3 tests/checks/show_faults.py --sta '$(CHECK_STA)' --sim '$(CHECK_SIM)' --clocks $(CHECK_CLOCKS) \

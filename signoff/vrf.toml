@@ -5,11 +5,12 @@
 include = ["signoff/vrf.limits.toml", "signoff/vrf_layout.toml", "signoff/vrf_modes.toml"]
 design  = "designs/vrf.json"
 
-# The speed grade that the constraints take (constraints/grade.sdc), and the
-# lane bank's sign-off at that grade
+# The speed grade that the constraints take (constraints/grade.sdc), the
+# lane bank's timing views and its sign-off at that grade
 [vars]
-grade    = "850"
-lane_run = "lane_bank"
+grade     = "850"
+lane_libs = "build/lane_bank/views_850"
+lane_run  = "lane_bank"
 
 [files]
 synth = "build/vrf/synth/vrf.v"

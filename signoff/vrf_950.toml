@@ -5,11 +5,12 @@
 include = ["signoff/vrf_950.limits.toml", "signoff/vrf_layout.toml", "signoff/vrf_modes.toml"]
 design  = "designs/vrf_950.json"
 
-# The speed grade that the constraints take (constraints/grade.sdc), and the
-# lane bank's sign-off at that grade
+# The speed grade that the constraints take (constraints/grade.sdc), the
+# lane bank's timing views and its sign-off at that grade
 [vars]
-grade    = "950"
-lane_run = "lane_bank_950"
+grade     = "950"
+lane_libs = "build/lane_bank/views"
+lane_run  = "lane_bank_950"
 
 [files]
 synth = "build/vrf/synth/vrf.v"

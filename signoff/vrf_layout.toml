@@ -13,7 +13,7 @@ lane_gds   = "build/lane_bank/6_final.gds"
 name = "lane_bank"
 lef  = "$lane_views/lane_bank.lef"
 gds  = "$lane_gds"
-lib  = { slow = "$lane_views/lane_bank_SS.lib", typical = "$lane_views/lane_bank_TT.lib", fast = "$lane_views/lane_bank_FF.lib" }
+lib  = { slow = "$lane_libs/lane_bank_SS.lib", typical = "$lane_libs/lane_bank_TT.lib", fast = "$lane_libs/lane_bank_FF.lib" }
 # The lane bank's own sign-off at the same grade
 report = "build/signoff/$lane_run/report.json"
 

@@ -48,9 +48,12 @@ proc unroute_changes {before} {
 }
 
 # Incremental routes closed by calling the router again, up to four times,
-# since each call leaves fewer violations
+# since each call leaves fewer violations. The session routes the changed
+# nets alone: with rounds against overflow it also tore up the wires of
+# hundreds of untouched nets around the spine, whose detailed routing then
+# started from 32,000 violations.
 proc route_to_close {drc_file} {
-    global_route -end_incremental
+    global_route -end_incremental -congestion_iterations 0
     for {set call 0} {$call < 4} {incr call} {
         detailed_route -output_drc $drc_file -verbose 1
         set violations 0

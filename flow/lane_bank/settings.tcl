@@ -13,8 +13,10 @@ set_global_routing_layer_adjustment M3-M6 0.15
 
 # Cells barred from repair
 # The tiny cells crowd the pins, the flops without a scan twin would break
-# the chains, and latches have no place in this design.
-set_dont_use {*xp*_ASAP7* *x1p*_ASAP7* DFF* DHL* DLL*}
+# the chains, and latches have no place in this design. Flops and clock
+# gates stay LVT, so that the clock arrivals and the shortest paths at FF
+# do not follow the Vt mix.
+set_dont_use {*xp*_ASAP7* *x1p*_ASAP7* DFF* DHL* DLL* SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 
 # Hold delay cells
 # The kit's hold buffers give two to three times the delay of a BUFx2 in

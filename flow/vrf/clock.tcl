@@ -202,9 +202,14 @@ proc take_out {name} {
     set above [[$inst findITerm A] getNet]
     set below [[$inst findITerm Y] getNet]
     foreach iterm [$below getITerms] {
-        if {[$iterm getInst] ne $inst} {
+        set load [$iterm getInst]
+        if {$load ne $inst} {
+            # A spare flop is dont_touch: it is let go for the move alone.
+            set kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
             $iterm disconnect
             $iterm connect $above
+            $load setDoNotTouch $kept
         }
     }
     odb::dbInst_destroy $inst
@@ -403,6 +408,9 @@ timing_summary $reports/clock_summary.rpt "tree"
 # The tree is balanced against the lane banks, so the repair leaves it alone.
 unset_case_analysis [get_ports scan_en]
 repair_design
+foreach {pattern group} $lane_input_setups {
+    lane_input_setup_budget $pattern [dict get $grade_budget $group] $grade_period $lane_setup_uncertainty $insertion_ss
+}
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 if {$::env(HOLD_REPAIR)} {
     foreach {pattern budget} $lane_output_holds {

@@ -181,6 +181,39 @@ proc lane_output_budget {pattern budget uncertainty insertions {earlier {SS 0 FF
 # room inside, so each check from clk to the pins that PATTERN names is set
 # to the budget after the mean at each corner, less the hold uncertainty
 # that the SDC adds on top.
+# Lane bank inputs from top registers at their setup budget
+# The view's setup check at each pin is replaced by one that asks the data
+# at the pin by the budget after the lane bank's mean register arrival, so
+# that setup repair closes the top's own side to its share. The view alone
+# asks only what the lane bank needs inside, which left the top's side of
+# cfg_ beyond its budget where the whole path had room.
+proc lane_input_setup_budget {pattern budget period uncertainty insertion} {
+    set count 0
+    foreach clock_pin $::lane_pins {
+        set lane [[$clock_pin getInst] getName]
+        set pins [get_pins $lane/$pattern]
+        if {![llength $pins]} {
+            error "clock_balance.tcl: $lane has no pin $pattern"
+        }
+        set slew [get_property [get_pins $lane/clk] actual_rise_transition_max]
+        set offset [expr {[insertion_at $insertion $slew] - [lindex $insertion 2]}]
+        set check [expr {$period - $offset - $budget - $uncertainty}]
+        set unchecked 0
+        foreach pin $pins {
+            if {[catch {set_assigned_check -setup -scene SS -from [get_pins $lane/clk] -to $pin $check} message]} {
+                if {![string match "*STA-2516*" $message] && ![string match "*no such check*" $message]} {
+                    error $message
+                }
+                incr unchecked
+            }
+        }
+        puts [format "lane input setup budget: %s %s at SS, setup check %.1f ps, %d of %d pins without a check" \
+            $lane $pattern $check $unchecked [llength $pins]]
+        incr count [llength $pins]
+    }
+    return $count
+}
+
 proc lane_input_budget {pattern budget uncertainty insertions} {
     set count 0
     foreach clock_pin $::lane_pins {

@@ -297,6 +297,9 @@ puts $balance "delay buffers added: $step moves"
 close $balance
 
 unset_case_analysis [get_ports scan_en]
+foreach {pattern group} $lane_input_setups {
+    lane_input_setup_budget $pattern [dict get $grade_budget $group] $grade_period $lane_setup_uncertainty $insertion_ss
+}
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 if {$::env(HOLD_REPAIR)} {
     foreach {pattern budget} $lane_output_holds {

@@ -67,6 +67,12 @@ set lane_output_holds {perm_out_* 0 nfull* 0 err_* 0 inj_* 0}
 # the ECO and trim stages hold the outputs that much earlier than the budget.
 set lane_output_extra {SS 10 FF 7}
 
+# The lane bank inputs from top registers are repaired against their setup
+# budget on the top's side, from the grade's settings
+source constraints/grade.sdc
+set lane_input_setups {cfg_* cfg_ sched_* sched_ rst_n rst_n perm_wr_* perm_wr_}
+set lane_setup_uncertainty 35
+
 # The lane bank inputs with a positive hold budget (the lane bank's
 # constraints, set_input_delay -min) are held to it on the top's side.
 set lane_input_holds {rst_n 75 sched_* 40 cfg_* 25}
