@@ -174,7 +174,7 @@ def slvt(faults, level, design, classes):
     clock_cells = [name for name, (master, *_) in design.components.items()
                    if SLVT.search(master) and (SEQUENTIAL.match(master) or CLOCK_NAME.match(name))]
     verdict = "pass" if not clock_cells else "FAIL"
-    row(f"{level} SLVT flops, clock gates, clock buffers", f"{len(clock_cells)}", "none", verdict)
+    row(f"{level} SLVT clock cells and flops", f"{len(clock_cells)}", "none", verdict)
     if clock_cells:
         faults.add(f"{level} has {len(clock_cells)} SLVT sequential or clock cells, such as {clock_cells[0]}")
 

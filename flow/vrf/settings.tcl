@@ -24,9 +24,13 @@ set hold_delay_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP
 
 set trunk_cell  BUFx12f_ASAP7_75t_L
 set delay_cell  BUFx4f_ASAP7_75t_L
+# Each Vt's implant needs fill of its own next to its cells.
 set fill_cells  {FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
                  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
-                 FILLERxp5_ASAP7_75t_L}
+                 FILLERxp5_ASAP7_75t_L
+                 FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
+                 DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
+                 FILLERxp5_ASAP7_75t_SL}
 
 # -----------------------------------------------------------------------------
 # Clock wires
