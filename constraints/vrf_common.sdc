@@ -104,7 +104,9 @@ set bound $grade_period
 
 # rst_n and presetn assert asynchronously and are released through their
 # synchronizers (bypassed in scan mode), so they carry no input delay. The
-# bound keeps their wires short.
+# bound keeps their wires short. The timer stops at the synchronizers'
+# clear pins, so the paths on through the clears to the registers are timed
+# by the project's reset check (tests/checks/reset_paths.tcl).
 set_max_delay $bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # The release is synchronized, so hold and removal checks do not apply.
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -693,10 +693,20 @@ complete. Covers on the final layout come in the first full pass.
        outlasts ``F``, and it acts further only through a record applied
        on it (lost) and the interrupt for one cycle. In simulation without
        delays ``F`` is the first edge after the fall.
-     - None by simulation: the runs have no delays and lower ``presetn`` in
-       the middle of a ``pclk`` cycle. The case needs a timed simulation
-       of the netlist, which the flow does not run.
-     - open
+     - Static timing of the signed-off top at SS (``make check-reset``,
+       a project check at both grades): every path from ``presetn``
+       through the clear of the APB synchronizer to an APB register,
+       against one ``pclk`` period less setup, uncertainty and the spread
+       of the clock arrivals, and against the bound of the reset
+       constraints. The sign-off command times ``presetn`` only to the
+       synchronizer's clear pins (recovery), since its timer does not pass
+       a clear. Removal is not checked because the release is
+       synchronized. No timed simulation was run.
+     - pass on release 1.7 at 950 MHz in the second build of run 038:
+       9,432 ps to spare in the period and 545 ps within the bound, all 88
+       APB registers (96 endpoints) reached through the clear and none
+       around the synchronizer, recovery 985 ps by the sign-off command;
+       9,352 ps and 595 ps on release 1.6
    * - 58
      - Edge 10, the permute write from the far corner, had no figure of its
        own: the row quoted the lane side of the ``perm_wr_`` pin (edge 9), and

@@ -26,7 +26,7 @@ CHECK_ARRIVALS     = $(foreach mode,func shift,$(foreach corner,SS FF,$(CHECKS)/
 .PHONY: checks check-flat check-scan check-targets check-ir check-landing check-spares check-faults \
         check-standin check-ir-standin check-reset
 
-checks: check-flat check-scan check-targets check-ir-standin check-ir check-landing check-spares
+checks: check-flat check-scan check-targets check-ir-standin check-ir check-landing check-spares check-reset
 
 check-flat:
 	env GRADE=$(CHECK_GRADE) python3 scripts/flat_timing.py --tool '$(CHECK_STA)' --threads $(CHECK_THREADS) --clocks $(CHECK_CLOCKS) \
@@ -85,6 +85,7 @@ check-faults:
 	    --lane-bank-netlist $(CHECK_LB_NETLIST) --top-netlist $(CHECK_VRF_NETLIST) \
 	    --lane-bank-parasitics $(CHECK_LB_SPEF) --top-parasitics $(CHECK_VRF_SPEF) \
 	    --lane-bank-def $(CHECK_LB_DEF) --top-def $(CHECK_VRF_DEF) --lef '$(CHECK_LEFS)' --libs '$(LIBS_SS)' \
+	    --top-libs '$(VRF_LIBS)' \
 	    --cells $(PLATFORM_DIR)/verilog/stdcell --macro-models rtl/macro_models \
 	    --platform $(PLATFORM_DIR) --typical-libs '$(LIBS_TT)' --lane-bank-db $(IR_LB_DB) --top-db $(IR_VRF_DB) \
 	    --lane-bank-instances $(IR_LB_INSTANCES) --top-instances $(IR_VRF_INSTANCES) --out $(CHECKS)/faults

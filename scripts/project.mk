@@ -49,9 +49,9 @@ signoff-vrf signoff-vrf_950: signoff-%:
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$*; \
 	    echo $$? > $(VERDICTS)/signoff_$*
 
-# The project checks, spares among them, at each grade, each with its own
-# sign-off's reports (scripts/checks.mk, CHECK_GRADE)
-PROJECT_CHECKS := flat scan targets ir-standin ir landing spares
+# The project checks, spares and reset paths among them, at each grade,
+# each with its own sign-off's reports (scripts/checks.mk, CHECK_GRADE)
+PROJECT_CHECKS := flat scan targets ir-standin ir landing spares reset
 
 signoff: signoff-vrf signoff-vrf_950
 	@for grade in $(GRADES); do \

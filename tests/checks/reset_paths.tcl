@@ -118,6 +118,9 @@ foreach {port domain synchronizer needed} $resets {
     }
     set reached [endpoints $through]
     set bound_slack [worst $through]
+    set listing [open $out/reached_$port.txt w]
+    puts $listing [join [lsort [dict keys $reached]] \n]
+    close $listing
     report_checks -from [get_ports $port] -through $outputs -group_path_count 1 \
         -fields {slew cap fanout} -digits 2 >> $out/reset_paths.rpt
 
@@ -178,7 +181,7 @@ foreach {port domain synchronizer needed} $resets {
 # ----------------------------------------------------------------------------
 set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
 set summary [open $out/summary.txt w]
-puts $summary "port     clock  registers  missed  direct  bound_slack_ps  period_limit_ps  period_slack_ps"
+puts $summary "port     clock  endpoints  missed  direct  bound_slack_ps  period_limit_ps  period_slack_ps"
 foreach row $rows {
     puts $summary [format "%-8s %-6s %9d  %6d  %6d  %14.1f  %15.1f  %15.1f" {*}$row]
 }
@@ -189,7 +192,7 @@ puts $summary "verdict $verdict"
 close $summary
 
 foreach row $rows {
-    puts [format "reset paths %-8s %4d registers  bound slack %7.1f  period slack %7.1f" \
+    puts [format "reset paths %-8s %4d endpoints  bound slack %7.1f  period slack %7.1f" \
               [lindex $row 0] [lindex $row 2] [lindex $row 5] [lindex $row 7]]
 }
 foreach fault $faults {

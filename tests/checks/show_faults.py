@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--libs", required=True, help="Liberty files of the slow corner")
+    parser.add_argument("--top-libs", required=True, help="Liberty files of the slow corner with the lane bank's view")
     parser.add_argument("--cells", required=True)
     parser.add_argument("--macro-models", required=True)
     parser.add_argument("--clocks", choices=("propagated", "ideal"), default="propagated")
@@ -123,6 +124,10 @@ def main():
     spares = [python, os.path.join(SCRIPTS, "check_spares.py"), "--level", "vrf", "--lef", args.lef,
               "--plan", os.path.join(ROOT, "doc", "plan.rst")]
 
+    reset = ["env", "THREADS=2", f"LIB_FILES={args.top_libs}", f"NETLIST={args.top_netlist}",
+             f"SPEF={os.path.join(args.top_parasitics, 'SS.spef')}"]
+    reset_check = args.sta.split() + [os.path.join(HERE, "reset_paths.tcl")]
+
     # Name, command on the damaged input, command on the good input, phrases
     cases = [
         ("flat timing, lane bank wires five times slower",
@@ -183,6 +188,11 @@ def main():
          top_drop + ["--block-result", damaged("ir_lane_bank_result_cut_deck.json"), "--out", damaged("drop_cut_deck")],
          top_drop + ["--block-result", os.path.join(lane_drop, "result.json"), "--out", damaged("drop_vrf")],
          ["ir_lane_bank_cut.sp line 7 unparsed"]),
+        ("reset paths, reset bound cut to 400 ps",
+         reset + [f"SDC_FILE={os.path.join(CASES, 'vrf_func_reset_bound_400.sdc')}",
+                  f"OUT_DIR={damaged('reset_tight')}"] + reset_check,
+         reset + ["SDC_FILE=constraints/vrf_func.sdc", f"OUT_DIR={damaged('reset_good')}"] + reset_check,
+         ["presetn misses the bound rule", "reset paths FAIL"]),
         ("spare check, spare group removed",
          spares + ["--def", damaged("vrf_spare_group_removed.def")],
          spares + ["--def", args.top_def],
