@@ -64,6 +64,16 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+
+# Channel pair
+# The lane banks' halos cut the lattice's pairs at both edges of the 11.6 um
+# channels, so one pair fed each channel, and its rows next to the lane
+# banks read 1.84% on VSS at 950 MHz (run 038). A second pair runs along
+# the channels 1.9 um below the northern lane banks, clear of the halo and
+# of the M8 band of the other net.
+set channel_pair [expr {[to_um [[dict get $lane u_lane2] yMax]] + 9.7}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $height \
+    -offset $channel_pair -number_of_straps 1
 add_pdn_stripe -grid core -layer M8 -width $band_width -spacing [expr {$m6_pitch - $band_width}] \
     -pitch [expr {2 * $m6_pitch}] -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
