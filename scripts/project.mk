@@ -10,6 +10,24 @@ test:
 	THREADS=$(THREADS) $(BENCH) designs/vrf.json build/bench
 	THREADS=$(THREADS) $(BENCH) designs/vrf_bounds.json build/bench_bounds
 
+# Lane bank port budgets of each grade as sign-off entries, written from the
+# constraints; the check compares the committed files with a fresh copy
+.PHONY: lane-budgets lane-budgets-check
+
+lane-budgets:
+	@for grade in $(GRADES); do \
+	    python3 scripts/lane_budgets.py --grade $$grade --out signoff/lane_bank_budgets_$$grade.toml || exit 1; \
+	done
+
+lane-budgets-check:
+	@mkdir -p build/lane_budgets
+	@for grade in $(GRADES); do \
+	    python3 scripts/lane_budgets.py --grade $$grade --out build/lane_budgets/lane_bank_budgets_$$grade.toml || exit 1; \
+	    cmp -s build/lane_budgets/lane_bank_budgets_$$grade.toml signoff/lane_bank_budgets_$$grade.toml \
+	        || { echo "signoff/lane_bank_budgets_$$grade.toml differs from the constraints: run make lane-budgets"; exit 1; }; \
+	done
+	@echo "lane bank budgets: both grades match the constraints"
+
 # Documents are valid reStructuredText
 docs-check:
 	@for doc in doc/*.rst runs/*.rst; do \

@@ -2,7 +2,7 @@
 # lane_bank.toml  Sign-off configuration of the lane bank, 850 MHz grade
 # =============================================================================
 
-include = ["signoff/lane_bank.limits.toml", "signoff/lane_bank_layout.toml"]
+include = ["signoff/lane_bank.limits.toml", "signoff/lane_bank_layout.toml", "signoff/lane_bank_budgets_850.toml"]
 design  = "designs/lane_bank.json"
 
 # The speed grade that the constraints take (constraints/grade.sdc)

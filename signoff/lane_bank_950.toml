@@ -2,7 +2,7 @@
 # lane_bank_950.toml  Sign-off configuration of the lane bank, 950 MHz grade
 # =============================================================================
 
-include = ["signoff/lane_bank_950.limits.toml", "signoff/lane_bank_layout.toml"]
+include = ["signoff/lane_bank_950.limits.toml", "signoff/lane_bank_layout.toml", "signoff/lane_bank_budgets_950.toml"]
 design  = "designs/lane_bank_950.json"
 
 # The speed grade that the constraints take (constraints/grade.sdc)
