@@ -2121,8 +2121,18 @@ scale by 950/850 to 0.329% and 0.380% against 0.75%. The sign-off command's
 lane bank figure counts the macro model's 4.7 mW and read 0.641% and
 0.632%; if the whole of it followed the clock it would reach 0.716% and
 0.706% against 0.75%. The summed drop scales to about 2.0% and 2.1%
-against 2.5%. No grid change is planned; a miss of the top's 1.75% would be
-met with a denser M8 and M9 feed over the macro bands.
+against 2.5%.
+
+The sign-off command read the top of the second 950 MHz build (run 038) at
+1.52% on VDD and 1.84% on VSS, over the 1.75%. The worst cells stood in the
+channels' rows next to the northern lane banks. The lane banks' halos cut
+the pairs of the 5.4 um M6 lattice at both edges of each 11.6 um channel,
+so a single M6 pair fed a whole channel, and the rows farthest from it
+reached it through the M5 stripes alone. A second M6 pair now runs along
+each channel 1.9 um below the northern lane banks, clear of the halo and of
+the other net's M8 band, and the top read 1.52% and 1.44%. The pair takes
+about five M6 tracks of each channel from signal routing; global routing's
+overflow stayed at the spine crossing (1,474 tracks against 1,535).
 
 12.6 Hold, hold buffers, the clock tree and the spread
 ------------------------------------------------------

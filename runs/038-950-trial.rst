@@ -128,3 +128,40 @@ Global routing of the top ends with 1,535 tracks of overflow at the crossing
 of the spine and the channel (1,542 in release 1.6), where the channel's
 12 um limit sets the horizontal tracks, and detailed routing closes it with
 no violation, as in every release since 1.0.
+
+5 Drop and the budgets of the sign-off configuration
+====================================================
+
+The sign-off command's power and drop checks of the second build (``--only
+power,ir``) passed for the lane bank at both grades: 0.64% and 0.63% at
+850 MHz against 0.7%, and 0.71% and 0.70% at 950 MHz against 0.75%, with
+the model's macro power. The top at 950 MHz read 1.52% on VDD and 1.84% on
+VSS against 1.75%:
+
+::
+
+   fail drop/VSS: 1.8397 % (at most 1.75), 12.9 mV at rebuffer7967 (111.942, 90.72)
+
+The worst cells lay in the channel's rows next to the northern lane banks,
+where the drop rose from about 8 mV in the channel's middle to 12.9 mV. The
+lane banks' halos cut the M6 lattice's pairs at both edges of each
+channel, so one pair fed the channel. A second pair along each channel
+(Implementation Plan, section 12.5) took the top to 1.52% and 1.44%, with
+timing at 950 MHz passing again and global routing's overflow at 1,474
+tracks.
+
+A first release run from commit 36bfe55 was stopped once its lane bank
+sign-off at 850 MHz had failed one check, with every other check passing:
+
+::
+
+   FAIL  sdc          18 of 20 items passed, 1346 s
+         fail input_delay/func: ld_data[0], ... [-0.01, 0.738] ns against the mean clock
+         arrival at SS (min at most -0.01, max at least 0.81); ...
+
+The lane bank's sign-off configuration held release 1.6's budgets as its
+port entries, so the moved budgets of ``ld_``, ``perm_wr_``, ``sched_`` and
+``rst_n`` fell short of them. The entries of each grade are now written
+from the constraints (``scripts/lane_budgets.py``, ``make lane-budgets``),
+and CI compares them (``make lane-budgets-check``, seen to fail with
+``opnd_``'s move changed by 5 ps and the files left as they were).
