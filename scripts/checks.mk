@@ -128,13 +128,13 @@ check-ir-standin:
 	python3 scripts/ir_drop.py sum $(IR_STANDIN)/lane_bank/result.json $(IR_STANDIN)/vrf/result.json || status=1; \
 	exit $$status
 
-# Budget table of every lane bank pin, and the budgets that give the top
-# its margin on the measured sides of the flat timing runs
+# Budget table of every lane bank pin at the grade, and the budgets that
+# give the top its margin on the measured sides of the flat timing runs
 .PHONY: pin-budgets budget-split
 
 pin-budgets:
-	python3 scripts/pin_budgets.py --lef $(LANE_BANK_LEF) --top-def $(CHECK_VRF_DEF) --cell-lef '$(LEF_FILES)' \
-	    --out doc/generated/lane_bank_pin_budgets.csv
+	python3 scripts/pin_budgets.py --grade $(CHECK_GRADE) --lef $(LANE_BANK_LEF) --top-def $(CHECK_VRF_DEF) \
+	    --cell-lef '$(LEF_FILES)' --out doc/generated/lane_bank_pin_budgets_$(CHECK_GRADE).csv
 
 budget-split:
 	python3 scripts/budget_split.py --flat $(CHECKS)/flat

@@ -2,11 +2,11 @@
 # ============================================================================
 # pin_budgets.py  Port budget table of every lane bank pin
 # ============================================================================
-"""Reads the lane bank's constraints of each mode, its abstract and the top's
-final DEF, and writes one CSV row per lane bank pin with its edge, layer,
-position, clock, setup and hold budgets, and the top objects that it faces
-in each placement. Fails on a pin without a budget, an edge or a top net, and
-on a constraint line that it cannot read."""
+"""Reads the lane bank's constraints of each mode at one speed grade, its
+abstract and the top's final DEF, and writes one CSV row per lane bank pin
+with its edge, layer, position, clock, setup and hold budgets, and the top
+objects that it faces in each placement. Fails on a pin without a budget,
+an edge or a top net, and on a constraint line that it cannot read."""
 
 import argparse
 import ast
@@ -16,11 +16,14 @@ import hashlib
 import operator
 import os
 import re
+import subprocess
 import sys
 
 LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
 MASTER = "lane_bank"
 HELPER = "/opt/signoff/sdc.tcl"
+GRADE_FILE = "constraints/grade.sdc"
+GRADE_SETTINGS = ("grade_name", "grade_period", "grade_budget")
 MEAN = "mean register arrival"
 
 # Pin groups of the constraints, by name prefix
@@ -53,6 +56,28 @@ def group_of(name):
     return found[0]
 
 
+def grade_settings(path, grade):
+    """The values that the grade file leaves behind at one grade:
+    {grade_name, grade_period, grade_budget}, the budget as a dict."""
+    if not grade:
+        raise BudgetError(f"{path} needs a grade (--grade or GRADE)")
+    script = (f"set ::GRADE {{{grade}}}\nsource {{{path}}}\n"
+              "foreach name {" + " ".join(GRADE_SETTINGS) + "} { puts [set $name] }\n")
+    try:
+        run = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise BudgetError(f"{path}: cannot run tclsh ({error})")
+    lines = run.stdout.splitlines()
+    if run.returncode != 0 or len(lines) != len(GRADE_SETTINGS):
+        message = (run.stderr.strip().splitlines() or ["no output"])[0]
+        raise BudgetError(f"{path} at grade {grade}: {message}")
+    name, period, budget = lines
+    words = budget.split()
+    if len(words) % 2:
+        raise BudgetError(f"{path}: grade_budget is not a list of groups and values")
+    return {"grade_name": name, "grade_period": period, "grade_budget": dict(zip(words[::2], words[1::2]))}
+
+
 def digest(path):
     with open(path, "rb") as stream:
         return hashlib.sha256(stream.read()).hexdigest()[:12]
@@ -74,8 +99,9 @@ class Constraints:
     ARITHMETIC = {ast.Add: operator.add, ast.Sub: operator.sub, ast.Mult: operator.mul,
                   ast.Div: operator.truediv}
 
-    def __init__(self, pins):
+    def __init__(self, pins, grade=None):
         self.pins = pins
+        self.grade = grade
         self.variables = {}
         self.clocks = {}
         self.sources = {}
@@ -225,10 +251,23 @@ class Constraints:
         if arguments[0] == HELPER:
             self.helper = True
             return ""
+        # The grade file is plain Tcl, so it is run as such and only the
+        # values it leaves behind are taken.
+        if os.path.normpath(arguments[0]) == GRADE_FILE:
+            self.variables.update(grade_settings(arguments[0], self.grade))
+            self.files.append(arguments[0])
+            return ""
         here = self.where
         self.read(arguments[0])
         self.where = here
         return ""
+
+    def do_dict(self, arguments):
+        if len(arguments) != 3 or arguments[0] != "get" or not isinstance(arguments[1], dict):
+            self.fail("dict is read as dict get DICT KEY only")
+        if arguments[2] not in arguments[1]:
+            self.fail(f"dict get: no key {arguments[2]}")
+        return arguments[1][arguments[2]]
 
     def do_get_ports(self, arguments):
         if len(arguments) != 1:
@@ -349,12 +388,14 @@ class Constraints:
             raise BudgetError(f"{path}:{first}: the file ends inside a command")
 
 
-def read_constraints(modes, pins):
+def read_constraints(modes, pins, grade=None):
     """Per mode: {pin: {max, min, clock, reference}}, clock sources,
-    constants, uncertainty and periods."""
+    constants, uncertainty and periods. The grade defaults to GRADE of the
+    environment."""
+    grade = grade or os.environ.get("GRADE")
     found = {}
     for mode, path in modes.items():
-        reader = Constraints(pins)
+        reader = Constraints(pins, grade)
         reader.read(path)
         budgets = {}
         for pin in pins:
@@ -541,15 +582,19 @@ def main():
     parser.add_argument("--top-def", default="build/signoff/vrf/layout/final.def")
     parser.add_argument("--cell-lef", required=True, help="standard cell LEF files, for pin directions")
     parser.add_argument("--sdc", action="append", help="MODE=SDC of the lane bank")
-    parser.add_argument("--out", default="doc/generated/lane_bank_pin_budgets.csv")
+    parser.add_argument("--grade", default=os.environ.get("GRADE"), help="speed grade, by default GRADE")
+    parser.add_argument("--out", help="by default doc/generated/lane_bank_pin_budgets_GRADE.csv")
     args = parser.parse_args()
+    if not args.grade:
+        parser.error("the speed grade is not set (--grade or GRADE)")
+    args.out = args.out or f"doc/generated/lane_bank_pin_budgets_{args.grade}.csv"
     modes_given = args.sdc or ["func=constraints/lane_bank_func.sdc", "shift=constraints/lane_bank_shift.sdc"]
 
     try:
         modes = pairs(modes_given, "--sdc")
         size, pins = read_lef(args.lef)
         directions = {pin: entry[0] for pin, entry in pins.items()}
-        constraints = read_constraints(modes, directions)
+        constraints = read_constraints(modes, directions, args.grade)
         masters, ports, nets = read_def(args.top_def)
         faces = facing(pins, masters, ports, nets, cell_directions(args.cell_lef.split()))
         if not any(master == MASTER for master in masters.values()):
@@ -604,7 +649,8 @@ def main():
         columns += ["note"] + [f"faces_{lane}" for lane in LANES]
         os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
         with open(args.out, "w", encoding="utf-8") as stream:
-            stream.write(f"# Generated by scripts/pin_budgets.py from {', '.join(inputs)}; do not edit by hand.\n")
+            stream.write(f"# Generated by scripts/pin_budgets.py at the {args.grade} MHz grade from {', '.join(inputs)};"
+                         " do not edit by hand.\n")
             stream.write("# Setup and hold are the -max and -min delays outside the lane bank that its constraints"
                          " set on the pin in each mode, in ps from the mean clock arrival at its registers.\n")
             stream.write("# Edge and position are as drawn (lane 0, R0); the position is the pin centre in um from"
@@ -616,7 +662,7 @@ def main():
             for _, _, fields in sorted(rows, key=lambda row: (row[0], row[1])):
                 table.writerow(fields)
         print(f"pin_budgets.py: {len(rows)} pins in {len({key[0] for key in groups})} groups and one clock"
-              f" written to {args.out}")
+              f" at {args.grade} MHz written to {args.out}")
         return 0
     except (OSError, BudgetError) as error:
         print(f"pin_budgets.py: FAIL, {error}")
