@@ -226,7 +226,8 @@ with a ``BUFx2_ASAP7_75t_L`` driver and outputs with 10 fF.
 
 The same delays apply in ``shift``, except that the chain ports of ``clk``
 take 40% of its 10 ns period there (4,000 ps). ``rst_n`` and ``presetn``
-have no port delay. Their paths to the reset synchronizers are bounded at 1,176 ps and have no hold check.
+have no port delay. Their paths to the reset synchronizers are bounded at
+one core period (1,176 ps at 850 MHz, section 10.1) and have no hold check.
 
 4.3 Resets
 ----------
@@ -369,9 +370,11 @@ less 10% with the top in proportion to the delay estimated on each side.
 Flat timing of both levels then measured the room of each side, and the
 groups whose top side had less than 20 ps in setup or 10 ps in hold were
 moved to the top's measured side (Tineola-VRF Implementation Plan, sections
-4.6 and 4.7). The table gives the budgets in force.
+4.6 and 4.7). The table gives the budgets of release 1.6. Release 1.7
+derives them from the period of each grade and moves four groups at both
+grades (section 10.2).
 
-.. table:: Lane bank port budgets in force (ps)
+.. table:: Lane bank port budgets of release 1.6 (ps)
 
    =====================  ======  ======  =========================================
    Pin group              Setup   Hold    Derivation
@@ -391,8 +394,9 @@ moved to the top's measured side (Tineola-VRF Implementation Plan, sections
    ``perm_out_``          616     0       shared; top repairs its side
    =====================  ======  ======  =========================================
 
-``doc/generated/lane_bank_pin_budgets.csv``, written by
-``scripts/pin_budgets.py``, lists the budget of every pin. A negative hold
+``doc/generated/lane_bank_pin_budgets_850.csv`` and ``_950.csv``, written
+by ``scripts/pin_budgets.py`` (``make pin-budgets CHECK_GRADE=850`` or
+``950``), list the budget of every pin at each grade. A negative hold
 budget lets an input change that long before the mean clock arrival, or an
 output that long after it. The ``perm_out_`` paths end at permute input
 registers of the top that sit late at SS, so the top repairs its own side of
@@ -457,80 +461,110 @@ finding 16), and the ``fill_in`` and ``sched_`` inputs.
 ================
 
 ``make handoff`` packs the views of a finished build (both levels routed and
-through sign-off) into ``build/handoff/``. From release 1.6 the top's views
-are those of the fix's top (section 9), and ``make handoff-1.5`` packs
-release 1.5's top from the same build into ``build/handoff_1.5/``. It takes the netlists and
-parasitics that sign-off read, fails when a view is missing or empty or
-when a flow output differs from the file that sign-off read, prints each
-file with its size, and writes a ``README.txt`` that lists them.
-``HANDOFF_BUILD=DIR`` packs the build in another folder. The views are
-listed below.
+through sign-off at both grades) into ``build/handoff/``. One GDS, abstract
+and netlist of each level serve both grades and are placed at the top of the
+folder with the pin order lists. Each grade has a folder of its own,
+``850/`` and ``950/``, which contains the Liberty views, the parasitics of
+both corners, the constraints and the pin budget table of that grade under
+the same file names, so a flow written for one grade times the other by
+reading the other folder. Section 10.3 gives the views that differ between
+the grades.
 
-.. table:: Hand-off views
+The netlists and parasitics are those that sign-off read. ``make handoff``
+fails when a view is missing or empty, when a flow output or a constraint
+file differs from the one that a sign-off run read, when the runs of the two
+grades read different netlists or extracted parasitics that differ beyond
+their date line, when the timing views of the two grades differ beyond the
+clock's minimum period, and when the pin order lists or the pin budget
+tables no longer match the layout and the constraints. It prints each file with its
+size and writes a ``README.txt`` that lists them with the verdict of every
+run. ``HANDOFF_BUILD=DIR`` packs the build in another folder, and
+``HANDOFF_TOP_LAYOUT``, ``HANDOFF_TOP_RUN`` and ``HANDOFF_TOP_SDC`` name
+another top, such as a fix's, whose 950 MHz run carries the suffix
+``_950``. The views that serve both grades are listed below.
+
+.. table:: Hand-off views of both grades
 
    =======================================  ================================================
    File                                     Contents
    =======================================  ================================================
    ``vrf.gds``                              top layout with the four lane banks merged
    ``lane_bank.lef``                        lane bank abstract, supply straps as pins
+   ``lane_bank.v``, ``vrf.v``               routed netlists with scan, no physical cells
+   ``vrf_pins_north.csv``, south, west      pin order lists of section 2.3
+   =======================================  ================================================
+
+The views of each grade are listed below. Both folders hold the same files.
+
+.. table:: Hand-off views of each grade, in ``850/`` and ``950/``
+
+   =======================================  ================================================
+   File                                     Contents
+   =======================================  ================================================
    ``lane_bank_SS.lib``                     lane bank timing model, SS (0.63 V, 100 C)
    ``lane_bank_TT.lib``                     lane bank timing model, TT (0.70 V, 25 C)
    ``lane_bank_FF.lib``                     lane bank timing model, FF (0.77 V, 0 C)
-   ``lane_bank.v``, ``vrf.v``               routed netlists with scan, no physical cells
    ``lane_bank_SS.spef``, ``_FF.spef``      lane bank parasitics, the sign-off extraction
    ``vrf_SS.spef``, ``vrf_FF.spef``         top parasitics, the sign-off extraction
    ``lane_bank_func.sdc``, ``_shift.sdc``   lane bank constraints, one file a mode
    ``vrf_func.sdc``, ``vrf_shift.sdc``      top constraints, one file a mode
    ``lane_bank_pin_budgets.csv``            port budget of every lane bank pin
-   ``vrf_pins_north.csv``, south, west      pin order lists of section 2.3
    =======================================  ================================================
 
 The kit has one set of extraction rules, so the SS and FF parasitics are the
 same extraction. Timing across both levels uses ``vrf.v`` with
-``lane_bank.v`` for each instance and the parasitics of both.
+``lane_bank.v`` for each instance, the parasitics of both and the Liberty
+views and constraints of one grade.
 
 In the repository the port budgets refer to the mean clock arrival through a
 helper of the sign-off command, which returns the clock pin of the register
 nearest that mean on the routed layout. That register differs from corner
-to corner, so each hand-off SDC lists the one that sign-off took at SS, TT
-and FF and uses the one named by the Tcl variable ``timing_corner`` (SS
-unless it is set before the file is read). All sourced files are written
-in place, and the clocks are propagated.
+to corner, so each hand-off SDC lists the one that the sign-off of its
+grade took at SS, TT and FF and uses the one named by the Tcl variable
+``timing_corner`` (SS unless it is set before the file is read). All
+sourced files are written in place, and the clocks are propagated. Each
+file is fixed to its grade. The values that the repository's constraints
+take from ``constraints/grade.sdc`` through the variable ``GRADE`` are
+written where it is sourced as plain values (``grade_name``, ``grade_period`` and
+``grade_budget``), so the file is read with no variable set.
 
 7 Sign-off status
 =================
 
-Release 1.6 is release 1.5 with the metal-only fix of section 9, checked by
-run 037. The sign-off command gives SIGNOFF PASS for the lane bank, for
-release 1.5's top (``vrf``) and for the fix's top (``vrf_eco``), also under
-``--release``, and ``signoff/pending`` is empty. Release 1.5 is a new base:
-release 1.4's function in its RTL, built at both levels with the spare
-cells of section 8, and run 037 rebuilt it unchanged. The lane bank's
-abstract, pin order and pin budgets and the top's pin order lists are those
-of release 1.4. The figures below are those of run 037, which equal run
-036's for release 1.5's top. The fix's top keeps them, except its worst
-setup path (+157.4 ps at SS) and the least room of the top's side of the
-lane bank crossings (11.7 ps).
+Release 1.7 is one new layout of both levels, checked at both grades by run
+039. The sign-off command gives SIGNOFF PASS for ``lane_bank`` and ``vrf``
+at 850 MHz and for ``lane_bank_950`` and ``vrf_950`` at 950 MHz, on the
+same DEF, netlists and GDS, with no open item.
+Its RTL is release 1.6's with the ``OVF`` patch folded in, so the register
+map of section 4.5 is that of release 1.6. The figures below are those of
+run 039.
+
+.. table:: Timing and drop at each grade
+
+   ==========================================  ======================  ======================
+   Figure                                      850 MHz                 950 MHz
+   ==========================================  ======================  ======================
+   lane bank setup (SS) / hold (FF)            +54.5 / +6.6 ps         +22.5 / +6.6 ps
+   top setup (SS) / hold (FF)                  +201.9 / +7.1 ps        +77.9 / +7.1 ps
+   flat setup (SS) / hold (FF)                 +208.6 / +6.6 ps        +84.6 / +6.6 ps
+   least room, top's / lane bank's side        12.5 / 10.7 ps          12.5 / 10.7 ps
+   port register spread, SS / FF               22.6 / 18.7 ps          22.6 / 18.7 ps
+   lane bank drop, command, VDD / VSS          0.64 / 0.63%            0.71 / 0.70%
+   top drop, command, VDD / VSS                1.35 / 1.28%            1.52 / 1.44%
+   summed drop, VDD / VSS                      1.688 / 1.610%          1.896 / 1.814%
+   ==========================================  ======================  ======================
 
 Function, timing at SS and FF in both modes, clocks, electrical rules,
 routing, DRC, LVS, equivalence, structure, crossings, power and static drop
-pass at both levels with the spares in. The lane bank drops 0.6414% on VDD
-and 0.6316% on VSS against its 0.7% share with each macro at the model's
-own 4.73 to 4.77 mW, which the sign-off command counts, and the top 1.426%
-and 1.497% against 1.8% with each lane bank at 60 mW. Flat timing across
+pass at both levels and both grades with the spares in. Flat timing across
 both levels, with both sides of every crossing within its budget share,
-the scan shift of every chain, the port register clock spread (27.0 ps at
-SS, 18.0 ps at FF, limit 30 ps), the landing points, the project's own
-static drop, the summed drop and the spare check pass. The top's worst
-setup path is the error record crossing into ``ERR_COUNT`` (+158.0 ps at
-SS).
-
+the scan shift of every chain, the target check (with the Vt mix: 8.6%
+SLVT in the lane bank and 0.2% in the top, no SLVT flop, clock gate or
+clock buffer), the landing points, the project's own static drop, the
+summed drop, the spare check and the reset path check pass at both grades.
 The summed drop adds the top's drop from its sign-off report to the lane
-bank's drop from the own check with each macro at the specification's
-1.5 mW (``make check-ir``): 1.720% on VDD and 1.837% on VSS against 2.5%.
-With the lane bank's figure from its sign-off report instead, which counts
-the macro model's power, the sum is 2.067% and 2.129%, printed beside it as
-a bound.
+bank's own drop with each macro at the specification's 1.5 mW, or
+1.5 x 950/850 mW at 950 MHz (``make check-ir``).
 
 8 Spare cells
 =============
@@ -608,3 +642,121 @@ with 16 flops (7 on ``pclk``), 16 NAND2, 14 NOR2, 24 inverters, 8 AOI22,
 9 OAI22, 18 XOR2, 15 AO22, 18 BUFx2 and 18 HB4xp67 free. The spine's
 twelve full groups and the 37 logic groups are all free.
 
+10 Release 1.7: the 950 MHz part
+================================
+
+10.1 Grades
+-----------
+
+Release 1.7 adds a 950 MHz part (1,052 ps) to the 850 MHz part (1,176 ps).
+Both parts are sorted from one silicon, so one layout of each level serves
+both, and both levels are signed off at each grade on the same DEF,
+netlists and GDS. The outline, pins, supply, scan chains and register map
+are therefore the same in both parts. The layout is built to the 950 MHz
+constraints (Tineola-VRF Implementation Plan, section 12).
+
+The port delays of section 4.2 do not follow the grade. The core keeps the
+same time outside the block at 950 MHz, and the shorter period is taken
+from the block's own side of each port. The APB interface on ``pclk`` and
+scan shift at 10 ns are the same in both parts. The values that the
+neighbours see at each grade are listed below.
+
+.. table:: Clocks and port budgets at each grade
+
+   ==================================================  ==================================  ==================================
+   Item                                                850 MHz                             950 MHz
+   ==================================================  ==================================  ==================================
+   ``clk`` period, ``func``                            1,176 ps                            1,052 ps
+   ``clk`` period, ``shift``                           10 ns                               10 ns
+   ``pclk`` period, both modes                         10 ns                               10 ns
+   data and scheduler ports                            as section 4.2                      as section 4.2
+   ``apb_``, chain 36                                  4,000 ps                            4,000 ps
+   chains 0 to 35, ``func``                            470 ps                              421 ps
+   chains 0 to 35, ``shift``                           4,000 ps                            4,000 ps
+   bound of the resets and the crossings               1,176 ps                            1,052 ps
+   ``clk`` insertion, SS                               469 ps (run 039)                    as at 850 MHz
+   ``clk`` insertion, FF                               282 ps (run 039)                    as at 850 MHz
+   ==================================================  ==================================  ==================================
+
+The chain ports of ``clk`` take 40% of the ``func`` period, as in section
+4.2. The bound of the resets and the crossings is one core period at each
+grade. It only keeps their wires short, since the resets are released
+through their synchronizers and each crossing's data is held by its
+handshake. The clock tree is the same in both parts, so its insertion
+delay, measured on the release 1.7 layout, holds at both grades.
+
+10.2 Lane bank port budgets at each grade
+-----------------------------------------
+
+The lane bank budgets keep the rules of section 5.2 with the period of the
+grade. A tenth of the period is held back (118 ps at 850 MHz and 105 ps at
+950 MHz), and one set of moves serves both grades. Release 1.7 moves four
+groups toward the lane bank at both grades (``ld_`` from +47 to -25 ps,
+``sched_`` and ``rst_n`` by -30 ps and ``perm_wr_`` by -40 ps), so their
+850 MHz budgets are lower than those of section 5.2. On the one
+layout each side of every pin has at least as much room at 850 MHz as at
+950 MHz. Hold budgets do not depend on the period. In ``shift`` each grade
+keeps its ``func`` budgets, except the scan ports at 5,055 ps. The budgets
+of both grades are listed below in ps, from the mean clock arrival at the
+registers of the lane bank. A positive move gives the top more time.
+
+.. table:: Lane bank port budgets at each grade (ps)
+
+   =====================  ===============  ===============  ======  =====================
+   Pin group              Setup, 850 MHz   Setup, 950 MHz   Hold    Move (ps)
+   =====================  ===============  ===============  ======  =====================
+   ``wb_``                710              697              -10     +67
+   ``ld_``                738              725              -10     -25
+   ``scan_in``            680              618              -10     +37
+   ``scan_out``           680              618              0       +37
+   ``opnd_``              643              630              -5      0
+   ``st_``                763              750              0       0
+   ``sched_``             768              684              40      -30
+   ``cfg_``               446              399              25      0
+   ``rst_n``              637              567              75      -30
+   ``perm_wr_``           825              733              -10     -40
+   ``nfull``              925              828              0       0
+   ``err_``, ``inj_``     932              833              0       0
+   ``perm_out_``          616              551              0       0
+   =====================  ===============  ===============  ======  =====================
+
+A pin that faces a top port (``wb_``, ``ld_``, ``opnd_``, ``st_``) loses
+13 ps of budget at 950 MHz, the change of the share held back, and the
+scan ports, at half the period and 55 ps, lose 62 ps. A pin that meets a
+top register shares the period with the top, so its budget falls by
+124 ps less the growth of the lane bank's share, from 47 ps (``cfg_``) to
+99 ps (``err_``, ``inj_``). The per-pin tables are
+``doc/generated/lane_bank_pin_budgets_850.csv`` and ``_950.csv``, and the
+first line of each names its grade.
+
+10.3 Hand-off views at each grade
+---------------------------------
+
+The hand-off of section 6 packs one set of layout views and a folder of
+timing views for each grade. The differences between the grades are given
+below.
+
+.. table:: Hand-off views and the grade
+
+   ====================================================  ===========  ==============================================================
+   Views                                                 Copies       Reason
+   ====================================================  ===========  ==============================================================
+   ``vrf.gds``, ``lane_bank.lef``                        one          one layout of each level
+   ``lane_bank.v``, ``vrf.v``, ``vrf_pins_*.csv``        one          one layout of each level
+   ``lane_bank_SS.lib``, ``_TT.lib``, ``_FF.lib``        one a grade  the clock's minimum period may follow the grade
+   ``lane_bank_*.spef``, ``vrf_*.spef``                  one a grade  each grade's sign-off run, equal but for the date line
+   ``lane_bank_func.sdc``                                one a grade  ``clk`` period, lane bank budgets
+   ``lane_bank_shift.sdc``                               one a grade  lane bank budgets
+   ``vrf_func.sdc``                                      one a grade  ``clk`` period, chain budgets, the bound
+   ``vrf_shift.sdc``                                     one a grade  the bound
+   ``lane_bank_pin_budgets.csv``                         one a grade  setup budgets of section 10.2
+   ====================================================  ===========  ==============================================================
+
+The two Liberty sets are written from the same routed lane bank with the
+constraints of each grade and differ at most in the clock's minimum period,
+which ``make handoff`` checks. In run 039 only the SS view differs: its
+minimum period is 1,170.3 ps at 850 MHz and 1,052.0 ps at 950 MHz, as the
+view writer gives it, and the TT and FF views are the same at both grades.
+Each SDC names the
+reference registers that the sign-off of its own grade took. A customer who times both
+grades reads the shared views once and the folder of each grade in turn.
