@@ -38,7 +38,11 @@ def main():
         logic = [i for i, line in enumerate(lines)
                  if masters[i] and masters[i].group(1).endswith("_ASAP7_75t_L")
                  and not masters[i].group(1).startswith(("TAPCELL", "FILLER", "DECAP"))]
-        for i in logic[:int(len(logic) * args.slvt)]:
+        # The share is drawn evenly over the list, so that flops and clock
+        # buffers are among the cells swapped.
+        chosen = [index for number, index in enumerate(logic)
+                  if int((number + 1) * args.slvt) > int(number * args.slvt)]
+        for i in chosen:
             lines[i] = lines[i].replace("_ASAP7_75t_L ", "_ASAP7_75t_SL ", 1)
         text = text[:start] + "\n".join(lines) + text[end:]
 
