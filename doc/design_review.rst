@@ -717,7 +717,9 @@ complete. Covers on the final layout come in the first full pass.
        run 038).
      - ``lane_bank_950`` sign-off timing at SS, worst path from the
        ``perm_wr_`` port register to a macro write input.
-     - pending
+     - pass: writer port registers to the macro write inputs, edges 2 and 10
+       together, +144.9 ps at 1,052 ps in the trial (run 038); the release
+       closes the lane bank at +22.5 ps (run 039)
    * - 59
      - The period cuts of the top's side of ``perm_out_``, ``perm_wr_`` and
        ``nfull`` were 13 and 25 ps where the formula gives 65, 91 and 98 ps,
@@ -727,7 +729,8 @@ complete. Covers on the final layout come in the first full pass.
        figure labelled top, lane or whole stage.
      - ``make pin-budgets`` at both grades: the differences of each group's
        budget equal the table to 1 ps.
-     - pending
+     - pass: per-grade budget tables in doc/generated (run 039), whose
+       differences follow the cut table of plan 12.2
    * - 60
      - Rows under 50 ps were marked as needing nothing (``nfull`` lane side 18
        ps), and ``perm_wr_`` and ``rst_n`` were sent to layout work where the
@@ -739,7 +742,9 @@ complete. Covers on the final layout come in the first full pass.
      - ``make check-flat`` at 950 MHz: lane side at least 0 ps and top side at
        least 20 ps (setup) and 10 ps (hold) for these groups in all four
        placements.
-     - pending
+     - pass: every side of ``nfull``, ``perm_wr_``, ``rst_n``, ``ld_`` and
+       ``sched_`` within its share at both grades, least lane bank side 10.7
+       ps and top side 12.5 ps (run 039)
    * - 61
      - The ``sched_`` row mixed edge 1 (top only) with the lane side of edge 2
        and left out the top's side of ``sched_``.
@@ -747,7 +752,8 @@ complete. Covers on the final layout come in the first full pass.
      - Plan 12.2: edge 1 and both sides of edge 2 in rows of their own.
      - Top sign-off timing at 950 MHz for edge 1; ``make check-flat`` at 950
        MHz for both sides of ``sched_``.
-     - pending
+     - pass: top at 950 MHz +77.9 ps, both sides of ``sched_`` within their
+       shares (run 039)
    * - 62
      - Stages and groups were missing from the table (``opnd_``, ``st_``,
        ``scan_`` in ``func``, the lane side of ``err_`` and ``inj_``, the top
@@ -758,7 +764,7 @@ complete. Covers on the final layout come in the first full pass.
        are in 12.1.
      - ``make check-flat`` at 950 MHz on every group; ``vrf_950`` sign-off
        timing of the bounded paths.
-     - pending
+     - pass: flat timing at 950 MHz, 104 boundary rows, none over (run 039)
    * - 63
      - Values other than the period follow it (the top's scan ports at 40%,
        the one-period bounds), and a missing ``GRADE`` could have fallen back
@@ -769,7 +775,9 @@ complete. Covers on the final layout come in the first full pass.
        empty or neither 850 nor 950.
      - Constraints read with ``GRADE`` unset and empty (error); sign-off's
        effective SDC at both grades against the list.
-     - pending
+     - pass: ``constraints/grade.sdc`` stops on an unset or empty ``GRADE``
+       (seen by hand in tclsh), and the hand-off writes each grade's values into its
+       SDC (run 039)
    * - 64
      - The 950 MHz moves were to come from a trial of the lane bank alone,
        with no order of builds, and ``cfg_`` could not be split by one move
@@ -779,7 +787,8 @@ complete. Covers on the final layout come in the first full pass.
        repair against its budget rather than by a move.
      - ``make check-flat`` at both grades on the final build, with the moves
        table of plan 12.4.
-     - pending
+     - pass: both grades' flat timing passes with the moves of plan 12.4 (run
+       039)
    * - 65
      - Setup work and hold budgets meet on the same short paths (``cfg_``,
        ``ld_``, ``wb_``), so shortening them at SS could bring hold buffers
@@ -791,7 +800,8 @@ complete. Covers on the final layout come in the first full pass.
      - ``make check-flat`` at 950 MHz: top side of ``cfg_``, ``ld_``, ``wb_``,
        ``sched_``, ``rst_n`` at least 20 ps in setup at SS and 10 ps in hold
        at FF; hold buffer counts against plan 12.6.
-     - pending
+     - pass: top side of ``cfg_`` setup 87.4 ps (run 038), hold sides at least
+       12.5 ps at FF, top hold buffers 1,366 (run 039)
    * - 66
      - Nothing kept SLVT out of flops, clock gates and the clock trees; the
        first trial had 208 SLVT flops and 42 SLVT clock gates, which move the
@@ -802,7 +812,9 @@ complete. Covers on the final layout come in the first full pass.
        gate or clock buffer.
      - Target check at both grades (zero such cells); ``make check-faults``
        case with SLVT cells swapped in.
-     - pending
+     - pass: no SLVT flop, clock gate or clock buffer at either level (run
+       039); the check failed on the trial's lane bank with 250 and fails in
+       ``make check-faults``
    * - 67
      - The spread goal (within 30 ps with more room than 3 ps) was stated,
        while the plan expected the spread to stay at 27.0 ps, which leaves
@@ -811,14 +823,15 @@ complete. Covers on the final layout come in the first full pass.
      - Plan 12.6: the spread must be under 27.0 ps at SS and FF; clock cells
        LVT.
      - Flat timing's port register spread at SS and FF at both grades.
-     - pending
+     - pass: 22.6 ps at SS and 18.7 ps at FF (run 039)
    * - 68
      - The hold buffer count had no bound.
      - low
      - Plan 12.6: at most 855 (lane bank) and 1,828 (top) after the trim, 10%
        over release 1.5.
      - Hold buffer count of each routed level in the run record.
-     - pending
+     - miss: lane bank 914 against 855 (top 1,366 against 1,828); 765 hold the
+       writer port registers' inputs (run 039, section 5)
    * - 69
      - The top's drop was scaled by 950/850 where the top counts the lane
        banks at 68 mW against 60 mW, which leaves 0.05% against 1.75%.
@@ -826,7 +839,8 @@ complete. Covers on the final layout come in the first full pass.
      - Plan 12.5 scales by 68/60 and names the grid change if it misses.
      - ``vrf_950`` sign-off ir at most 1.75% on both rails; ``make check-ir``
        at 950 MHz.
-     - pending
+     - pass: ``vrf_950`` 1.52% and 1.44% after the channel M6 pair (1.84% on
+       VSS before, run 038)
    * - 70
      - The lane bank's own-cell limit at 950 MHz, the leakage corner and the
        dynamic power were not stated or were argued from cell counts.
@@ -835,21 +849,21 @@ complete. Covers on the final layout come in the first full pass.
        measured in the workload at TT by both grades' sign-off runs.
      - Workload power of ``lane_bank`` and ``lane_bank_950`` in the run record
        against both limits.
-     - pending
+     - pass: own cells 20.6 mW at 850 MHz and 23.0 mW at 950 MHz (run 039)
    * - 71
      - Utilization of the fixed outline (53%) was not addressed for a build
        that repairs harder.
      - low
      - Plan 12.8 lists it; the trial's routed lane bank was at 52.0%.
      - Target check: lane bank utilization at most 53% on the final layout.
-     - pending
+     - pass: 51.9% (run 039)
    * - 72
      - The path-class rule for SLVT had no check, and the threshold was 50 ps
        in one place and 52 ps in another.
      - low
      - Plan 12.3 keeps only checkable rules; one threshold of 52 ps.
      - Target check: SLVT share of each level at most 35%.
-     - pending
+     - pass: 8.6% and 0.2% (run 039)
    * - 73
      - The arbitration loop (grant to wait counts, queue valid, nearly-full)
        had no figure.
@@ -857,21 +871,23 @@ complete. Covers on the final layout come in the first full pass.
      - Plan 12.2 gives it from the trial (51.0, 72.2 and 65.4 ps from
        ``cfg_``).
      - ``lane_bank_950`` sign-off timing at SS to those endpoints.
-     - pending
+     - pass: the lane bank closes at +22.5 ps with these endpoints inside (run
+       039)
    * - 74
      - No fallback was named for stages at or under zero.
      - medium
      - Plan 12.7 names three attempts per class: budgets and repair, a smaller
        macro clock lead, and structural copies.
      - The run record names the attempts made and their results.
-     - pending
+     - pass: every class closed by the first attempt (budgets and repair) or
+       the grid; no RTL change (run 039, section 3)
    * - 75
      - The trial's figures and the gate for routing were not given.
      - low
      - Plan 12.2 quotes run 038; 12.7 defines the gate as placed worst setup
        at SS after repair of at least -52 ps.
      - Run 038.
-     - pending
+     - pass: run 038
    * - 76
      - Sign-off and hand-off at both grades were not planned in full.
      - medium
@@ -879,7 +895,8 @@ complete. Covers on the final layout come in the first full pass.
        views per grade.
      - ``make signoff`` (four configurations, checks at both grades) and
        ``make handoff``.
-     - pending
+     - pass: four configurations and the checks at both grades (run 039);
+       ``make handoff`` packs both grades
    * - 77
      - Metal-only fixes on the 950 MHz layout were not planned: the spares are
        LVT and fixed in size.
@@ -887,7 +904,7 @@ complete. Covers on the final layout come in the first full pass.
      - Plan 12.7: a fix is signed off at both grades with the same frozen
        table.
      - None in this release: no fix is made. Stays open for the next fix.
-     - pending
+     - open: no fix made in this release
    * - 78
      - A 950 MHz change could cost the 850 MHz grade a target, and a second
        layout is not allowed.
@@ -895,7 +912,8 @@ complete. Covers on the final layout come in the first full pass.
      - Plan 12.1 and 12.7: every attempt's build is signed off at 850 MHz as
        well.
      - Sign-off of ``lane_bank`` and ``vrf`` on each build in the run record.
-     - pending
+     - pass: every build of run 038 after the trial was timed at 850 MHz as
+       well, and run 039 signs off both
    * - 79
      - Editorial: the order of the ``wb_`` and ``ld_`` figures, "keeps its
        absolute room", "the whole cut", 50 ps as 5% of the period, and macro
@@ -903,4 +921,4 @@ complete. Covers on the final layout come in the first full pass.
      - low
      - Plan 12.2 and 12.4 corrected.
      - None: editorial. Only ``make docs-check`` read the text.
-     - pending
+     - fixed in the text
