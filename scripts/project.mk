@@ -89,7 +89,8 @@ signoff-timed:
 
 # Top through placement, its floorplan targets and early sign-off
 # The 850 MHz configuration reads the lane bank's 850 MHz views.
-vrf-ci: $(VRF)/placed.def $(LANE_BANK_VIEWS)/lane_bank_TT.lib build/lane_bank/views_850/lane_bank_TT.lib
+vrf-ci: $(VRF)/placed.def $(LANE_BANK_VIEWS)/lane_bank_TT.lib \
+        $(foreach corner,SS TT FF,build/lane_bank/views_850/lane_bank_$(corner).lib)
 	python3 scripts/check_vrf_floorplan.py --def $(VRF)/placed.def --lane-lef $(LANE_BANK_LEF) \
 	    --settings flow/vrf/settings.tcl
 	signoff run signoff/vrf.toml --early $(VRF)/placed.def -j $(THREADS) --out build/ci/vrf_early
