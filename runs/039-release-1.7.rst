@@ -226,5 +226,13 @@ and ``runs/lane_bank_grid.png`` the placed levels and the lane bank's grid.
 9 CI
 ====
 
-CI (``.ci/run``) was run on a clean checkout after this record was written;
-its time is entered below.
+CI (``.ci/run``) on a clean checkout of commit 5214e6a, with ``HOME`` unset
+and 8 threads, on an otherwise idle machine, passed in 1,136 s (18.9
+minutes), its nine steps side by side: the lane bank flow 293 s, the top
+flow 448 s, the function sign-off of ``lane_bank`` 973 s and of ``vrf``
+843 s (started once the lane bank flow freed its cores), the testbench
+84 s, and the lock and design checks of both 950 MHz configurations and
+the compare of the budget files in seconds. A first CI run on commit
+0a2eb44 failed in the top flow step: the early sign-off of the 850 MHz top
+read the lane bank's 850 MHz SS view, which the step did not build, and
+commit 5214e6a builds all three.

@@ -108,7 +108,8 @@ Closed:
 - the hand-off at both grades: 32 files, one GDS, LEF and netlist of each
   level and a folder of views for each grade, checked against the four
   sign-off runs (run 039, section 2.2);
-- CI within 20 minutes: run 039, section 9.
+- CI within 20 minutes: 1,136 s on a clean checkout of 5214e6a on an
+  otherwise idle machine (run 039, section 9).
 
 Open: nothing fails. Noted, not failing:
 
