@@ -249,6 +249,8 @@ lengths of the Tineola-VRF Interface Specification, section 6.2, apply.
 Either reset may be applied alone, and section 6.3 of the specification
 gives the outcome. ``sched_rd_stall`` stays high after a core reset until
 the arrays are initialized and the first configuration round has ended.
+While ``presetn`` is high, ``pclk`` must run from the fall of ``rst_n``
+until ``sched_rd_stall`` has fallen after its release.
 
 4.4 Scan chains
 ---------------

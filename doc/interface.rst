@@ -17,13 +17,15 @@ level ``vrf``. This document gives every port and register of both levels
 and the behaviour seen at them, cycle by cycle. The floorplan, clocking and
 budgets are in the Tineola-VRF Implementation Plan.
 
-This revision describes release 1.6. Release 1.4 added the clearing of
+This revision describes release 1.8. Release 1.4 added the clearing of
 ``ERR_COUNT`` by an APB write. Release 1.5 is release 1.4 rebuilt with
 spare cells, and it behaves exactly as release 1.4 at every port and
 register. Release 1.6 adds the count overflow bit ``OVF`` to
 ``ERR_STATUS`` and ``IRQ_ENABLE`` as a metal-only change of release 1.5.
-Every other rule, the resets of section 6 included, is the same in
-releases 1.3 to 1.6. The changes and the sections that give them are
+Release 1.7 is release 1.6 laid out for both speed grades. Release 1.8
+clears the handshake requests asynchronously, so that either clock may be
+stopped while its own reset is low. Every other rule is the same in
+releases 1.3 to 1.8. The changes and the sections that give them are
 listed below.
 
 .. table:: Releases
@@ -34,6 +36,8 @@ listed below.
    1.4      a write to ``ERR_COUNT`` clears it           5.5, 5.6, 5.6.1, 6.3, 7
    1.5      none at the ports (spare cells added)        none
    1.6      ``ERR_STATUS.OVF`` and ``IRQ_ENABLE.OVF``    5.5, 5.6, 5.6.2, 6.3, 7
+   1.7      none at the ports (950 MHz grade added)      none
+   1.8      a stopped clock during its own reset         6.2
    =======  ===========================================  ==========================
 
 Each release is built from its own sources, and no parameter, port or
@@ -251,7 +255,8 @@ writer that it performs, and only in that write. A dropped write (4.2) is
 not performed. The lane then reports the injection to the top, and the
 APB side clears ``PAR_INJECT.ARM`` when the report arrives. A read of the
 register that was written then gives a parity error in each lane that
-injected.
+injected. The injection inputs in force for a write are those of cycle 1,
+in which the writer port register holds it.
 
 5 Top level
 ===========
@@ -316,9 +321,10 @@ before the request rises and is held until the acknowledge falls. It
 repeats the transfer without pause. The core side copies the data when it
 sees the request, then raises the acknowledge. The copy goes to every lane
 from a register loaded on the next edge, so all lanes change together. A
-round takes about 60 ``clk`` cycles, so a change of ``ARB_PRIO`` or
-``PAR_INJECT`` takes effect in the lanes within two rounds (about 120
-``clk`` cycles) of the APB write. Until it does, the old value decides.
+round takes about 60 ``clk`` cycles. A change of ``ARB_PRIO`` or
+``PAR_INJECT`` reaches all lanes together within 10 ``pclk`` cycles of the
+``pclk`` edge that completes the APB write. Until it does, the old value
+decides.
 
 The injection handshake uses a sequence bit. Every APB write to
 ``PAR_INJECT`` with ``ARM`` = 1 inverts ``SEQ``. Each lane keeps a done
@@ -371,10 +377,12 @@ later (5.6). A record has these effects:
 * In release 1.6, a record whose count, added to ``ERR_COUNT``, exceeds
   0xFFFFFFFF sets ``ERR_STATUS.OVF`` (5.6.2).
 * A record takes the counts and flags from before the cycle in which its
-  request rises. That cycle's lane reports start the next record. Where
-  several injections fall between two records, the record carries the
-  latest ``SEQ``, and where several lanes inject in one cycle, the lowest
-  lane's.
+  request rises. That cycle's lane reports start the next record. A lane
+  report loaded on edge ``n`` (the operand edge of a read, edge 2 of a
+  write) goes into the first record whose request rises on edge ``n+3`` or
+  later. Where several injections fall between two records, the record
+  carries the latest ``SEQ``, and where several lanes inject in one cycle,
+  the lowest lane's.
 * An injection flag whose ``SEQ`` equals ``PAR_INJECT.SEQ`` clears
   ``PAR_INJECT.ARM``.
 
@@ -559,10 +567,16 @@ nowhere. Sections 6.2 and 6.3 give ``OVF`` across resets.
 active low, assert asynchronously and release through a two-stage
 synchronizer in the top, which ``scan_mode`` bypasses. The core reset
 reaches the lane banks as the lane's synchronous input ``rst_n``, from a
-top register, so all four lanes leave reset on the same edge. Every other
-register has a synchronous reset, but the crossing data registers, the
-fill stages and the datapath registers whose contents are qualified by a
-valid bit, which have none.
+top register, so all four lanes leave reset on the same edge. The two
+registers that raise a handshake request across the domains (``cfg_req``
+in the APB domain and ``rec_req`` in the core domain) clear asynchronously
+from their own domain's reset synchronizer output, so each request is low
+while its own domain's reset is asserted, even with that domain's clock
+stopped. The acknowledges clear on their own clock's edges. An acknowledge
+that is high before its domain's first reset edge only holds back the
+other side's next request. Every other register has a synchronous reset,
+but the crossing data registers, the fill stages and the datapath
+registers whose contents are qualified by a valid bit, which have none.
 
 .. table:: Minimum reset lengths
 
@@ -572,6 +586,10 @@ valid bit, which have none.
    rst_n      4 ``clk`` cycles            synchronizer, lane reset register and one edge in the lanes
    presetn    4 ``pclk`` cycles           synchronizer and one edge in the APB block
    =========  ==========================  ===========================================================
+
+Either clock may be stopped while its own reset is low, at power-up too. A
+domain takes no handshake request from the other before the other has been
+reset.
 
 Let edge ``R`` be the first rising edge of ``clk`` at which the core
 synchronizer samples ``rst_n`` high. The top's core registers leave reset
@@ -624,9 +642,18 @@ registers and updates the others as outside reset, and the next edge is
 does to an APB register outlasts ``F``. It can act further only through
 the handshakes and the interrupt: a record applied on it is lost with the
 reset instead of being applied after it (6.3), a configuration round
-started on it completes as any round in progress, and ``apb_err_irq`` may
-be loaded on it as outside reset and hold that value until ``F``. In
-simulation without delays, ``F`` is always the first edge after the fall.
+started on it is taken by the core or dropped as described below, and
+``apb_err_irq`` may be loaded on it as outside reset and hold that value
+until ``F``. In simulation without delays, ``F`` is always the first edge
+after the fall.
+
+``cfg_req`` clears as soon as the reset reaches it, whatever ``pclk``
+does. A round whose request rose less than one ``clk`` period before that
+is taken by the core only if the core synchronizer sampled the request high
+in between. A round that is not taken leaves the lanes with their
+configuration until the first round after the reset, which brings the
+reset values. Every other round in progress at the fall of ``presetn``
+completes.
 
 6.3 One reset alone
 -------------------
@@ -648,7 +675,9 @@ normally, so from release 1.4 a clear follows section 5.6.1 there too.
 After a core reset, the record request stays low for at least
 ``ROWS`` + 8 ``clk`` periods (47 ns at ``ROWS`` = 32 and the ``func``
 clock), because the lanes report nothing before their initialization ends
-(6.2). The APB side sees it low and lowers any acknowledge within four
+(6.2). While ``presetn`` is high, ``pclk`` must run from the fall of
+``rst_n`` until ``sched_rd_stall`` has fallen after its release. The APB
+side then sees the request low and lowers any acknowledge within four
 ``pclk`` edges (40 ns), and the core side raises its next request only
 once it has seen the acknowledge low (5.5). Every record raised after a
 core reset is therefore applied exactly once.
@@ -775,7 +804,9 @@ The lane bank's ports are named as drawn. All are synchronous to ``clk``.
    Port                        Dir   Width  Function
    ==========================  ====  =====  ===================================================
    clk                         in    1      core clock
-   rst_n                       in    1      synchronous reset, active low, from a top register
+   rst_n                       in    1      synchronous reset, active low, from a top register,
+                                            low for at least 6 ``clk`` edges, as the top's lane
+                                            reset register gives it
    scan_en                     in    1      scan shift enable, clock-gate test enable
    scan_in                     in    8      chain inputs
    scan_out                    out   8      chain outputs
@@ -818,7 +849,13 @@ The lane bank's ports are named as drawn. All are synchronous to ``clk``.
    inj_seq                     out   1      sequence bit of that injection
    ==========================  ====  =====  ===================================================
 
-All lane outputs are registered. ``nfull`` is all ones while the lane is in
-reset or initializing. The error outputs are loaded on the same edge as the
-operand ports for parity (edge 5 of the read) and on edge 2 of the write for
-``err_wc`` and ``inj_done``.
+All lane outputs are registered. ``nfull`` is loaded with all ones on every
+reset edge and on every initialization edge but the last, and from the
+queues from the last initialization edge on. The error outputs are loaded
+on the same edge as the operand ports for parity (edge 5 of the read) and
+on edge 2 of the write for ``err_wc`` and ``inj_done``.
+
+``err_reg`` and ``err_elem`` are defined only while ``err_count`` is above
+zero, ``inj_seq`` only while ``inj_done`` is high, and ``perm_out_data``,
+``perm_out_dwsel`` and ``perm_out_dest`` only while ``perm_out_valid`` is
+high.
