@@ -37,7 +37,8 @@ switch -- $grade_name {
 # move gives the top more time. One set of moves serves both grades, so on
 # the one layout each side of every pin has at least as much room at
 # 850 MHz as at 950 MHz. The budgets are worked out in a procedure of their
-# own, so that only grade_name, grade_period and grade_budget are left behind.
+# own, so that only grade_name, grade_period, grade_budget and the macro
+# derates below are left behind.
 set grade_budget [apply {{period} {
     set move {
         opnd_ 0  wb_ 67  ld_ -25  st_ 0  scan_ 37
@@ -58,3 +59,41 @@ set grade_budget [apply {{period} {
     dict set budget scan_ [expr {round(0.5 * $period + 55 + [dict get $move scan_])}]
     return $budget
 }} $grade_period]
+
+# ----------------------------------------------------------------------------
+# Register file macro derates
+# ----------------------------------------------------------------------------
+# The register file macros have a typical view only, which every corner
+# reads. Their delays and timing checks are scaled by the spread of the
+# kit's standard cells between corners (SS/TT 1.19 to 1.52, FF/TT 0.70 to
+# 0.83, from the delay tables of BUFx2 and DFFHQNx1), with the 5% OCV on
+# top, or by the 10% of a typical-only view where that is wider. A check
+# factor scales the macro's setup check late and its hold check early.
+# Sign-off names the corner in SIGNOFF_CORNER and the timing views and flat
+# timing in CORNER. The layout flow times both corners in one session, so
+# without a corner the late factors are the slow corner's and the early
+# ones the fast corner's.
+#
+#                       delay          check
+#                     early  late   early  late
+set macro_derates {
+    SS     {delay_early 0.90  delay_late 1.60  check_early 1.60  check_late 1.60}
+    TT     {delay_early 0.90  delay_late 1.10  check_early 1.10  check_late 1.10}
+    FF     {delay_early 0.665 delay_late 1.10  check_early 1.10  check_late 1.10}
+    layout {delay_early 0.665 delay_late 1.60  check_early 1.10  check_late 1.60}
+}
+
+if {[info exists ::SIGNOFF_CORNER]} {
+    set macro_corner $::SIGNOFF_CORNER
+} elseif {[info exists ::env(SIGNOFF_CORNER)]} {
+    set macro_corner $::env(SIGNOFF_CORNER)
+} elseif {[info exists ::env(CORNER)]} {
+    set macro_corner $::env(CORNER)
+} else {
+    set macro_corner layout
+}
+if {![dict exists $macro_derates $macro_corner]} {
+    error "grade.sdc: no macro derates for corner '$macro_corner' (SS, TT or FF)"
+}
+set macro_derate [dict get $macro_derates $macro_corner]
+unset macro_corner

@@ -12,10 +12,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The register file macros have a typical view only, so they get twice the
-# derate of the standard cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+# The register file macros have a typical view only, so their delays and
+# checks take the corner's factors from grade.sdc.
+set_timing_derate -early [dict get $macro_derate delay_early] -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late  [dict get $macro_derate delay_late]  -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -early [dict get $macro_derate check_early] -cell_check [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late  [dict get $macro_derate check_late]  -cell_check [get_lib_cells */fakeregfile_32x46]
 
 # Port loads
 set_load 10 [all_outputs]

@@ -17,11 +17,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The register file macros have a typical view only. They are seen here only
-# when the lane banks are timed flat, and then take a 10% derate.
+# when the lane banks are timed flat, and then take the corner's factors
+# from grade.sdc.
 set typical_only [get_lib_cells -quiet {*/fakeregfile_32x46 */fakeregfile_64x64}]
 if {[llength $typical_only]} {
-    set_timing_derate -early 0.90 -cell_delay $typical_only
-    set_timing_derate -late  1.10 -cell_delay $typical_only
+    set_timing_derate -early [dict get $macro_derate delay_early] -cell_delay $typical_only
+    set_timing_derate -late  [dict get $macro_derate delay_late]  -cell_delay $typical_only
+    set_timing_derate -early [dict get $macro_derate check_early] -cell_check $typical_only
+    set_timing_derate -late  [dict get $macro_derate check_late]  -cell_check $typical_only
 }
 
 # -----------------------------------------------------------------------------

@@ -382,7 +382,8 @@ handoff:
 	@# Settings of each grade
 	@for grade in $(HANDOFF_GRADES); do \
 	    printf '%s\n' "set ::GRADE $$grade" "source $(HANDOFF_GRADE_FILE)" \
-	        'foreach name {grade_name grade_period grade_budget} { puts [format "set %-12s %s" $$name [list [set $$name]]] }' \
+	        'foreach name {grade_name grade_period grade_budget macro_derates} { puts [format "set %-13s %s" $$name [list [set $$name]]] }' \
+	        'puts "set macro_derate  \[dict get \$$macro_derates \$$timing_corner\]"' \
 	        | tclsh > $(HANDOFF_WORK)/grade_$$grade.sdc || exit 1; \
 	done
 

@@ -23,7 +23,7 @@ LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
 MASTER = "lane_bank"
 HELPER = "/opt/signoff/sdc.tcl"
 GRADE_FILE = "constraints/grade.sdc"
-GRADE_SETTINGS = ("grade_name", "grade_period", "grade_budget")
+GRADE_SETTINGS = ("grade_name", "grade_period", "grade_budget", "macro_derate")
 MEAN = "mean register arrival"
 
 # Pin groups of the constraints, by name prefix
@@ -58,7 +58,7 @@ def group_of(name):
 
 def grade_settings(path, grade):
     """The values that the grade file leaves behind at one grade:
-    {grade_name, grade_period, grade_budget}, the budget as a dict."""
+    {grade_name, grade_period, grade_budget, macro_derate}, the last two as dicts."""
     if not grade:
         raise BudgetError(f"{path} needs a grade (--grade or GRADE)")
     script = (f"set ::GRADE {{{grade}}}\nsource {{{path}}}\n"
@@ -71,11 +71,14 @@ def grade_settings(path, grade):
     if run.returncode != 0 or len(lines) != len(GRADE_SETTINGS):
         message = (run.stderr.strip().splitlines() or ["no output"])[0]
         raise BudgetError(f"{path} at grade {grade}: {message}")
-    name, period, budget = lines
-    words = budget.split()
-    if len(words) % 2:
-        raise BudgetError(f"{path}: grade_budget is not a list of groups and values")
-    return {"grade_name": name, "grade_period": period, "grade_budget": dict(zip(words[::2], words[1::2]))}
+    name, period, budget, derate = lines
+    tables = {}
+    for key, value in (("grade_budget", budget), ("macro_derate", derate)):
+        words = value.split()
+        if not words or len(words) % 2:
+            raise BudgetError(f"{path}: {key} is not a list of names and values")
+        tables[key] = dict(zip(words[::2], words[1::2]))
+    return {"grade_name": name, "grade_period": period, **tables}
 
 
 def digest(path):
@@ -329,7 +332,7 @@ class Constraints:
         return ""
 
     def do_set_timing_derate(self, arguments):
-        _, rest = self.options(arguments, ("-early", "-late", "-cell_delay", "-net_delay"), ())
+        _, rest = self.options(arguments, ("-early", "-late", "-cell_delay", "-net_delay", "-cell_check"), ())
         if not rest or len(rest) > 2:
             self.fail("set_timing_derate takes a factor and at most one object list")
         self.number(rest[0])
