@@ -5,10 +5,16 @@
 .PHONY: test docs-check model signoff signoff-lane_bank signoff-vrf signoff-lane_bank_950 signoff-vrf_950 \
         signoff-timed vrf-ci
 
-# Testbench runs on the RTL
+# Testbench runs on the RTL, the power-up runs at both grades' periods
 test:
 	THREADS=$(THREADS) $(BENCH) designs/vrf.json build/bench
 	THREADS=$(THREADS) $(BENCH) designs/vrf_bounds.json build/bench_bounds
+	@for design in vrf vrf_950; do \
+	    mkdir -p build/bench_power_up_$$design && \
+	    python3 scripts/extra_bench.py designs/$$design.json signoff/vrf_power_up.toml \
+	        build/bench_power_up_$$design/design.json && \
+	    THREADS=$(THREADS) $(BENCH) build/bench_power_up_$$design/design.json build/bench_power_up_$$design || exit 1; \
+	done
 
 # Lane bank port budgets of each grade as sign-off entries, written from the
 # constraints; the check compares the committed files with a fresh copy

@@ -2,7 +2,7 @@
 # vrf.toml  Sign-off configuration of the top level, 850 MHz grade
 # =============================================================================
 
-include = ["signoff/vrf.limits.toml", "signoff/vrf_layout.toml", "signoff/vrf_modes.toml"]
+include = ["signoff/vrf.limits.toml", "signoff/vrf_layout.toml", "signoff/vrf_modes.toml", "signoff/vrf_power_up.toml"]
 design  = "designs/vrf.json"
 
 # The speed grade that the constraints take (constraints/grade.sdc), the

@@ -2,7 +2,7 @@
 # vrf_950.toml  Sign-off configuration of the top level, 950 MHz grade
 # =============================================================================
 
-include = ["signoff/vrf_950.limits.toml", "signoff/vrf_layout.toml", "signoff/vrf_modes.toml"]
+include = ["signoff/vrf_950.limits.toml", "signoff/vrf_layout.toml", "signoff/vrf_modes.toml", "signoff/vrf_power_up.toml"]
 design  = "designs/vrf_950.json"
 
 # The speed grade that the constraints take (constraints/grade.sdc), the
