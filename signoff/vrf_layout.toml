@@ -87,6 +87,18 @@ to     = ["u_err_send.u_ack_sync.*"]
 reason = "error record acknowledge, pclk to clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.u_apb_sync.sync_n"]
+to     = ["u_cfg_receive.u_apb_ready_sync.*"]
+reason = "APB domain's reset, pclk to clk; the core takes no configuration request before the APB side has been reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.u_core_sync.sync_n"]
+to     = ["u_err_receive.u_core_ready_sync.*"]
+reason = "core domain's reset, clk to pclk; the APB side takes no record request before the core has been reset"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_cfg_send.cfg_*"]
 reason = "configuration held from before the request rises until the acknowledge falls; the core copies it under u_cfg_receive.take, which follows u_cfg_receive.u_req_sync"

@@ -13,11 +13,9 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Synchronizer stages keep their plain flops, so that no chain gives a first
-# stage a second load. This also takes in the reset synchronizers. Flops
-# with an asynchronous clear (the reset synchronizers and both handshake
-# requests) keep theirs too, because no scan flop of the kit has one.
+# stage a second load. This also takes in the reset synchronizers, whose
+# asynchronous clear no scan flop of the kit has.
 set synchronizer {*_sync.*}
-set cleared      {^DFFASRHQNx}
 
 # -----------------------------------------------------------------------------
 # Swap
@@ -25,10 +23,9 @@ set cleared      {^DFFASRHQNx}
 # The scan flop has two pins more, so each flop is made anew under its own
 # name with its nets, and SE joins scan_en. SI stays open until the chains
 # are stitched after the first placement.
-set swapped      0
-set kept         0
-set kept_cleared 0
-set stray        {}
+set swapped 0
+set kept    0
+set stray   {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential]} {
@@ -41,10 +38,6 @@ foreach inst [$block getInsts] {
     }
     if {[string match $synchronizer $name]} {
         incr kept
-        continue
-    }
-    if {[regexp $cleared $cell]} {
-        incr kept_cleared
         continue
     }
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $cell -> drive flavour]} {
@@ -70,7 +63,6 @@ foreach inst [$block getInsts] {
 set report [open $::env(REPORTS_DIR)/scan_swap.rpt w]
 puts $report [format "%-28s %6d" "swapped to scan flops" $swapped]
 puts $report [format "%-28s %6d" "synchronizer stages kept" $kept]
-puts $report [format "%-28s %6d" "asynchronous clears kept" $kept_cleared]
 puts $report [format "%-28s %6d" "without a scan flop" [llength $stray]]
 foreach item $stray {
     puts $report "  $item"

@@ -408,6 +408,7 @@ module vrf (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
+    .apb_rst_n       (apb_rst_n),
     .cfg_req         (cfg_req),
     .cfg_arb_prio    (held_arb_prio),
     .cfg_inj_arm     (held_inj_arm),
@@ -468,11 +469,12 @@ module vrf (
   );
 
   vrf_err_receive u_err_receive (
-    .pclk     (pclk),
-    .rst_n    (apb_rst_n),
-    .rec_req  (rec_req),
-    .rec_ack  (rec_ack),
-    .rec_take (rec_take)
+    .pclk       (pclk),
+    .rst_n      (apb_rst_n),
+    .core_rst_n (core_rst_n),
+    .rec_req    (rec_req),
+    .rec_ack    (rec_ack),
+    .rec_take   (rec_take)
   );
 
   // ----------------------------------------------------------------------------

@@ -6,6 +6,7 @@ module vrf_cfg_receive (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        apb_rst_n,
   input  logic        cfg_req,
   input  logic [23:0] cfg_arb_prio,
   input  logic        cfg_inj_arm,
@@ -22,6 +23,8 @@ module vrf_cfg_receive (
 );
 
   logic        req_sync;
+  logic        apb_ready;
+  logic        seen;
   logic        take;
   logic        copied;
   logic        copy_clk;
@@ -38,7 +41,18 @@ module vrf_cfg_receive (
     .q     (req_sync)
   );
 
-  assign take = req_sync & ~cfg_ack;
+  // The APB side's request register holds its power-up value until pclk
+  // has run under presetn, so a request counts only once the APB domain's
+  // reset, seen through a synchronizer, has been released.
+  sync_2ff u_apb_ready_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (apb_rst_n),
+    .q     (apb_ready)
+  );
+
+  assign seen = req_sync & apb_ready;
+  assign take = seen & ~cfg_ack;
 
   // Handshake
   always_ff @(posedge clk) begin
@@ -47,7 +61,7 @@ module vrf_cfg_receive (
       copied   <= 1'b0;
       cfg_done <= 1'b0;
     end else begin
-      cfg_ack  <= req_sync;
+      cfg_ack  <= seen;
       copied   <= take;
       cfg_done <= cfg_done | copied;
     end

@@ -31,9 +31,8 @@ module vrf_cfg_send (
     .q     (ack_sync)
   );
 
-  // The request follows the inverted acknowledge, which repeats rounds without pause.
-  // Its clear is asynchronous, because the core may leave reset while pclk is stopped.
-  always_ff @(posedge pclk or negedge rst_n) begin
+  // The request follows the inverted acknowledge, which repeats rounds without pause
+  always_ff @(posedge pclk) begin
     if (!rst_n) begin
       cfg_req <= 1'b0;
     end else begin

@@ -98,8 +98,7 @@ module vrf_err_send (
   // Record handshake
   // ----------------------------------------------------------------------------
 
-  // The request clears asynchronously, because the APB side may leave reset while clk is stopped
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_req <= 1'b0;
     end else begin
