@@ -22,9 +22,9 @@ This revision describes release 1.8. Release 1.4 added the clearing of
 spare cells, and it behaves exactly as release 1.4 at every port and
 register. Release 1.6 adds the count overflow bit ``OVF`` to
 ``ERR_STATUS`` and ``IRQ_ENABLE`` as a metal-only change of release 1.5.
-Release 1.7 is release 1.6 laid out for both speed grades. Release 1.8
-clears the handshake requests asynchronously, so that either clock may be
-stopped while its own reset is low. Every other rule is the same in
+Release 1.7 is release 1.6 laid out for both speed grades. In release 1.8
+each side of a handshake takes requests only once the other side has been
+reset, so that either clock may be stopped while its own reset is low. Every other rule is the same in
 releases 1.3 to 1.8. The changes and the sections that give them are
 listed below.
 
@@ -567,16 +567,17 @@ nowhere. Sections 6.2 and 6.3 give ``OVF`` across resets.
 active low, assert asynchronously and release through a two-stage
 synchronizer in the top, which ``scan_mode`` bypasses. The core reset
 reaches the lane banks as the lane's synchronous input ``rst_n``, from a
-top register, so all four lanes leave reset on the same edge. The two
-registers that raise a handshake request across the domains (``cfg_req``
-in the APB domain and ``rec_req`` in the core domain) clear asynchronously
-from their own domain's reset synchronizer output, so each request is low
-while its own domain's reset is asserted, even with that domain's clock
-stopped. The acknowledges clear on their own clock's edges. An acknowledge
-that is high before its domain's first reset edge only holds back the
-other side's next request. Every other register has a synchronous reset,
-but the crossing data registers, the fill stages and the datapath
-registers whose contents are qualified by a valid bit, which have none.
+top register, so all four lanes leave reset on the same edge. Every
+register outside the two reset synchronizers has a synchronous reset, but
+the crossing data registers, the fill stages and the datapath registers
+whose contents are qualified by a valid bit, which have none.
+
+Each side of the two handshakes (5.4, 5.5) also sees the other domain's
+reset through a two-stage synchronizer of its own. It takes and
+acknowledges a request only while that synchronizer shows the other domain
+out of reset, because the request register of a domain whose clock has not
+run under its reset still holds its power-up value. An acknowledge with a
+power-up value only holds back the other side's next request.
 
 .. table:: Minimum reset lengths
 
@@ -589,7 +590,8 @@ registers whose contents are qualified by a valid bit, which have none.
 
 Either clock may be stopped while its own reset is low, at power-up too. A
 domain takes no handshake request from the other before the other has been
-reset.
+reset. The minimum low times count cycles of the running clock, so a reset
+whose clock starts late stays low for four cycles after the clock starts.
 
 Let edge ``R`` be the first rising edge of ``clk`` at which the core
 synchronizer samples ``rst_n`` high. The top's core registers leave reset
@@ -647,10 +649,11 @@ started on it is taken by the core or dropped as described below, and
 until ``F``. In simulation without delays, ``F`` is always the first edge
 after the fall.
 
-``cfg_req`` clears as soon as the reset reaches it, whatever ``pclk``
-does. A round whose request rose less than one ``clk`` period before that
-is taken by the core only if the core synchronizer sampled the request high
-in between. A round that is not taken leaves the lanes with their
+The core stops taking configuration requests two ``clk`` edges after
+``presetn`` falls, when its synchronizer of the APB reset shows the reset.
+A round whose request rose on the last ``pclk`` edge before the fall is
+therefore taken only if the core's request synchronizer passed the request
+before then. A round that is not taken leaves the lanes with their
 configuration until the first round after the reset, which brings the
 reset values. Every other round in progress at the fall of ``presetn``
 completes.
