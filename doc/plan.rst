@@ -425,10 +425,33 @@ The design has two clocks and two modes, as below.
    =====  ========  =========  ==========  ==========================================
 
 ``pclk`` is asynchronous to ``clk``. Setup uncertainty is 35 ps and hold
-uncertainty 8 ps. Derates of 5% apply early and late to cells and nets, and
-10% to the macros, whose views are typical only. In ``shift``, ``scan_en``
-and ``scan_mode`` are held at 1 and both clocks run at 10 ns. In ``func``
-both are held at 0.
+uncertainty 8 ps. Derates of 5% apply early and late to cells and nets. In
+``shift``, ``scan_en`` and ``scan_mode`` are held at 1 and both clocks run
+at 10 ns. In ``func`` both are held at 0.
+
+The register file macros have a typical view only, which every corner
+reads. Their delays and their setup and hold checks are therefore scaled by
+corner factors taken from the kit's standard cells, whose delay tables
+(``BUFx2`` and ``DFFHQNx1``, LVT) give SS/TT ratios of 1.19 to 1.52 and
+FF/TT ratios of 0.70 to 0.83. Each factor is the widest ratio with the 5%
+OCV on top, or the 10% margin of a typical-only view where that is wider.
+A check factor scales the setup check late and the hold check early, so
+both checks grow with it. The layout flow times both corners in one session
+and takes the slow corner's late factors and the fast corner's early ones.
+The factors are set in the constraints, as below.
+
+.. table:: Macro corner factors
+
+   ======  ===========  ==========  ============
+   Corner  Delay early  Delay late  Setup, hold
+   ======  ===========  ==========  ============
+   SS      0.90         1.60        1.60
+   TT      0.90         1.10        1.10
+   FF      0.665        1.10        1.10
+   ======  ===========  ==========  ============
+
+Every figure of a path that starts or ends at a macro rests on these
+factors and is an estimate, not a result on a corner view of the macro.
 
 3.2 Clock tree
 --------------
@@ -451,16 +474,17 @@ lowers the largest deviation of a port register at SS and FF.
 3.3 Macro clock branch
 ----------------------
 
-The macro view asks 50 ps of hold on every input. At FF (0.77 V, 0 C) an
-SDFH flop gives at least 27 ps from clock to output, and with 5% early
-derate 26 ps. A macro input driven from a register on a balanced clock would
-therefore need 50 + 8 - 26 = 32 ps of hold buffering. Each lane bank has
-24 x 56 = 1,344 timed macro inputs, or 5,376 in all.
+The macro view asks 50 ps of hold on every input, 55 ps at FF with the
+check factor of section 3.1. At FF (0.77 V, 0 C) an SDFH flop gives at
+least 27 ps from clock to output, and with 5% early derate 26 ps. A macro
+input driven from a register on a balanced clock would therefore need
+55 + 8 - 26 = 37 ps of hold buffering. Each lane bank has 24 x 56 = 1,344
+timed macro inputs, or 5,376 in all.
 
 The 48 macro clock pins of a lane bank (``rclk`` and ``wclk`` of each macro)
 hang instead on an early branch, about 60 ps ahead of the mean register
-arrival. The hold check at a macro input then needs 50 + 8 - 60 = -2 ps,
-which every register meets with about 28 ps to spare. The early branch costs
+arrival. The hold check at a macro input then needs 55 + 8 - 60 = 3 ps,
+which every register meets with about 23 ps to spare. The early branch costs
 60 ps of setup on paths into the macros and gives 60 ps to the read path out
 of them (section 4).
 
@@ -542,7 +566,11 @@ typical-only view. The delays below are used throughout.
 
 Each path adds 5% of its cell and wire delay and 10% of its macro delay for
 OCV, and 35 ps of setup uncertainty. Port delays are the customer's and are
-not derated. A path into a macro loses 60 ps to the early macro clock, and a
+not derated. The macro factors of section 3.1 are wider at SS: they take a
+macro read at 349 ps instead of 240 ps and a macro setup at 80 ps instead of
+50 ps, which the estimates of this section leave out. The macro read paths
+keep more than 500 ps of slack and the paths into a macro are timed with
+the factors in every run. A path into a macro loses 60 ps to the early macro clock, and a
 path out of one gains it. Slack is against 1,176 ps.
 
 4.2 Read path

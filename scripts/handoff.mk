@@ -233,9 +233,9 @@ Views of each grade, in 850/ and 950/
 
 File                         Contents
 ---------------------------  ---------------------------------------------------
-lane_bank_SS.lib             lane bank timing model, SS (0.63 V, 100 C)
-lane_bank_TT.lib             lane bank timing model, TT (0.70 V, 25 C)
-lane_bank_FF.lib             lane bank timing model, FF (0.77 V, 0 C)
+lane_bank_SS.lib             lane bank timing model, SS (0.63 V, 100 C), an estimate (below)
+lane_bank_TT.lib             lane bank timing model, TT (0.70 V, 25 C), an estimate (below)
+lane_bank_FF.lib             lane bank timing model, FF (0.77 V, 0 C), an estimate (below)
 lane_bank_SS.spef            lane bank parasitics as sign-off extracted them, SS
 lane_bank_FF.spef            the same at FF
 vrf_SS.spef                  top parasitics as sign-off extracted them, SS
@@ -245,6 +245,18 @@ lane_bank_shift.sdc          lane bank constraints, scan shift mode
 vrf_func.sdc                 top constraints, functional mode
 vrf_shift.sdc                top constraints, scan shift mode
 lane_bank_pin_budgets.csv    port budget of every lane bank pin
+
+Register file macros
+
+The register file macros inside the lane bank have a typical Liberty view
+only, which the timing of every corner reads. Their delays and their setup
+and hold checks are scaled by corner factors derived from the spread of the
+kit's standard cells (constraints/grade.sdc): at SS delays 0.90 early and
+1.60 late and checks 1.60, at TT 0.90, 1.10 and 1.10, at FF 0.665, 1.10 and
+1.10. The lane bank timing models are written with these factors, so their
+arcs to and from a macro, the timing of every path that starts or ends at
+a macro, and the slacks of both levels that include such paths are
+estimates, not results on a corner view of the macro.
 
 Differences between the grades
 
