@@ -43,7 +43,7 @@ set grade_budget [apply {{period} {
     set move {
         opnd_ 0  wb_ 67  ld_ -25  st_ 0  scan_ 37
         sched_ -30  cfg_ 0  rst_n -30  perm_wr_ -40
-        nfull 0  err_ 0  perm_out_ 0
+        nfull 0  err_ -40  perm_out_ 0
     }
     set held_back [expr {round(0.1 * $period)}]
     set shared [expr {$period - $held_back}]

@@ -2104,7 +2104,10 @@ order:
 #. Both levels are built, flat timing (``make check-flat`` at 950 MHz)
    reads both sides of every group in all four placements at SS and FF, and
    ``scripts/budget_split.py`` gives any further move that the top's side
-   needs.
+   needs. A group whose lane bank side falls below zero while the top's side
+   has room moves toward the lane bank: ``err_`` -40 ps, where the lane
+   bank's side read -9.3 ps at SS and the top's 374.1 ps on the first
+   layout with the macro factors of section 3.1.
 #. The moves are frozen before sign-off, and both grades are checked on the
    same build.
 
