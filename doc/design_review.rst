@@ -830,8 +830,8 @@ complete. Covers on the final layout come in the first full pass.
      - Plan 12.6: at most 855 (lane bank) and 1,828 (top) after the trim, 10%
        over release 1.5.
      - Hold buffer count of each routed level in the run record.
-     - miss: lane bank 914 against 855 (top 1,366 against 1,828); 765 hold the
-       writer port registers' inputs (run 039, section 5)
+     - pass: lane bank 680 against 855, top 1,531 against 1,828 (run 041,
+       section 5); run 039 had 914 in the lane bank
    * - 69
      - The top's drop was scaled by 950/850 where the top counts the lane
        banks at 68 mW against 60 mW, which leaves 0.05% against 1.75%.

@@ -503,15 +503,20 @@ The views of each grade are listed below. Both folders hold the same files.
    =======================================  ================================================
    File                                     Contents
    =======================================  ================================================
-   ``lane_bank_SS.lib``                     lane bank timing model, SS (0.63 V, 100 C)
-   ``lane_bank_TT.lib``                     lane bank timing model, TT (0.70 V, 25 C)
-   ``lane_bank_FF.lib``                     lane bank timing model, FF (0.77 V, 0 C)
+   ``lane_bank_SS.lib``                     lane bank timing model, SS (0.63 V, 100 C), estimate
+   ``lane_bank_TT.lib``                     lane bank timing model, TT (0.70 V, 25 C), estimate
+   ``lane_bank_FF.lib``                     lane bank timing model, FF (0.77 V, 0 C), estimate
    ``lane_bank_SS.spef``, ``_FF.spef``      lane bank parasitics, the sign-off extraction
    ``vrf_SS.spef``, ``vrf_FF.spef``         top parasitics, the sign-off extraction
    ``lane_bank_func.sdc``, ``_shift.sdc``   lane bank constraints, one file a mode
    ``vrf_func.sdc``, ``vrf_shift.sdc``      top constraints, one file a mode
    ``lane_bank_pin_budgets.csv``            port budget of every lane bank pin
    =======================================  ================================================
+
+The lane bank's timing models are written with the macro corner factors of
+the Implementation Plan, section 3.1, since the register file macros have a
+typical view only. Their arcs to and from a macro are estimates, and so is
+every slack that includes them.
 
 The kit has one set of extraction rules, so the SS and FF parasitics are the
 same extraction. Timing across both levels uses ``vrf.v`` with
@@ -527,41 +532,48 @@ grade took at SS, TT and FF and uses the one named by the Tcl variable
 sourced files are written in place, and the clocks are propagated. Each
 file is fixed to its grade. The values that the repository's constraints
 take from ``constraints/grade.sdc`` through the variable ``GRADE`` are
-written where it is sourced as plain values (``grade_name``, ``grade_period`` and
-``grade_budget``), so the file is read with no variable set.
+written where it is sourced as plain values (``grade_name``, ``grade_period``,
+``grade_budget`` and the table of macro corner factors, ``macro_derates``),
+so the file is read with no variable set. The macro factors in force are
+those of the corner named by ``timing_corner``.
 
 7 Sign-off status
 =================
 
-Release 1.7 is one new layout of both levels, checked at both grades by run
-039. The sign-off command gives SIGNOFF PASS for ``lane_bank`` and ``vrf``
+Release 1.8 is one new layout of both levels, checked at both grades by run
+041. The sign-off command gives SIGNOFF PASS for ``lane_bank`` and ``vrf``
 at 850 MHz and for ``lane_bank_950`` and ``vrf_950`` at 950 MHz, on the
-same DEF, netlists and GDS, with no open item.
-Its RTL is release 1.6's with the ``OVF`` patch folded in, so the register
-map of section 4.5 is that of release 1.6. The figures below are those of
-run 039.
+same DEF, netlists and GDS, with no open item. The register map of section
+4.5 is that of release 1.6. The figures below are those of run 041.
+
+The register file macros have a typical Liberty view only. Their delays
+and their setup and hold checks are scaled at each corner by factors from
+the kit's standard cells (Implementation Plan, section 3.1). Every timing
+figure below includes paths to or from a macro and is an estimate, and so
+are the lane bank's timing views (section 6). The macros' corner timing is
+not checked on a corner view of the macro.
 
 .. table:: Timing and drop at each grade
 
    ==========================================  ======================  ======================
    Figure                                      850 MHz                 950 MHz
    ==========================================  ======================  ======================
-   lane bank setup (SS) / hold (FF)            +54.5 / +6.6 ps         +22.5 / +6.6 ps
-   top setup (SS) / hold (FF)                  +201.9 / +7.1 ps        +77.9 / +7.1 ps
-   flat setup (SS) / hold (FF)                 +208.6 / +6.6 ps        +84.6 / +6.6 ps
-   least room, top's / lane bank's side        12.5 / 10.7 ps          12.5 / 10.7 ps
-   port register spread, SS / FF               22.6 / 18.7 ps          22.6 / 18.7 ps
+   lane bank setup (SS) / hold (FF), estimate  +58.6 / +6.6 ps         +26.0 / +6.6 ps
+   top setup (SS) / hold (FF), estimate        +194.1 / +9.5 ps        +70.1 / +9.5 ps
+   flat setup (SS) / hold (FF), estimate       +199.5 / +6.7 ps        +75.5 / +6.7 ps
+   least room, top's / lane bank's side        9.7 / 7.7 ps            9.7 / 7.7 ps
+   port register spread, SS / FF               20.7 / 22.9 ps          20.7 / 22.9 ps
    lane bank drop, command, VDD / VSS          0.64 / 0.63%            0.71 / 0.70%
-   top drop, command, VDD / VSS                1.35 / 1.28%            1.52 / 1.44%
-   summed drop, VDD / VSS                      1.688 / 1.610%          1.896 / 1.814%
+   top drop, command, VDD / VSS                1.35 / 1.31%            1.52 / 1.47%
+   summed drop, VDD / VSS                      1.654 / 1.620%          1.856 / 1.819%
    ==========================================  ======================  ======================
 
 Function, timing at SS and FF in both modes, clocks, electrical rules,
 routing, DRC, LVS, equivalence, structure, crossings, power and static drop
 pass at both levels and both grades with the spares in. Flat timing across
 both levels, with both sides of every crossing within its budget share,
-the scan shift of every chain, the target check (with the Vt mix: 8.6%
-SLVT in the lane bank and 0.2% in the top, no SLVT flop, clock gate or
+the scan shift of every chain, the target check (with the Vt mix: 10.4%
+SLVT in the lane bank and 0.3% in the top, no SLVT flop, clock gate or
 clock buffer), the landing points, the project's own static drop, the
 summed drop, the spare check and the reset path check pass at both grades.
 The summed drop adds the top's drop from its sign-off report to the lane

@@ -4,71 +4,71 @@ lane_bank,bench_reads_per_cycle,8
 lane_bank,bench_window_end_ns,2009.8
 lane_bank,bench_window_start_ns,245.8
 lane_bank,bench_writes_per_cycle,4
-lane_bank,cell_area_um2,3483.51
+lane_bank,cell_area_um2,3506.4
 lane_bank,core_area_um2,11496.1
 lane_bank,die_area_um2,11746.5
 lane_bank,excepted_endpoints,0
 lane_bank,exceptions,2
-lane_bank,hold_slack_ns,0.006639
+lane_bank,hold_slack_ns,0.006644
 lane_bank,period_ns,1.176
-lane_bank,power_mw,134.664
-lane_bank,setup_slack_ns,0.05446
-lane_bank,synth_cells,16926
+lane_bank,power_mw,134.71
+lane_bank,setup_slack_ns,0.058649
+lane_bank,synth_cells,16934
 lane_bank,timed_endpoints,19970
-lane_bank,wire_length_um,315158
+lane_bank,wire_length_um,317557
 lane_bank_950,bench_permutes_per_cycle,1
 lane_bank_950,bench_reads_per_cycle,8
 lane_bank_950,bench_window_end_ns,1805.2
 lane_bank_950,bench_window_start_ns,227.2
 lane_bank_950,bench_writes_per_cycle,4
-lane_bank_950,cell_area_um2,3483.51
+lane_bank_950,cell_area_um2,3506.4
 lane_bank_950,core_area_um2,11496.1
 lane_bank_950,die_area_um2,11746.5
 lane_bank_950,excepted_endpoints,0
 lane_bank_950,exceptions,2
-lane_bank_950,hold_slack_ns,0.006639
+lane_bank_950,hold_slack_ns,0.006644
 lane_bank_950,period_ns,1.052
-lane_bank_950,power_mw,150.154
-lane_bank_950,setup_slack_ns,0.02246
-lane_bank_950,synth_cells,16926
+lane_bank_950,power_mw,150.206
+lane_bank_950,setup_slack_ns,0.025952
+lane_bank_950,synth_cells,16934
 lane_bank_950,timed_endpoints,19970
-lane_bank_950,wire_length_um,315158
+lane_bank_950,wire_length_um,317557
 vrf,bench_permutes_per_cycle,1
 vrf,bench_reads_per_cycle,8
 vrf,bench_window_end_ns,2009.8
 vrf,bench_window_start_ns,245.8
 vrf,bench_writes_per_cycle,4
-vrf,cell_area_um2,2678.32
+vrf,cell_area_um2,2659.68
 vrf,core_area_um2,58684.5
 vrf,die_area_um2,58868.8
-vrf,excepted_endpoints,744
+vrf,excepted_endpoints,756
 vrf,exceptions,10
-vrf,hold_slack_ns,0.007131
+vrf,hold_slack_ns,0.00955
 vrf,max_delays_ns,1.176
 vrf,period_ns,1.176
-vrf,power_mw,258.177
-vrf,setup_slack_ns,0.201935
-vrf,synth_cells,9040
-vrf,timed_endpoints,22926
-vrf,wire_length_um,269796
+vrf,power_mw,257.835
+vrf,setup_slack_ns,0.194124
+vrf,synth_cells,9054
+vrf,timed_endpoints,22934
+vrf,wire_length_um,264931
 vrf_950,bench_permutes_per_cycle,1
 vrf_950,bench_reads_per_cycle,8
 vrf_950,bench_window_end_ns,1805.2
 vrf_950,bench_window_start_ns,227.2
 vrf_950,bench_writes_per_cycle,4
-vrf_950,cell_area_um2,2678.32
+vrf_950,cell_area_um2,2659.68
 vrf_950,core_area_um2,58684.5
 vrf_950,die_area_um2,58868.8
-vrf_950,excepted_endpoints,744
+vrf_950,excepted_endpoints,756
 vrf_950,exceptions,10
-vrf_950,hold_slack_ns,0.007131
+vrf_950,hold_slack_ns,0.00955
 vrf_950,max_delays_ns,1.052
 vrf_950,period_ns,1.052
-vrf_950,power_mw,292.333
-vrf_950,setup_slack_ns,0.077935
-vrf_950,synth_cells,9040
-vrf_950,timed_endpoints,22926
-vrf_950,wire_length_um,269796
+vrf_950,power_mw,291.949
+vrf_950,setup_slack_ns,0.070124
+vrf_950,synth_cells,9054
+vrf_950,timed_endpoints,22934
+vrf_950,wire_length_um,264931
 vrf_eco,bench_permutes_per_cycle,1
 vrf_eco,bench_reads_per_cycle,8
 vrf_eco,bench_window_end_ns,2009.8

@@ -50,6 +50,8 @@ standard cells with taps, and utilization adds the macros, over the core.
    037  037-release-1.6              sign-off   0       0       7.5      18        0    3481.4    51.9 %
    038  038-950-trial                placement  -39.0   -2569   -3.6     37        n/a  3325.0    50.2 %
    039  039-release-1.7              sign-off   0       0       6.6      35        0    3483.5    51.9 %
+   040  040-power-up-handshakes      sign-off   0       0       7.5      30        0    3488.3    51.9 %
+   041  041-release-1.8              sign-off   0       0       6.6      30        0    3506.4    52.1 %
    ===  ===========================  =========  ======  ======  =======  ========  ===  ========  ===========
 
 Up to run 011 the hold figures are from ideal clocks, before the clock tree
@@ -105,4 +107,6 @@ placeholder lane bank views, run 015 the views of the placed lane bank.
    037  037-release-1.6              fix sign-off  0        0        9.8      n/a       0    2546.2    n/a
    038  038-950-trial                routed        0        0        8.6      n/a       0    2554.7    n/a
    039  039-release-1.7              sign-off      0        0        7.1      n/a       0    2678.0    n/a
+   040  040-power-up-handshakes      sign-off      0        0        6.5      n/a       0    2661.3    n/a
+   041  041-release-1.8              sign-off      0        0        9.5      n/a       0    2659.7    n/a
    ===  ===========================  ============  =======  =======  =======  ========  ===  ========  ===========

@@ -288,7 +288,9 @@ Each SDC file stands alone and is fixed to its grade. Times are in ps and
 loads in fF. Where the project's constraints read the grade's settings
 (constraints/grade.sdc, chosen by a GRADE variable), the settings are
 written as plain values: grade_name, grade_period and grade_budget, the
-lane bank's port budget of each pin group. The port budgets count from the
+lane bank's port budget of each pin group, and macro_derates, the register
+file macros' factors at each corner, of which the corner named by
+timing_corner is in force. The port budgets count from the
 mean clock arrival at the registers of the level. In the project this
 reference is computed on the layout by a helper of the sign-off command
 (at_mean_arrival), which returns "-clock CLOCK -reference_pin PIN" for the
