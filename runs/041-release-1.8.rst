@@ -61,7 +61,13 @@ macro corner factors (run 040, section 2) and the ``err_`` budget (run
 in 11.1, 10.7, 9.4 and 11.1 minutes. The lock check passes in every run.
 ``make check-faults`` on the same build gave ``14 passed, 0 failed`` in
 3.2 minutes, and ``make pin-budgets`` wrote the per-pin budget tables of
-both grades, whose ``err_`` rows carry the moved budget. HANDOFF_TEXT
+both grades, whose ``err_`` rows carry the moved budget. ``make handoff``
+from a clone of commit 2a5dfd4, which adds only records and documents, on
+the same build wrote 32 files in 10 s. It found the 950 MHz runs' netlists
+equal to the 850 MHz runs', the parasitics equal but for their date line,
+and the timing views equal but for the SS view's minimum period. Its
+constraint files carry the table of macro factors, and one read with
+``timing_corner`` set to FF took the fast corner's factors.
 
 3 Function
 ==========
@@ -186,8 +192,3 @@ and ``runs/lane_bank_grid.png`` the placed levels and the lane bank's grid.
 * No timed simulation of the resets or the handshakes was run.
 * No metal-only fix was made, so the plan's rule that a fix is signed off
   at both grades (Design Review, finding 77) has not been exercised.
-
-9 CI
-====
-
-CI_TEXT
