@@ -192,3 +192,15 @@ and ``runs/lane_bank_grid.png`` the placed levels and the lane bank's grid.
 * No timed simulation of the resets or the handshakes was run.
 * No metal-only fix was made, so the plan's rule that a fix is signed off
   at both grades (Design Review, finding 77) has not been exercised.
+
+9 CI
+====
+
+CI (``.ci/run``) on a clean checkout of commit 4f87d1c, with ``HOME`` unset
+and 8 threads, on an otherwise idle machine, passed in 794 s (13.2
+minutes), its nine steps side by side: the lane bank flow 116 s, the top
+flow 206 s, the function sign-off of ``lane_bank`` 540 s and of ``vrf``
+678 s (with the power-up runs as an extra bench), the testbench 45 s, and
+the documents, the budget files and the lock and design checks of both
+950 MHz configurations in seconds. Later commits change only this record
+and the README.

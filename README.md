@@ -106,6 +106,8 @@ Closed:
   level and a folder of views for each grade, checked against the four
   sign-off runs, with the lane bank's timing models marked as estimates
   (run 041, section 2);
+- CI within 20 minutes: 794 s on a clean checkout of 4f87d1c with `HOME`
+  unset, on an otherwise idle machine (run 041, section 9).
 
 Open: nothing fails. Noted, not failing:
 
